@@ -1,0 +1,445 @@
+Valga-ACQ interface specification
+=================================
+
+Valga-ACQ takes a 1 ms snapshot of 2-bit GLONASS L1 samples from the front-end
+packer, searches it for all fourteen FDMA channels at once over up to 1,022
+code phase hypotheses, and sends the best and second-best power of every
+channel on a 64-bit result stream. The host programs it through a small
+register port on its own clock. This document gives everything that is
+visible at the ports, enough to build a testbench and a reference model from.
+
+Ports
+-----
+
+All ports are on the south edge, west to east in the order below, bits
+ascending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - smp_valid
+     - in
+     - 1
+     - core_clk
+     - sample word valid
+   * - smp_ready
+     - out
+     - 1
+     - core_clk
+     - sample word accepted when high together with smp_valid
+   * - smp_data
+     - in
+     - 32
+     - core_clk
+     - sixteen 2-bit samples
+   * - core_clk
+     - in
+     - 1
+     -
+     - 81.92 MHz datapath clock
+   * - core_rst_n
+     - in
+     - 1
+     -
+     - core domain reset, active low, asynchronous assertion
+   * - res_valid
+     - out
+     - 1
+     - core_clk
+     - result record valid
+   * - res_ready
+     - in
+     - 1
+     - core_clk
+     - result record accepted when high together with res_valid
+   * - res_data
+     - out
+     - 64
+     - core_clk
+     - result record
+   * - reg_req
+     - in
+     - 1
+     - host_clk
+     - register access request
+   * - reg_we
+     - in
+     - 1
+     - host_clk
+     - 1 for a write, 0 for a read
+   * - reg_addr
+     - in
+     - 8
+     - host_clk
+     - register word address
+   * - reg_wdata
+     - in
+     - 32
+     - host_clk
+     - write data
+   * - reg_ack
+     - out
+     - 1
+     - host_clk
+     - access acknowledge
+   * - reg_rdata
+     - out
+     - 32
+     - host_clk
+     - read data, valid while reg_ack is high after a read
+   * - host_clk
+     - in
+     - 1
+     -
+     - 50 MHz host clock, asynchronous to core_clk
+   * - host_rst_n
+     - in
+     - 1
+     -
+     - host domain reset, active low, asynchronous assertion
+   * - test_mode
+     - in
+     - 1
+     -
+     - 0 in functional mode
+   * - scan_en
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - scan_in
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     -
+     - scan chain outputs, 0 while scan_en is low
+
+Every port is sampled or driven by a register of its own clock next to its
+pin, except res_ready, which enables the result registers directly so that an
+acceptance is seen in the cycle that it happens.
+
+Sample bus
+----------
+
+A word is transferred at a rising edge of core_clk where smp_valid and
+smp_ready are both high. The packer may hold smp_valid high for any number of
+cycles and need not wait for smp_ready before raising it.
+
+Each word holds sixteen consecutive samples. The earliest sample is in bits
+1:0 and the latest in bits 31:30, so sample n of the snapshot is bits
+2(n mod 16) + 1 to 2(n mod 16) of word n / 16. A sample is coded as sign and
+magnitude:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Value
+   * - 00
+     - +1
+   * - 01
+     - +3
+   * - 10
+     - -1
+   * - 11
+     - -3
+
+smp_ready is high whenever the core domain is out of reset. Words that arrive
+outside a capture are accepted and discarded, so the packer never holds a
+stale word. A capture stores the 1,024 words accepted after the capture
+command has reached the core, starting with the first word that arrives after
+it, as snapshot words 0 to 1,023. Later words are again discarded. Word 1 of
+the snapshot therefore follows word 0 by exactly the packer's word interval,
+and the first transfer marks the start of the snapshot.
+
+The packer delivers one word every 80 core_clk cycles at 16.384 Msps. The
+capture itself takes words back to back at one per cycle.
+
+Result stream
+-------------
+
+A record is transferred at a rising edge of core_clk where res_valid and
+res_ready are both high. Once raised, res_valid stays high and res_data stays
+unchanged until the record is taken. At the end of a search exactly fourteen
+records are sent, record n for slot n, in slot order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 23:0
+     - best
+     - best power of the slot over the search
+   * - 47:24
+     - second
+     - second-best power, as defined under Peak detection
+   * - 57:48
+     - phase
+     - code phase hypothesis of the best power, in half chips (0 to 1,021)
+   * - 60:58
+     - offset
+     - window offset of the best power (0 to 7), its bin being start + offset
+   * - 63:61
+     - zero
+     - always 0
+
+Register port
+-------------
+
+An access is a four-phase handshake on host_clk. The host raises reg_req with
+reg_we, reg_addr and reg_wdata stable. The block raises reg_ack once the
+access has been carried out, and holds it, with reg_rdata valid after a read,
+until reg_req falls. It then lowers reg_ack, and the host may raise reg_req
+again once reg_ack is low. reg_rdata is 0 while reg_ack is low. The address is
+a word address. Unmapped addresses read 0 and ignore writes. Reserved bits
+read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x5641_4301
+     - block identity and revision
+   * - 0x01
+     - CTRL
+     - WO
+     - 0
+     - bit 0 CAPTURE, bit 1 SEARCH; reads 0
+   * - 0x02
+     - STATUS
+     - RO
+     - see below
+     - bit 0 BUSY, bit 1 SNAPSHOT, bit 2 DONE, bit 3 CORE_RESET, bits 14:4 PROGRESS
+   * - 0x03
+     - FIRST
+     - RW
+     - 0
+     - bits 9:0, first code phase hypothesis of a search
+   * - 0x04
+     - COUNT
+     - RW
+     - 1,021
+     - bits 9:0, number of hypotheses of a search less one
+   * - 0x10 to 0x1D
+     - START0 to START13
+     - RW
+     - see below
+     - bits 10:0, first bin of the window of slot 0 to 13
+
+A write to FIRST of a value of 1,022 or more stores the value less 1,022. A
+write to COUNT of a value above 1,021 stores 1,021. The reset values of
+START0 to START13 place the fourteen channels of the frequency plan below with
+no Doppler, each window centred on its channel: 1,095, 1,236, 1,377, 1,517,
+1,658, 1,798, 1,939, 32, 172, 313, 454, 594, 735 and 875 for START0 to START13,
+which is round(35.16 + 140.625 (s - 7) - 3.5) modulo 2,048 for slot s.
+
+Commands
+~~~~~~~~
+
+Writing CTRL with CAPTURE set starts a capture. Writing it with SEARCH set
+starts a search of the snapshot held. With both set, the capture runs and the
+search follows it at once. A write to CTRL is acknowledged only after the
+previous command has crossed to the core, so commands never overtake each
+other.
+
+The core takes a command only while it is idle. A command that arrives during
+a capture or a search is dropped, and the operation in progress goes on
+unchanged. A command written while the core domain is in reset is dropped.
+
+A search copies FIRST, COUNT and START0 to START13 when its command is
+written, so writes to them during a capture or a search take effect at the
+next search command.
+
+Status
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - BUSY
+     - a command has been written and its operation, capture, search or both,
+       has not finished
+   * - SNAPSHOT
+     - a complete snapshot has been captured since the core domain's reset
+   * - DONE
+     - the last search ran to its end and its fourteenth record was accepted
+   * - CORE_RESET
+     - the core domain is in reset, as seen on host_clk
+   * - PROGRESS
+     - number of hypotheses of the current or last search whose sums are
+       complete
+
+BUSY is set by the write of a command, before the write is acknowledged, so a
+read that follows a command always sees it. It clears once the core reports
+that it has finished that command or dropped it. A search clears DONE at its
+start. The host copy of the other fields follows the core with a delay of a
+few host_clk cycles. The core sends its current status continuously, so the
+host copy is up to date within about ten host_clk cycles after either reset
+ends.
+
+While the core domain is in reset, STATUS reads CORE_RESET set and every other
+field 0. After the core domain's reset ends, SNAPSHOT and DONE are 0 and the
+snapshot memory content is undefined.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer on its own clock. Its minimum length is 200 ns, which is ten
+host_clk cycles: long enough for the release to pass the synchronizers on
+both sides and for the handshakes between the domains to be cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - core_rst_n alone
+     - capture, search and result stream, the core copy of the configuration,
+       SNAPSHOT, DONE, PROGRESS, and the host side of both handshakes; a
+       command in flight is dropped and BUSY clears
+     - the host registers FIRST, COUNT and START0 to START13
+   * - host_rst_n alone
+     - every host register to its reset value, the host side of the register
+       port, BUSY, and the core side of both handshakes
+     - a capture or search in progress, which runs to its end
+   * - both
+     - everything
+     -
+
+No port accepts a transfer while the logic behind it is in reset: smp_ready and
+res_valid are low while the core domain is in reset, and reg_ack is low while
+the host domain is in reset. A reset that strikes one side of a transfer
+between the clocks leaves the receiving copy at either its old value or the
+value sent, never a mixture. The first access after a reset ends is served
+normally.
+
+Processing
+----------
+
+This section defines the result values bit for bit.
+
+Code and wipeoff
+~~~~~~~~~~~~~~~~
+
+The ranging code is the 511-chip sequence of a 9-stage shift register with
+feedback polynomial 1 + x^5 + x^9. The stages s1 to s9 are all ones at chip 0.
+Chip i is the output of stage s7, after which every stage moves one place
+along (s1 to s2, and so on) and s1 takes s5 xor s9. Output 0 means +1 and 1
+means -1.
+
+The chip phase is counted in 1/16,384 of a chip. For hypothesis h and sample n
+it is (8,192 h + 511 n) mod (511 x 16,384), and the chip is that phase divided
+by 16,384. Sample x(n) is multiplied by its chip to give w(n).
+
+The mixer and the decimator produce 8,192 complex samples z(m) = I(m) + jQ(m):
+
+- for even m, I(m) = w(2m) and Q(m) = -w(2m + 1);
+- for odd m, I(m) = -w(2m) and Q(m) = w(2m + 1).
+
+I and Q therefore come from samples half a sample period apart, which is the
+source of the image discussed in the plan.
+
+Transform
+~~~~~~~~~
+
+The samples of a hypothesis form four segments of 2,048, segment g holding
+z(2,048 g) to z(2,048 g + 2,047). Each segment is transformed by the
+fixed-point radix-2 squared decimation-in-frequency FFT defined here, which is
+what the hardware computes.
+
+The data are a vector of 2,048 complex integers in the order of arrival. There
+are five stage pairs, with block sizes L of 2,048, 512, 128, 32 and 8, and a
+last stage with block size 2. In a pair, each block of L = 4M values is
+indexed p = i + M b1 + 2M b0 with i below M:
+
+1. The first stage replaces d(i + 2M b0) by d(i) + d(i + 2M) for b0 = 0 and by
+   d(i) - d(i + 2M) for b0 = 1.
+2. The second stage, on the result y, multiplies y(i + M + 2M b0) by -j where
+   b0 = 1, and replaces the pair y(i + 2M b0), y(i + M + 2M b0) by their sum
+   (b1 = 0) and difference (b1 = 1).
+3. Each value at p is multiplied by W(L, i (2 b1 + b0)) and rounded.
+
+The last stage replaces each pair of neighbours a, b by a + b and a - b. The
+result at position t is bin k = bitrev11(t), so bins leave in bit-reversed
+order.
+
+W(L, e) has the parts c = round(1,024 cos(2 pi e / L)) and
+s = round(-1,024 sin(2 pi e / L)). The rounded product of (a, b) by it is
+((a c - b s + 512) >> 10, (a s + b c + 512) >> 10), where >> is an arithmetic
+shift. No rounding tie occurs in the table.
+
+The part widths, as signed integers, after each step are: input 3; stage 1, 4;
+stage 2, 5; first twiddle, 6; stages 3 and 4, 7 and 8; second twiddle, 8;
+stages 5 and 6, 9 and 10; third twiddle, 10; stages 7 and 8, 11 and 12; fourth
+twiddle, 12; stages 9 and 10, 13 and 14; fifth twiddle, 14; stage 11, 15. No
+input of 3-bit samples overflows them, because a part never exceeds the
+magnitude bound 3 sqrt(2) 2^s after stage s.
+
+Power and windows
+~~~~~~~~~~~~~~~~~
+
+The power of bin k in segment g is P = min(re^2 + im^2, 2^22 - 1). Bin k stands
+for k x 4 kHz below 1,024 and (k - 2,048) x 4 kHz from 1,024 on.
+
+Slot s covers the bins START(s) + o modulo 2,048, for offsets o from 0 to 7.
+Each bin that falls in any window is owned by the lowest-numbered slot whose
+window holds it. The sum of a bin is the sum of its powers over the four
+segments (at most 24 bits). Slot s at offset o reads the sum of bin
+START(s) + o, so slots with overlapping or equal windows see the same sums.
+
+The value of slot s for hypothesis h, V(s, h), is the largest of its eight
+sums, at the lowest offset among equals.
+
+Peak detection
+~~~~~~~~~~~~~~
+
+A search runs the hypotheses h(i) = (FIRST + i) mod 1,022 for i from 0 to
+COUNT. The distance of two hypotheses is counted around the code,
+min(|a - b|, 1,022 - |a - b|).
+
+For each slot the best power is the largest V over the search, taken at the
+first hypothesis that reaches it, with its phase and offset. The second-best
+power is the largest V of the hypotheses whose distance from the best one is
+more than 2, or 0 if there is none. A quarter-chip phase error or a Doppler
+midway between bins therefore never makes the best's own neighbours the
+second best.
+
+Throughput
+----------
+
+In a search, hypotheses follow each other with no gap, and each takes exactly
+8,192 core_clk cycles once the pipeline is full. A full search of 1,022
+hypotheses takes 8,372,224 cycles plus the pipeline latency and the fourteen
+records.
+
+Frequency plan
+--------------
+
+The front end must place 1,602 MHz at fs/4 + 140.625 kHz, modulo 281.25 kHz, at
+the mixer input, with fs = 16.384 MHz. Channel c (from -7 to +6) then lies at
+140.625 + 562.5 c kHz after the mix, at bin 35.16 + 140.625 c (modulo 2,048). The image of every
+channel falls 281.25 kHz from the nearest channel, outside every window of the
+reset START values, so a strong satellite never shows at the right code phase
+on another channel. Slot n serves channel n - 7.
