@@ -244,7 +244,8 @@ read 0.
      - see below
      - bits 10:0, first bin of the window of slot 0 to 13
 
-A write to FIRST of a value of 1,022 or more stores the value less 1,022. A
+Only bits 9:0 of a write to FIRST or COUNT are used. A write to FIRST of a
+value of 1,022 or more stores the value less 1,022. A
 write to COUNT of a value above 1,021 stores 1,021. The reset values of
 START0 to START13 place the fourteen channels of the frequency plan below with
 no Doppler, each window centred on its channel: 1,095, 1,236, 1,377, 1,517,
@@ -374,11 +375,11 @@ are five stage pairs, with block sizes L of 2,048, 512, 128, 32 and 8, and a
 last stage with block size 2. In a pair, each block of L = 4M values is
 indexed p = i + M b1 + 2M b0 with i below M:
 
-1. The first stage replaces d(i + 2M b0) by d(i) + d(i + 2M) for b0 = 0 and by
-   d(i) - d(i + 2M) for b0 = 1.
-2. The second stage, on the result y, multiplies y(i + M + 2M b0) by -j where
-   b0 = 1, and replaces the pair y(i + 2M b0), y(i + M + 2M b0) by their sum
-   (b1 = 0) and difference (b1 = 1).
+1. The first stage replaces d(j) and d(j + 2M), for each j below 2M, by their
+   sum at j (b0 = 0) and their difference d(j) - d(j + 2M) at j + 2M (b0 = 1).
+2. The second stage, on the result y, first multiplies y(i + M + 2M b0) by -j
+   where b0 = 1. It then replaces y(i + 2M b0) and y(i + M + 2M b0) by their
+   sum at i + 2M b0 (b1 = 0) and their difference at i + M + 2M b0 (b1 = 1).
 3. Each value at p is multiplied by W(L, i (2 b1 + b0)) and rounded.
 
 The last stage replaces each pair of neighbours a, b by a + b and a - b. The
@@ -394,8 +395,9 @@ The part widths, as signed integers, after each step are: input 3; stage 1, 4;
 stage 2, 5; first twiddle, 6; stages 3 and 4, 7 and 8; second twiddle, 8;
 stages 5 and 6, 9 and 10; third twiddle, 10; stages 7 and 8, 11 and 12; fourth
 twiddle, 12; stages 9 and 10, 13 and 14; fifth twiddle, 14; stage 11, 15. No
-input of 3-bit samples overflows them, because a part never exceeds the
-magnitude bound 3 sqrt(2) 2^s after stage s.
+input of 3-bit samples overflows them. After stage s a part stays within the
+magnitude bound 3 sqrt(2) 2^s plus the accumulated twiddle rounding, and each
+width holds that with a margin of at least 1.8 times.
 
 Power and windows
 ~~~~~~~~~~~~~~~~~
