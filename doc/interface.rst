@@ -123,9 +123,10 @@ ascending.
      -
      - scan chain outputs, 0 while scan_en is low
 
-Every port is sampled or driven by a register of its own clock next to its
-pin, except res_ready, which enables the result registers directly so that an
-acceptance is seen in the cycle that it happens.
+Every port of the sample bus, the result stream and the register port is
+sampled or driven by a register of its own clock next to its pin, except
+res_ready, which enables the result registers directly so that an acceptance
+is seen in the cycle that it happens.
 
 Sample bus
 ----------
@@ -169,7 +170,7 @@ Result stream
 
 A record is transferred at a rising edge of core_clk where res_valid and
 res_ready are both high. Once raised, res_valid stays high and res_data stays
-unchanged until the record is taken. At the end of a search exactly fourteen
+unchanged until the record is taken or the core domain is reset. At the end of a search exactly fourteen
 records are sent, record n for slot n, in slot order.
 
 .. list-table::
@@ -291,12 +292,13 @@ Status
        complete
 
 BUSY is set by the write of a command, before the write is acknowledged, so a
-read that follows a command always sees it. It clears once the core reports
-that it has finished that command or dropped it. A search clears DONE at its
+read that follows a command always sees it. It clears once the core has
+answered the last command written and reports itself idle. A command dropped
+during a search therefore leaves BUSY set until the search ends. A search clears DONE at its
 start. The host copy of the other fields follows the core with a delay of a
 few host_clk cycles. The core sends its current status continuously, so the
-host copy is up to date within about ten host_clk cycles after either reset
-ends.
+host copy is up to date within 32 host_clk cycles of any change in the core and
+of the end of either reset.
 
 While the core domain is in reset, STATUS reads CORE_RESET set and every other
 field 0. After the core domain's reset ends, SNAPSHOT and DONE are 0 and the
@@ -419,7 +421,7 @@ Peak detection
 
 A search runs the hypotheses h(i) = (FIRST + i) mod 1,022 for i from 0 to
 COUNT. The distance of two hypotheses is counted around the code,
-min(|a - b|, 1,022 - |a - b|).
+min(\|a - b\|, 1,022 - \|a - b\|).
 
 For each slot the best power is the largest V over the search, taken at the
 first hypothesis that reaches it, with its phase and offset. The second-best

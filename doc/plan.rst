@@ -1,0 +1,1034 @@
+Valga-ACQ plan
+==============
+
+Valga-ACQ searches a 1 ms snapshot of GLONASS L1 samples for all fourteen
+FDMA channels at once. For each code phase hypothesis it wipes the ranging
+code off the snapshot, mixes it to complex baseband, transforms it in four
+2,048-point segments and adds the power of each channel's eight candidate
+Doppler bins over the four segments. A peak detector keeps the best and
+second-best power of every channel over the search and sends them out on the
+result stream. The block is closed flat on sky130hd at 81.92 MHz with the
+approved cell subset, about 36,000 placed cells and seven SRAM macros.
+
+What is seen at the ports and registers is defined in the Valga-ACQ interface
+specification, and this plan does not repeat it. The plan explains how the
+block produces that behaviour, where everything sits on the die, and where its
+sizes and margins come from. Every figure here is either derived from the kit
+data (the SRAM abstracts and Liberty views, the sky130hd technology LEF and
+the standard-cell Liberty at the slow and fast corners) and the
+specification's limits, or marked as an estimate. No figure comes from a run
+of the design yet. Where a run will supply the real figure, the text says
+*pending* and names the run.
+
+
+Data flow
+---------
+
+The block is a single pipeline that runs at one complex sample per core_clk
+cycle. One hypothesis is one code phase in half-chip steps, 0 to 1,021, and
+takes exactly 8,192 cycles. Hypotheses follow each other with no gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Function
+     - Estimate (cells)
+   * - u_regs
+     - valga_regs
+     - host_clk, core_clk
+     - register port, register file, both crossings
+     - 1,500
+   * - u_seq
+     - valga_seq
+     - core_clk
+     - capture, search and report sequencing, clock gate enables
+     - 400
+   * - u_capture
+     - valga_capture
+     - core_clk
+     - sample bus, snapshot write and read
+     - 500
+   * - u_wipeoff
+     - valga_wipeoff
+     - core_clk
+     - LFSR code, chip NCO, wipeoff, fs/4 mix, pairing
+     - 900
+   * - u_fft
+     - valga_fft
+     - fft_clk
+     - 2,048-point radix-2\ :sup:`2` single-delay-feedback FFT
+     - 24,000
+   * - u_accum
+     - valga_accum
+     - accum_clk
+     - slot match, squares, read-add-write on the accumulator RAM
+     - 2,500
+   * - u_peak
+     - valga_peak
+     - accum_clk
+     - best and second best per slot, result stream
+     - 3,000
+
+The estimates sum to about 33,000 synthesized cells. Scan, the clock tree and
+repair are expected to take that to about 36,000 placed cells. These are
+starting estimates, to be replaced by the figures of the first synthesis
+(*pending: first synthesis*).
+
+Snapshot capture
+~~~~~~~~~~~~~~~~
+
+The packer sends sixteen 2-bit samples per 32-bit word, one word every 80
+cycles (16.384 Msps against 81.92 MHz). u_capture registers smp_valid and
+smp_data at their pins and holds smp_ready high whenever the core domain is
+out of reset. Outside a capture every word is accepted and dropped, so the
+packer never holds a stale word into the next snapshot. After a capture
+command reaches the core, the next 1,024 words are written to u_ram0 (words 0
+to 511) and u_ram1 (words 512 to 1,023) and later words are dropped again.
+The 1,024 words are 16,384 samples, exactly 1 ms at 16.384 Msps, and arrive
+over 81,920 cycles.
+
+During a search the wipeoff reads the snapshot back through port 0 of the same
+macros, one word every eight cycles. Capture and search never overlap, so port
+0 serves both and port 1 of the capture RAMs is tied off.
+
+Code wipeoff and the chip NCO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ranging code is the 511-chip sequence of a 9-stage LFSR with feedback
+1 + x\ :sup:`5` + x\ :sup:`9`, all ones at chip 0, output taken from stage 7.
+The chip phase of sample n in hypothesis h, in units of 1/16,384 chip, is
+(8,192 h + 511 n) mod (511 x 16,384), and its chip is that phase divided by
+16,384. The NCO reproduces that phase exactly with no multiplier.
+
+We split the phase into the LFSR state (the chip) and a fraction of a chip.
+The wipeoff handles two samples per cycle, so the phase of the first sample of
+each pair advances by 1,022 per cycle and is always even. The fraction is
+therefore kept in units of 1/8,192 chip, 13 bits that advance by 511 per cycle,
+and its carry steps the LFSR. A carry happens at most once per cycle because
+511 is below 8,192. The second sample of the pair sits half a step later, and
+when that crosses a chip boundary it takes the next chip, which the LFSR
+already holds in stage 6, so no second step is needed.
+
+Over one hypothesis the 16,384 samples advance the phase by 511 x 16,384,
+exactly one code period. The LFSR and the fraction are therefore back at the
+hypothesis's starting point after 8,192 cycles. The next hypothesis starts half
+a chip later, which is 4,096 added to the starting fraction, with an LFSR step
+when that carries, so the start moves one chip after every odd hypothesis. At
+the start of a search the LFSR is stepped from all ones to chip FIRST / 2,
+rounded down (at most 510 steps), and the fraction is set to
+4,096 x (FIRST mod 2). No rounding enters anywhere, so the NCO matches the
+reference model bit for bit over any number of hypotheses.
+
+Each sample (+1, +3, -1, -3 by the specification's coding) is multiplied by
+its chip. The fs/4 mix multiplies by 1, -j, -1, +j in turn, and each pair of
+mixed samples becomes one complex sample z(m). Because the mix takes I from
+the even sample and Q from the odd one, each part of z is one wiped sample
+with a sign, so the parts are 3 bits (values 1 and 3 with either sign). The
+half-sample skew between I and Q is what makes the image that the frequency
+plan keeps away from the channels (see the interface specification,
+Frequency plan).
+
+FFT
+~~~
+
+Each hypothesis gives 8,192 complex samples, which the FFT transforms as four
+segments of 2,048. The FFT is a radix-2\ :sup:`2` single-delay-feedback
+pipeline of eleven stages, five stage pairs with block sizes 2,048, 512, 128,
+32 and 8, and a last radix-2 stage. It takes one sample per cycle and sends
+out one bin per cycle in bit-reversed order, so the cost per hypothesis is
+the 8,192 cycles of its input.
+
+In a single-delay-feedback stage with delay D, the first D samples of each
+block of 2D go into the delay line while the line's previous contents go out.
+During the next D samples the butterfly sends out the sum of the line's output
+and the new sample, and writes their difference back into the line. The
+second stage of each pair multiplies the last quarter of its block by -j
+(a swap of the parts and a negation) before its butterfly. After each pair
+the twiddle multiplier rotates the data by W(L, i(2 b1 + b0)) as the
+specification defines it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Delay
+     - Storage
+     - Part width out
+     - Followed by
+   * - 1
+     - 1,024
+     - u_delay1024, 8 of 8 bits
+     - 4
+     -
+   * - 2
+     - 512
+     - u_delay512, 10 of 32 bits
+     - 5
+     - twiddle 1 (L = 2,048), 6 bits
+   * - 3
+     - 256
+     - u_delay256, 14 of 32 bits
+     - 7
+     -
+   * - 4
+     - 128
+     - u_delay128, 16 of 32 bits
+     - 8
+     - twiddle 2 (L = 512), 8 bits
+   * - 5
+     - 64
+     - flops, 18 bits
+     - 9
+     -
+   * - 6
+     - 32
+     - flops, 20 bits
+     - 10
+     - twiddle 3 (L = 128), 10 bits
+   * - 7
+     - 16
+     - flops, 22 bits
+     - 11
+     -
+   * - 8
+     - 8
+     - flops, 24 bits
+     - 12
+     - twiddle 4 (L = 32), 12 bits
+   * - 9
+     - 4
+     - flops, 26 bits
+     - 13
+     -
+   * - 10
+     - 2
+     - flops, 28 bits
+     - 14
+     - twiddle 5 (L = 8), 14 bits
+   * - 11
+     - 1
+     - flops, 30 bits
+     - 15
+     - bins out in bit-reversed order
+
+The delay line of a stage holds either the stage's input (first half) or its
+difference (second half), so its width is that of the stage's output. Stage 1
+needs two 4-bit parts, exactly the 8 bits of the 8x1024 macro. The flop
+delays hold 127 words, 2,526 flops in all.
+
+**Word widths.** We never scale, so the FFT is exact apart from the twiddle
+rounding. A butterfly at most doubles a value, so every stage grows the parts
+by one bit. Before the first twiddle each part is bounded by itself
+(3 x 2\ :sup:`s` after stage s, for example 12 after stage 2, which fits 5
+bits). A rotation can move the whole magnitude into one part, so from the
+first twiddle on the bound is the magnitude, 3 sqrt(2) x 2\ :sup:`s`. That is
+17 after the first twiddle, which needs 6 bits, and 8,688 after stage 11,
+which needs 15. The twiddles keep the magnitude, so they add no bit after the
+first one. The reference model checks every stage against these widths on
+every case it runs.
+
+**Twiddle multipliers.** The pairs with L = 2,048, 512, 128 and 32 need
+general rotations, and the pair with L = 8 needs W8 with its (1 - j)/sqrt(2)
+terms, so all five twiddles are real multipliers. The coefficients are
+round(1,024 cos) and round(-1,024 sin), which need 12 bits signed because
++1,024 occurs. Each multiplier computes (a c - b s + 512) >> 10 and
+(a s + b c + 512) >> 10 from a constant coefficient table, and is pipelined
+into at least three stages.
+
+**SRAM delay lines.** Each SRAM delay writes on port 0 and reads on port 1 in
+the same cycle, always at different addresses. The loop of a delay holds two
+registers outside the macro, the write-data register at the butterfly and the
+read-data register at the macro, so the ring is two words shorter than the
+stage delay (1,022, 510, 254 and 126 words). The ring reads the word that it
+will overwrite at the next edge, which is the oldest one, so port 1 never
+reads the address that port 0 writes in the same cycle.
+
+Power accumulator
+~~~~~~~~~~~~~~~~~
+
+Bin k stands for k x 4 kHz below 1,024 and (k - 2,048) x 4 kHz from 1,024 on.
+Slot s covers the eight bins from START(s), modulo 2,048. The FFT output
+position is a counter, and its bit reversal gives the bin number, so the
+accumulator knows each bin before it arrives. The slot match compares the bin
+with all fourteen windows, (k - START(s)) mod 2,048 below 8, and picks the
+lowest-numbered slot that holds it. That slot owns the bin, and its word
+{bank, slot, offset} in u_accum.u_ram holds the bin's sum. The bank is the
+hypothesis number modulo 2, so one bank accumulates while the peak detector
+reads the other. Two banks of 14 x 8 words use 224 of the 256 words.
+
+Overlapping or equal windows are the reason for the ownership rule. With
+START0 = START1 = 100, bin 100 must not update two words in one cycle through
+one read and one write port. It updates slot 0's word only. When the peak
+detector reads slot 1 at offset 0 it asks for bin 100 through the same match,
+gets slot 0's word, and both slots see the same sum.
+
+For every owned bin, the squares stage forms re\ :sup:`2` + im\ :sup:`2` from
+the 15-bit parts and saturates it to 22 bits. We estimate the mean noise power
+of a bin at about 2\ :sup:`14` (2,048 samples with a mean
+I\ :sup:`2` + Q\ :sup:`2` near 7 for 2-bit samples), so 22 bits leave about
+24 dB above the noise before saturation, more than a 50 dB-Hz satellite gives
+in a 0.25 ms segment (about 14 dB). The sum of four segments then fits the 24-bit field.
+
+The read-add-write takes one cycle per segment, which is the accumulator's
+timing-critical loop:
+
+1. At edge t the owner's word address is presented on port 1.
+2. The macro gives the word after the falling edge, and the read-data
+   register takes it at edge t + 1.
+3. In cycle t + 1 the 24-bit prefix adder adds the registered square, and the
+   clear mux passes the square alone in the first segment of a hypothesis.
+   The result reaches the write pins of port 0 for edge t + 2.
+
+Consecutive bins of a segment never share a word, and the same word comes back
+only in the next segment 2,048 cycles later, so the loop needs no bypass.
+When the last write of a hypothesis has landed, the accumulator raises a done
+flag. Only then does the peak detector start reading that bank, so it never
+sees a three-segment sum. It reads in the cycles that the accumulator leaves
+port 1 free, which is at least 1,936 of every 2,048, and port 1 never reads
+the word that port 0 writes in the same cycle.
+
+Peak detector
+~~~~~~~~~~~~~
+
+After each hypothesis the peak detector reads the 112 sums, takes the largest
+of each slot's eight (the lowest offset among equals) as V(s, h), and updates
+the slot's state. The best power is the largest V of the search at the first
+hypothesis that reaches it. The second best is the largest V whose hypothesis
+lies more than two half-chips from the best's, counted around the code
+(modulo 1,022), so that the main peak's own neighbours never count.
+
+Keeping only a best and a second register cannot give that. Take peaks of 80
+at h = 100, 90 at h = 102 and 100 at h = 104. When 90 takes over from 80,
+the 80 is two away from the new best and must be dropped. When 100 takes
+over, the 80 is four away and is the true second best, but it is gone. At the
+wrap, with 80 at h = 0, 90 at h = 1,019 and 100 at h = 1,021 in a full search,
+the 80 is one away from 1,021 and the 90 two away, so neither may count,
+although both looked valid when they arrived.
+
+Each slot therefore keeps, besides the best (value, phase, offset) and the
+running second:
+
+- the values of the first two hypotheses of the search,
+- the values of the previous two hypotheses,
+- the maximum of all other hypotheses so far.
+
+When a new value V arrives at search position i:
+
+- If V is above the best, it becomes the best, and the new second is the
+  maximum of the "others" register and of each first-two value whose
+  hypothesis is more than two away from i. The previous two are within two of
+  i by construction and never count.
+- Otherwise, V is taken into the second if its hypothesis is more than two
+  away from the best's.
+
+Then the previous-two values move on by one, and the one that leaves them is
+taken into the "others" maximum. In the first example the 80 at 100 leaves
+the previous two when 102 arrives and goes into the "others" register, so the
+new best at 104 picks it up.
+In the wrap example the first-two values at 0 and 1 are one and two away from
+1,021 and are left out. The maxima that do not involve V are formed a cycle
+ahead, so the compare loop holds only the 24-bit compares of V against the
+best and the second.
+
+A slot's state is seven 24-bit values, a 10-bit phase and a 3-bit offset, 181
+bits, and 2,534 flops for fourteen slots. That is more than the starting
+estimate of 3,000 cells for u_peak allowed for, and the first synthesis will show
+by how much (*pending: first synthesis*). The slot states sit in a ring of
+registers that turns by one slot per update, so one compare datapath serves
+every slot without a 14-way read mux.
+
+Result stream
+~~~~~~~~~~~~~
+
+When the last hypothesis has been read, the fourteen slot states go out as
+fourteen records, record n for slot n, one 64-bit beat each (best 24 bits,
+second 24, phase 10, offset 3). res_ready drives the load enable of the 65
+output registers (res_valid and res_data) directly, because a valid/ready
+source must see an acceptance in the cycle that it happens. A registered
+res_ready would present record 0 twice to a sink that holds ready high. The
+budget of that path is given in the Valga-ACQ integration notes, Port timing.
+The search is done when the fourteenth record has been accepted.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+     - Notes
+   * - core_clk
+     - clock port
+     - 12.207 ns (81.92 MHz)
+     - five times the sample rate, every datapath unit, sample bus, result
+       stream
+   * - fft_clk
+     - gated core_clk
+     - 12.207 ns
+     - u_fft and its four delay SRAMs, gated by u_fft_gate
+   * - accum_clk
+     - gated core_clk
+     - 12.207 ns
+     - u_accum, its SRAM and u_peak, gated by u_accum_gate
+   * - host_clk
+     - clock port
+     - 20.0 ns (50 MHz)
+     - register port and register file, asynchronous to core_clk
+   * - core_rst_n
+     - reset port
+     - active low
+     - asynchronous assertion, release through a two-flop synchronizer on
+       core_clk
+   * - host_rst_n
+     - reset port
+     - active low
+     - the same on host_clk
+   * - func
+     - mode
+     - scan_en = 0, test_mode = 0
+     - both clocks at their functional periods
+   * - scan
+     - mode
+     - scan_en = 1, test_mode = 1
+     - shift only, both clocks at 50 ns (20 MHz)
+
+There are no generated or divided clocks. fft_clk and accum_clk are core_clk
+behind integrated clock gates, so they carry no clock definition of their own
+and the tree balances them with the ungated core_clk sinks. Constraints are
+written per mode. In scan mode test_mode bypasses the reset synchronizers, so
+that the reset pins control the flops directly, and it opens every clock
+gate.
+
+Setup uncertainty is 0.37 ns on core_clk and 0.60 ns on host_clk, hold
+uncertainty 50 ps on both. Timing is signed off at the slow corner (ss,
+1.60 V, 100 C) and, for hold, also at the fast corner (ff, 1.95 V, -40 C),
+with 5% OCV.
+
+Clock gating
+~~~~~~~~~~~~
+
+Two gates (sky130_fd_sc_hd__sdlclkp_4, behind valga_clock_gate) idle the FFT
+and the accumulator side between searches. u_seq opens both at least one cycle
+before it starts a search and closes them when the fourteenth record has been
+accepted. The FFT keeps running after its input stops so that the last
+segment flushes. The enables come from u_seq registers on core_clk and meet
+the gate's setup to the rising edge (0.29 to 0.44 ns at the slow corner).
+Each gate's test enable is test_mode, so scan shift sees every flop clocked.
+The capture side, the wipeoff and the register file are not gated.
+
+Crossings
+~~~~~~~~~
+
+The only signals that cross between core_clk and host_clk are the command,
+the configuration, the status and the two reset views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Method
+   * - command and configuration (CTRL bits, FIRST, COUNT, START0 to START13)
+     - host to core
+     - four-phase request and acknowledge through two-flop synchronizers,
+       data held stable from before the request until the next command, core
+       copies it on the synchronized request
+   * - status (busy, snapshot, done, progress) and command echo
+     - core to host
+     - the same handshake, repeated continuously, echo and status captured
+       together
+   * - core reset view
+     - core to host
+     - two-flop synchronizer on host_clk (CORE_RESET, host side of the
+       handshakes)
+   * - host reset view
+     - host to core
+     - two-flop synchronizer on core_clk (core side of the handshakes)
+
+A reset can strike the sender while the receiver is capturing held data. The
+held data registers therefore carry no reset from their sender, and only the
+request, acknowledge and echo flops are reset. A capture that the sender's
+reset strikes still sees settled data, so the receiving copy is always either
+its old value or the value sent, never a mixture.
+
+BUSY is set by the host at the CTRL write, before the write is acknowledged,
+together with a toggle that numbers the command. The core answers every
+command it takes or drops by toggling its echo at the same edge at which it
+updates its own busy status, and sends echo and status together. The host
+clears BUSY once the echo matches its toggle and the core reports that it is
+idle. Every crossing path is constrained to the specification's 12.0 ns
+maximum delay, and no scan chain ends on the first flop of a synchronizer.
+
+Scan
+~~~~
+
+Every flop is a scan flop, with no lockup latch. Chains 0 to 6 are on core_clk
+(including the gated clocks) and chain 7 on host_clk, so no chain crosses a
+clock domain. Flops are swapped after the floorplan and stitched by location
+after the first global placement. Each chain reaches its scan_out pin through
+an AND with scan_en, so scan_out stays 0 in functional mode and needs no
+functional budget. With about 6,700 flops in the starting estimate and 1,680
+more for the peak detector's state, the core chains hold about 1,150 flops
+each (estimate, *pending: scan stitching*).
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+     - Ports
+   * - u_capture.u_ram0
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.1 x 416.54
+     - snapshot words 0 to 511
+     - port 0 write and read, port 1 tied off
+   * - u_capture.u_ram1
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.1 x 416.54
+     - snapshot words 512 to 1,023
+     - port 0 write and read, port 1 tied off
+   * - u_fft.u_delay1024
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - 455.3 x 446.46
+     - stage 1 ring, 1,022 words of 8 bits
+     - write port 0, read port 1
+   * - u_fft.u_delay512
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.1 x 416.54
+     - stage 2 ring, 510 words of 10 bits
+     - write port 0, read port 1
+   * - u_fft.u_delay256
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.78 x 397.5
+     - stage 3 ring, 254 words of 14 bits
+     - write port 0, read port 1
+   * - u_fft.u_delay128
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.78 x 397.5
+     - stage 4 ring, 126 words of 16 bits
+     - write port 0, read port 1
+   * - u_accum.u_ram
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.78 x 397.5
+     - two banks of 14 x 8 sums of 24 bits
+     - write port 0, read port 1
+
+Each macro type has its own wrapper that exposes both ports. The macros latch
+their inputs at the rising edge and give read data after the falling edge of
+the same cycle. They have a typical Liberty view only, so every figure below
+that rests on them is an estimate.
+
+In the R0 orientation of the abstracts the port 0 data pins (din0, dout0) lie
+on the south edge, the port 0 controls (clk0, csb0, web0 and most of addr0)
+on the west edge, the port 1 read data (dout1) on the north edge and the port
+1 controls (csb1 and most of addr1) on the east edge. A few address bits and a
+clock pin sit on the other long edge, for example four addr1 bits of the
+32x256 macro on its south edge.
+
+
+Floorplan
+---------
+
+Core area and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+Starting utilization is 46%, counted as sign-off counts it: standard cells,
+taps and macros over the core area, on the floorplan database after the scan
+swap and tap insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (mm\ :sup:`2`)
+     - Basis
+     - First synthesis
+   * - synthesized cells
+     - 0.42
+     - starting estimate
+     - *pending*
+   * - scan swap
+     - 0.04
+     - 6,700 flops x 6.26 um\ :sup:`2` (sdfxtp_1 at 26.28 less dfxtp_1 at
+       20.02), estimate
+     - *pending*
+   * - taps
+     - 0.05
+     - one 1.25 um\ :sup:`2` tap per 27.6 um of row (the platform's 14 um
+       distance, checkerboarded) over about 3.0 mm\ :sup:`2` of rows, estimate
+     - *pending*
+   * - macros
+     - 1.629
+     - seven abstracts, sizes in the table above
+     - 1.629
+   * - total
+     - 2.14
+     -
+     - *pending*
+
+The core is 2.14 / 0.46 = 4.65 mm\ :sup:`2`, which at 2:1 gives a width of
+sqrt(2 x 4.65) mm, about 3,050 um, and a height of about 1,525 um. The
+floorplan script rounds the height to whole rows (561 rows of 2.72 um,
+1,525.92 um) and the width to whole sites. The peak detector's state for the
+second best adds about 1,680 flops (0.044 mm\ :sup:`2` as scan flops) that the
+starting estimate did not include, which would widen the core by about
+30 um. The outline is set from the first synthesis figures above and fixed at
+RTL freeze (*pending: first synthesis, first floorplan*).
+
+Placement of the macros
+~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+                              north edge, no pins
+   +------------------------------------------------------------------------+
+   |  27 um gap for the tied port 1 pins                                    |
+   |  [   u_ram0 32x512   ]   [   u_ram1 32x512   ]                         |
+   |                                                                        |
+   |  channel: wipeoff, capture read side, delay-line write sides           |
+   |                                                                        |
+   |  [delay1024] [   delay512   ] [delay256] [delay128] [accum ram]        |
+   |                                                                        |
+   |  south band: butterflies, twiddles, flop delays, squares,              |
+   |  read-add-write, peak detector, port registers, register file (east)   |
+   +------------------------------------------------------------------------+
+      sample bus | result stream | register port | test   (south edge)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height (um)
+     - Contents
+   * - north gap
+     - 27.2
+     - ten rows for the tie cells of the capture RAMs' port 1 pins
+   * - north row
+     - 416.54
+     - u_ram0 and u_ram1 in R0, port 0 facing south, 60 um from the west
+       edge and 60 um apart
+   * - channel
+     - about 185
+     - wipeoff, capture read side, the write-data routes of the delay lines
+   * - middle row
+     - 397.5 to 446.46
+     - the five ring macros mirrored (MX), south edges aligned at y = 450 um
+   * - south band
+     - 450
+     - butterflies, twiddle multipliers, flop delays, squares, read-add-write,
+       peak detector, port registers, register file at the east end
+
+The south band holds about 0.40 mm\ :sup:`2` of the 0.46 mm\ :sup:`2` of
+standard cells. The non-macro area averages only 17% standard-cell density
+(0.51 mm\ :sup:`2` over about 3.0 mm\ :sup:`2`), and we allow the south band
+about 30% because the FFT's wide datapaths and the channel mouths need room to
+route. That gives 0.40 / 0.30 / 3.05, about 440 um, which we round to 450 um.
+The channel takes what is left of the height.
+
+The middle-row macros are mirrored about the x axis so that dout1 faces the
+south band where the butterflies sit. The port 0 write pins then face north
+and are reached round the macro ends through the 60 um channels, and the port
+0 controls stay on the west edge of each macro and port 1's on the east. The
+mirror moves a few address pins (and the 32x256 macro's clk0) to the north
+side, and the longest of those routes is budgeted below. Macros are placed on the
+site grid, in data-flow order, and their halos carry soft placement
+blockages so that the channel mouths keep room for the routes.
+
+The capture RAMs stay in R0 with port 0 facing south towards the channel,
+where the wipeoff reads them. Their port 0 controls are on the west edges,
+which is why each has 60 um of free space to its west, and their tied port 1
+pins are on the north and east edges, served by the north gap. We keep the gap
+at ten rows so that its rows take taps.
+
+Middle-row width
+~~~~~~~~~~~~~~~~
+
+The middle row holds 455.3 + 683.1 + 3 x 479.78 = 2,577.74 um of macros. Four
+60 um channels between them and a 60 um channel at each end for the edge
+control pins add 360 um, so the row fits if
+
+   W\ :sub:`core` >= 2,577.74 + 6 x 60 = 2,937.74 um.
+
+At the estimated 3,050 um the margin is about 113 um, which we leave at the
+east end beside the register file. The inequality fails if the core comes out
+below 4.32 mm\ :sup:`2` (2,937.74\ :sup:`2` / 2), that is below
+1.985 mm\ :sup:`2` of counted area at 46%. With the macros fixed at
+1.629 mm\ :sup:`2`, that needs the synthesized cells to come out more than
+about 35% below their estimate. The floorplan script checks the inequality on
+every run and takes the fallback below if it fails (*pending: first
+floorplan*).
+
+If it fails, u_accum.u_ram moves to the north row, 60 um east of u_ram1,
+mirrored like the middle row, with the read-add-write logic in the channel
+below it. The north row then needs 60 + 2 x (683.1 + 60) + 479.78 + 60 =
+2,085.98 um and the middle row 2,397.96 um. Both fit any core at 46%, which
+is at least 2,660 um wide from the macros alone. The accumulator's loop and address wires then get the same
+budgets as below, checked again on that floorplan.
+
+Pins
+~~~~
+
+All 197 signal pins are on the south edge, in the order of the interface
+specification: sample bus, core clock and reset, result stream, register port,
+host clock and reset, then the test pins, west to east with bits ascending.
+The sample bus pins sit at the west end, below the channel that the bus takes
+north between u_delay1024 and u_delay512. The result stream pins sit under the
+peak detector and the register port at the east end beside the register file.
+At 197 pins over 3,050 um the average pitch is 15.5 um, so the floorplan
+script can keep each group under its logic without crowding. No pin is on
+another edge.
+
+
+Power grid and IR drop
+----------------------
+
+The grid uses met1 rails along the rows, met4 vertical straps and met5
+horizontal straps. Signals use met1 to met4 only, and met5 carries supply
+alone. The SRAM rings (vccd1, vssd1) are joined to the met4 and met5 grid by a
+macro grid, and the met5 straps cross the macros, whose obstructions stop at
+met4. The block's supply pins are its met5 straps, and the IR-drop analysis
+feeds each strap at its west and east ends, where the chip grid continues.
+
+The limit is 3% of the supply on each rail. We budget against the lower
+supply of the slow corner, 3% of 1.60 V = 48 mV, which also covers the
+typical 1.80 V.
+
+**Current.** Each SRAM is taken at 4 mW, the specification's estimate, which
+is 2.2 mA at 1.8 V and 28 mW for the seven. For the logic we estimate 60 mW
+during a search at the typical corner. The clock part dominates it: 8,400
+flops each take about 0.040 pJ of internal clock energy per cycle (sdfxtp_1,
+typical Liberty) and switch about 5.7 fF of pin and wire at 1.8 V, about
+40 mW at 81.92 MHz. The data part is about 11 mW at an average of 0.2 toggles
+per cell per cycle and 0.018 pJ per toggle, and the clock buffers make up the
+rest. The total is about 88 mW, 49 mA. The power figure of the workload run
+will replace this (*pending: workload run power*).
+
+**met5.** A 1.6 um strap has 0.0285 / 1.6 = 0.0178 ohm/um, 54.3 ohm over the
+3,050 um width. A strap fed at both ends with a current I drawn evenly along
+it drops I R / 8 at its middle. At a pitch of 27.2 um (ten rows, each strap
+a VDD and VSS pair) the worst straps are in the south band, which we expect to
+draw about 70% of the logic current over 450 um, 16.5 straps. That is 1.41 mA
+per strap and 9.6 mV. The straps over the middle row carry the five ring
+SRAMs, 11.1 mA over 16.4 straps, 0.68 mA each and 4.6 mV. The worst strap
+uses about a fifth of the budget, so the grid carries about five times the
+estimated current before it reaches 3%.
+
+**met4 and met1.** With met5 at 27.2 um pitch, no met4 segment carries current
+further than one met5 pitch, and its drop is in microvolts. The met1 rails
+(0.48 um, 0.26 ohm/um) are fed by the met4 straps. At a met4 pitch of
+54.28 um (118 sites), a rail segment in the south band carries about 2.5 uA
+over 14 ohm and drops about 4 uV. We therefore set the met4 straps at
+1.6 um every 54.28 um, which takes about 8% of the met4 tracks, where a
+27.14 um pitch would take 16% for no measurable gain.
+
+The drops of the vias and the SRAMs' own rings are not estimated here. The
+static IR-drop run at sign-off gives the real figure
+(*pending: sign-off IR drop*).
+
+
+Timing budget
+-------------
+
+At the slow corner a core_clk cycle of 12.207 ns loses 0.37 ns to uncertainty.
+A scan flop (sdfxtp_1) costs 0.72 ns from clock to Q and 0.41 to 0.47 ns of
+setup, and the sign-off's 5% OCV takes 5% of each data path. A full adder
+carry (fa_1, CIN to COUT) takes 0.85 ns, so a ripple carry longer than about
+8 bits leaves too little of the cycle for the rest of its stage. Every
+multiplier is pipelined into at least three stages, and every carry chain
+longer than 8 bits within one stage is a prefix adder.
+In the estimates below a prefix adder costs an xor2 for propagate and
+generate (0.40 ns), one a21o per level (0.35 to 0.45 ns) and an xor2 for the
+sum (0.39 ns), all from the slow Liberty at about 9 fF load. The estimates
+will be replaced by the placed figures (*pending: first placement, slow
+corner*).
+
+Loops without a pipeline register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Logic in the cycle
+     - Estimate (ns)
+     - Slack estimate (ns)
+     - Placed slack
+   * - stage 11 butterfly, delay 1
+     - 15-bit subtract (4 prefix levels), delay-input mux
+     - 4.00
+     - 7.4
+     - *pending*
+   * - stage 10 butterfly, delay 2
+     - 14-bit subtract (4 prefix levels), delay-input mux
+     - 4.00
+     - 7.4
+     - *pending*
+   * - chip NCO
+     - 13-bit phase add (4 prefix levels), LFSR step mux
+     - 4.21
+     - 7.1
+     - *pending*
+   * - slot match
+     - 11-bit window subtract, zero test of bits 10:3, lowest-slot select
+       over 14, word select
+     - 6.91
+     - 4.5
+     - *pending*
+   * - peak compare
+     - 24-bit compare (5 prefix levels), decision, fan-out to the state
+       muxes
+     - 4.77
+     - 6.6
+     - *pending*
+
+Each estimate includes the clock to Q and the 5% derate. The slack is what
+remains after setup and uncertainty. The butterflies with delays 1 and 2 hold
+only their delay registers in the loop, so the subtract and the mux into the
+delay must fit one cycle. The NCO's fraction and LFSR step are a one-cycle
+recurrence. The slot match starts from a register holding the bin (the
+position counter for the accumulator, and START(s) + o formed a cycle ahead
+for a peak read) and ends at the word address register. The peak compare
+reads and writes the slot state in one cycle. All five have several
+nanoseconds of margin as prefix adders, where a ripple carry would miss
+(the 15-bit subtract alone would take about 13 ns).
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The macros give read data after the falling edge, at T/2 = 6.10 ns, plus an
+access time of 0.34 to 0.53 ns from their typical Liberty at the load range of
+the table. We derate the macros' arcs by 10% as a stand-in for the missing
+slow view, so the latest data arrives at 6.10 + 1.1 x 0.53 = 6.69 ns after the
+rising edge (32x512, the slowest). The read-data register needs it by
+12.207 - 0.37 - 0.41 = 11.43 ns, which leaves 4.7 ns. This figure is an
+estimate, because it rests on the typical view. If the real slow-corner
+access were twice the derated value the margin would still be 4.2 ns.
+
+The binding limit on this path is the load, not the time. dout0 and dout1
+allow at most 27.56 fF, which after the register's 1.6 fF pin is 120 um of
+met3, 175 um of met4 or 190 um of met2. Every read-data register therefore
+sits within 100 um of its pins.
+
+SRAM address slew
+~~~~~~~~~~~~~~~~~
+
+The macros' Liberty sets a 0.04 ns limit on the slew at their address and
+mask pins. A pin is 6.89 fF, so with a few microns of wire the driver sees
+about 8.9 fF. At the slow corner a clkinv_8 into 8.9 fF gives 0.030 ns rising
+and 0.031 ns falling with a sharp input (0.028 ns). The limit is met, so it is
+not excepted. The inverter's output slew grows with its own input slew,
+reaching 0.037 ns at 0.10 ns and the limit at 0.115 ns. The buffers cannot
+replace it, since even a buf_8 gives 0.049 ns into 8.9 fF.
+
+So each switching address pin gets its own clkinv_8 at the pin, driven by a
+buf_8 beside it. The buf_8 gives 0.078 to 0.086 ns into the inverter's
+20.4 fF for any input slew from 0.1 to 0.6 ns, and the pin then sees 0.033 to
+0.034 ns. Both cells are instantiated in the wrappers and placed at the
+pins by a script ahead of repair, because repair can only resize the
+clkinv_8, which is already the largest allowed size. The mask pins are tied
+high and do not switch. At the fast and typical corners the pin sees 0.026
+and 0.029 ns.
+
+Long wires
+~~~~~~~~~~
+
+Some routes are long by design, because the macros' pins face away from the
+logic that drives them. We budget them with the flow's layer RC (from the
+technology LEF sheet resistance and the platform's RC settings) and the slow
+Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - R (ohm/um)
+     - C (fF/um)
+     - 0.5 RC of 1 mm (ps)
+     - buf_8 every 400 um (ns/mm)
+     - Slew (ns)
+   * - met2
+     - 0.893
+     - 0.136
+     - 61
+     - 0.83
+     - 0.17
+   * - met3
+     - 0.157
+     - 0.215
+     - 17
+     - 0.97
+     - 0.25
+   * - met4
+     - 0.157
+     - 0.148
+     - 12
+     - 0.82
+     - 0.18
+
+At these lengths the wire's own RC delay is small. What costs is the 150 to
+215 fF per millimetre that the driver must charge, so an x8 buffer every
+400 um keeps the slew under 0.25 ns at about 1 ns/mm, which we use for every
+budget below. A single buf_8 can drive a whole millimetre of met4 in 0.48 ns,
+but with a 0.38 ns slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Length
+     - Estimate (ns)
+     - Slack estimate (ns)
+     - Placed slack
+   * - accumulator loop, read-data register through the add and clear mux
+       round u_accum.u_ram to din0
+     - about 1.0 mm
+     - 5.09 + 0.11 setup
+     - 6.6
+     - *pending*
+   * - delay-line write data, write-data register round the macro to din0
+       (u_delay512 the longest)
+     - up to 1.1 mm
+     - 1.91 + 0.11 setup
+     - 9.8
+     - *pending*
+   * - sample bus, pin register to the capture's write-data register
+     - about 1.3 mm
+     - 2.12 + 0.47 setup
+     - 9.2
+     - *pending*
+   * - accumulator read address, register to the north-side addr1 pins
+       through buf_8 and clkinv_8
+     - about 0.65 mm
+     - 1.85 + 0.11 setup
+     - 9.9
+     - *pending*
+
+The accumulator loop is the one-cycle read-add-write above. Its read-data
+register sits under dout1 on the south side, and the adder's result must go
+round the east or west end of the macro to din0 on the north side. The delay
+lines write through a register at the butterfly, so their wire is a
+register-to-pin path. The sample bus is pipelined, with one register at the
+pins and one at the capture RAMs, and each part fits a cycle easily. The
+accumulator's read address pins that the mirror puts on the north side (four
+bits at x = 414 um in the macro, three on the east edge near the top) are
+reached round the east end. The SRAM input pins use the macros' typical setup
+of 0.103 ns with the 10% derate.
+
+Hold
+~~~~
+
+Hold is checked at the fast corner with 50 ps uncertainty and is fixed with
+buffers alone, because delay cells are not allowed. At the fast corner a
+buf_1 gives 61 ps for 3.75 um\ :sup:`2`, the most delay per area of the
+allowed cells. The limit is 8% of the standard-cell area, which on the
+estimated 0.46 mm\ :sup:`2` of synthesized and scan cells is
+36,950 um\ :sup:`2`, room for about 9,800 buf_1 (or 7,400 buf_2) and about
+600 ns of added delay in all.
+
+We expect far less. A scan flop gives 0.21 ns from clock to Q at the fast
+corner, against a hold requirement of -0.06 to -0.13 ns on its scan input, so
+a scan hop stitched by location needs a buffer only where the local skew
+exceeds about 0.2 ns. The 368 signal inputs of the seven macros have a hold
+requirement of -0.056 ns in the typical view, and their drivers include the
+address buffers and inverters. If each macro input needed three buf_1, that
+would be about 1,100 buffers, 0.9% of the area. A hold repair that asks for
+more than about one buffer per scan flop points at clock skew, and the tree is
+fixed instead (*pending: first route, hold repair*).
+
+
+Throughput
+----------
+
+The wipeoff reads a snapshot word every eight cycles and uses two samples a
+cycle, so 16,384 samples take 8,192 cycles. The FFT takes one sample a cycle,
+four segments of 2,048. The accumulator handles one bin a cycle and updates
+at most 112 per segment. The peak detector needs 112 reads per hypothesis,
+and port 1 is free in at least 7,744 cycles of each. None of them waits for another, so
+a hypothesis costs exactly 8,192 cycles in steady state, and a full search of
+1,022 hypotheses takes 1,022 x 8,192 = 8,372,224 cycles, 102.2 ms at
+81.92 MHz, plus the pipeline latency and the fourteen records. The capture
+before it takes 81,920 cycles (1.0 ms) at the packer's rate.
+
+The workload run of the testbench measures the mean interval between the
+completions of consecutive hypotheses in a sustained search, which the
+limits hold to 8,192 cycles at most, and the search latency
+(*pending: workload run*).
+
+
+FFT length
+----------
+
+FFT_POINTS is the sizing parameter of the block, with the allowed values
+1,024, 2,048 and 4,096. The rule is to take the value whose placed cell count
+is nearest 36,000. The RTL is first synthesized whole at 2,048 points, and
+FFT_POINTS is decided from that count before the outline is fixed. The cost
+per hypothesis is 8,192 cycles at every length, because the segment count
+changes with the length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FFT_POINTS
+     - 1,024
+     - 2,048
+     - 4,096
+   * - segments per hypothesis
+     - 8
+     - 4
+     - 2
+   * - bin width
+     - 8 kHz
+     - 4 kHz
+     - 2 kHz
+   * - stages, nontrivial twiddles
+     - 10, 4
+     - 11, 5
+     - 12, 5
+   * - SRAM delays
+     - 512, 256, 128, 64
+     - 1,024, 512, 256, 128
+     - 2,048, 1,024, 512, 256
+   * - output part width
+     - 14 bits
+     - 15 bits
+     - 16 bits
+   * - sum of segments at 22-bit power
+     - 25 bits
+     - 24 bits
+     - 23 bits
+   * - span of an 8-bin window
+     - 64 kHz
+     - 32 kHz
+     - 16 kHz
+
+Neither alternative is free. At 1,024 points the sum of eight segments needs
+25 bits, so the power would saturate at 21 bits to keep the 24-bit record
+field. At 4,096 points the first two delays (2,048 words of 8 bits and 1,024
+words of 10 bits) need two macros each, nine in all instead of seven. Any
+value other than 2,048 also changes the bin width, the START values of the
+frequency plan and the floorplan, so it is reviewed like any change to this
+plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First synthesis at 2,048 points
+     - Figure
+   * - synthesized cells
+     - *pending: first synthesis*
+   * - projected placed cells
+     - *pending: first synthesis*
+   * - FFT_POINTS chosen
+     - *pending: decided after the first synthesis*
