@@ -1,0 +1,3 @@
+tb/unit/valga_peak_tb.sv
+rtl/valga_peak.sv
+rtl/valga_greater.sv
