@@ -397,9 +397,11 @@ The part widths, as signed integers, after each step are: input 3; stage 1, 4;
 stage 2, 5; first twiddle, 6; stages 3 and 4, 7 and 8; second twiddle, 8;
 stages 5 and 6, 9 and 10; third twiddle, 10; stages 7 and 8, 11 and 12; fourth
 twiddle, 12; stages 9 and 10, 13 and 14; fifth twiddle, 14; stage 11, 15. No
-input of 3-bit samples overflows them. After stage s a part stays within the
-magnitude bound 3 sqrt(2) 2^s plus the accumulated twiddle rounding, and each
-width holds that with a margin of at least 1.8 times.
+input of 3-bit samples overflows them. Up to stage 2 a part is a sum of two or
+four input parts, at most 6 and 12. From the first twiddle on, a part after
+stage s stays within the magnitude bound 3 sqrt(2) 2^s plus the accumulated
+twiddle rounding, and each width holds that with a margin of at least 1.8
+times.
 
 Power and windows
 ~~~~~~~~~~~~~~~~~

@@ -1,0 +1,89 @@
+// Wrapper of the 512 x 32 dual-port SRAM macro
+
+module valga_sram_32x512 #(
+        parameter bit PORT1_USED = 1'b1
+) (
+        input  logic        clk,
+        input  logic        p0_en,
+        input  logic        p0_we,
+        input  logic [8:0]  p0_addr,
+        input  logic [31:0] p0_wdata,
+        output logic [31:0] p0_rdata,
+        input  logic        p1_en,
+        input  logic [8:0]  p1_addr,
+        output logic [31:0] p1_rdata
+);
+
+    localparam int ADDRESS_BITS = 9;
+
+    logic [ADDRESS_BITS-1:0] p0_addr_n;
+    logic [ADDRESS_BITS-1:0] p1_addr_n;
+    logic [ADDRESS_BITS-1:0] p0_addr_sharp;
+    logic [ADDRESS_BITS-1:0] p1_addr_sharp;
+    logic [ADDRESS_BITS-1:0] macro_addr0;
+    logic [ADDRESS_BITS-1:0] macro_addr1;
+
+    assign p0_addr_n = ~p0_addr;
+    assign p1_addr_n = ~p1_addr;
+
+    // Address pin drivers
+    // The address pins allow a 0.04 ns slew. Only a clkinv_8 right at the pin meets it, and
+    // only with a sharp input, so each bit gets a buf_8 and a clkinv_8 side by side.
+    for (genvar i = 0; i < ADDRESS_BITS; i++) begin : u_addr0_buf
+        sky130_fd_sc_hd__buf_8 u_buf (
+            .A(p0_addr_n[i]),
+            .X(p0_addr_sharp[i])
+        );
+    end
+
+    for (genvar i = 0; i < ADDRESS_BITS; i++) begin : u_addr0_inv
+        sky130_fd_sc_hd__clkinv_8 u_inv (
+            .A(p0_addr_sharp[i]),
+            .Y(macro_addr0[i])
+        );
+    end
+
+    // Port 1 drivers
+    // An unused port 1 gets neither drivers nor a clock.
+    logic port1_clk;
+    logic port1_csb;
+
+    if (PORT1_USED) begin : g_port1
+        for (genvar i = 0; i < ADDRESS_BITS; i++) begin : u_addr1_buf
+            sky130_fd_sc_hd__buf_8 u_buf (
+                .A(p1_addr_n[i]),
+                .X(p1_addr_sharp[i])
+            );
+        end
+
+        for (genvar i = 0; i < ADDRESS_BITS; i++) begin : u_addr1_inv
+            sky130_fd_sc_hd__clkinv_8 u_inv (
+                .A(p1_addr_sharp[i]),
+                .Y(macro_addr1[i])
+            );
+        end
+
+        assign port1_clk = clk;
+        assign port1_csb = ~p1_en;
+    end else begin : g_port1_idle
+        assign p1_addr_sharp = '0;
+        assign macro_addr1 = '0;
+        assign port1_clk = 1'b0;
+        assign port1_csb = 1'b1;
+    end
+
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+        .clk0(clk),
+        .csb0(~p0_en),
+        .web0(~p0_we),
+        .wmask0({4{1'b1}}),
+        .addr0(macro_addr0),
+        .din0(p0_wdata),
+        .dout0(p0_rdata),
+        .clk1(port1_clk),
+        .csb1(port1_csb),
+        .addr1(macro_addr1),
+        .dout1(p1_rdata)
+    );
+
+endmodule

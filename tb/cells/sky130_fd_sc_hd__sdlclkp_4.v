@@ -1,0 +1,22 @@
+// Behavioural model of the kit's integrated clock gate with scan enable
+`timescale 1ns/1ps
+
+module sky130_fd_sc_hd__sdlclkp_4 (
+        input  wire CLK,
+        input  wire GATE,
+        input  wire SCE,
+        output wire GCLK
+);
+
+    reg enable_latch;
+
+    // Transparent while the clock is low
+    always @(CLK or GATE or SCE) begin
+        if (!CLK) begin
+            enable_latch = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
