@@ -1,0 +1,8 @@
+# Ahead of the floorplan's timing repair
+
+# The flow applies the don't-use list only from global placement on, but the floorplan step
+# already repairs timing, so the approved subset is set here too
+set_dont_use $::env(DONT_USE_CELLS)
+
+# SRAM address drivers kept as instantiated
+source [file join [file dirname [info script]] sram_drivers.tcl]
