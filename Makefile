@@ -46,10 +46,11 @@ PLACED_DB := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_DEF := $(PLACED_DB).def
 PLACED_NETLIST := $(PLACED_DB).v
 CTS_DB := $(FLOW_RESULTS)/4_cts.odb
+GROUTE_DB := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTED_DB := $(FLOW_RESULTS)/5_route.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place cts route final eq early floorplan-check signoff ci sim clean FORCE
+.PHONY: synth floorplan place cts groute route final picture eq early floorplan-check signoff test sim clean FORCE
 FORCE:
 
 # Content stamps
@@ -128,21 +129,44 @@ $(LAYOUT_DIR)/stamps/cts.sum: $(PLACED_DB) $(LAYOUT_DIR)/placed.pass FORCE
 $(CTS_DB): $(LAYOUT_DIR)/stamps/cts.sum
 	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
 
-route: $(ROUTED_DB)
+# Global routing is judged (overflow, slack) before the detailed router runs
+groute: $(GROUTE_DB)
 
-$(LAYOUT_DIR)/stamps/route.sum: $(CTS_DB) FORCE
+$(LAYOUT_DIR)/stamps/groute.sum: $(CTS_DB) FORCE
 	$(call stamp,$(CTS_DB) $(FLOW_FILES) $(FUNC_SDC),$(FLOW_SETTINGS))
 
+$(GROUTE_DB): $(LAYOUT_DIR)/stamps/groute.sum
+	$(FLOW_MAKE) do-5_1_grt
+
+route: $(ROUTED_DB)
+
+$(LAYOUT_DIR)/stamps/route.sum: $(GROUTE_DB) FORCE
+	$(call stamp,$(GROUTE_DB) $(FLOW_FILES) $(FUNC_SDC),$(FLOW_SETTINGS))
+
 $(ROUTED_DB): $(LAYOUT_DIR)/stamps/route.sum
-	$(FLOW_MAKE) do-route
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FINAL_GDS)
 
 $(LAYOUT_DIR)/stamps/final.sum: $(ROUTED_DB) FORCE
 	$(call stamp,$(ROUTED_DB) $(FLOW_FILES) $(FUNC_SDC),$(FLOW_SETTINGS))
 
+# The stream's technology file is a run-time copy that the flow's own rule makes first. The block's
+# pin shapes are then copied to the drawing datatype, which the kit's decks read.
 $(FINAL_GDS): $(LAYOUT_DIR)/stamps/final.sum
+	$(FLOW_MAKE) $$($(FLOW_MAKE) -s print-KLAYOUT_TECH_FILE | sed 's/^[A-Z_]*: //')
 	$(FLOW_MAKE) do-finish do-gds
+	python3 flow/gds_pins.py $@
+
+# Layout picture
+PICTURE := $(LAYOUT_DIR)/$(TOP).png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(FINAL_GDS) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def PICTURE=$@ \
+	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
 # Equivalence of the placed, scan-stitched netlist with the RTL
 # The scan outputs leave both designs, scan_en is held low, and the check runs in the real folder
@@ -178,11 +202,13 @@ floorplan-check: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
 	    $(foreach lef,$(PLATFORM_LEFS) $(wildcard $(LAYOUT_DIR)/sram/*.lef),--lef $(lef))
 
-signoff: $(FINAL_GDS) $(NETLIST)
-	signoff run signoff/$(TOP).toml
+# The command's verdict first, then the project's own scripts, which run whatever the verdict was
+signoff: $(FINAL_GDS) $(NETLIST) $(FLOORPLAN_DEF)
+	status=0; signoff run signoff/$(TOP).toml || status=1; \
+	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
-ci:
-	bash .ci/run
+test:
+	bash scripts/test.sh
 
 # Bench in the simulator, one run for each entry of the design's run list
 BENCH_RUNS := $(call design_list,["\"" + run + "\"" for run in d["bench"]["plusargs"]])
@@ -198,3 +224,6 @@ sim:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIM_DIR) build/signoff
+
+# Own sign-off scripts
+-include scripts/checks.mk

@@ -582,13 +582,18 @@ def check_scan(report, layout, masters):
                  (" ".join(map(str, lengths)), 100 * spread, 100 * CHAIN_SPREAD, len(chains[-1])))
 
 
+GROUPS = ["settings", "utilization", "macros", "pins", "layers", "scan"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan after scan swap and taps")
     parser.add_argument("--placed", required=True, help="DEF after placement and stitching")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--only", action="append", choices=GROUPS, help="run only this group of checks")
     args = parser.parse_args()
+    groups = set(args.only or GROUPS)
 
     report = Report()
     try:
@@ -599,12 +604,18 @@ def main():
         masters = read_lef(args.lef)
         floorplan = read_def(args.floorplan, masters)
         placed = read_def(args.placed, masters)
-        check_settings(report, settings, placed)
-        check_utilization(report, settings, floorplan, masters)
-        check_macros(report, settings, placed, masters)
-        check_pins(report, placed)
-        check_layers(report, placed)
-        check_scan(report, placed, masters)
+        if "settings" in groups:
+            check_settings(report, settings, placed)
+        if "utilization" in groups:
+            check_utilization(report, settings, floorplan, masters)
+        if "macros" in groups:
+            check_macros(report, settings, placed, masters)
+        if "pins" in groups:
+            check_pins(report, placed)
+        if "layers" in groups:
+            check_layers(report, placed)
+        if "scan" in groups:
+            check_scan(report, placed, masters)
     except (OSError, ParseError, KeyError, ValueError) as error:
         report.check("inputs", False, "%s: %s" % (type(error).__name__, error))
 

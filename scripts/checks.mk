@@ -1,0 +1,96 @@
+# Own sign-off scripts, for the targets that the sign-off command does not measure
+
+# Inputs
+# The routed layout by default. Each can be pointed at an earlier stage, for example
+# make own-checks CHECK_DEF=build/flow/results/sky130hd/valga_acq/base/3_3_place_gp.odb.def
+CHECK_DEF ?= $(FLOW_RESULTS)/6_final.def
+CHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+CHECK_FLOORPLAN_DEF ?= $(FLOW_RESULTS)/2_floorplan.odb.def
+CHECK_SYNTH_NETLIST ?= $(NETLIST)
+CHECK_DIR := build/checks
+
+# Kit views
+CHECK_KIT := $(PDK_ROOT)/sky130A/libs.ref
+CHECK_CELL_LEF := $(CHECK_KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+CHECK_MACRO_LEFS := $(foreach macro,$(MACROS),$(CHECK_KIT)/sky130_sram_macros/lef/$(macro).lef)
+CHECK_CELL_MODELS := $(CHECK_KIT)/sky130_fd_sc_hd/verilog/primitives.v $(CHECK_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+CHECK_LEFS := $(foreach lef,$(CHECK_CELL_LEF) $(CHECK_MACRO_LEFS),--lef $(lef))
+
+# Chains 0 to 6 shift on core_clk and chain 7 on host_clk
+SCAN_CLOCKS := core_clk,core_clk,core_clk,core_clk,core_clk,core_clk,core_clk,host_clk
+
+OWN_CHECKS := utilization outline layers pin_order approved_cells hold_buffer_area scan_flush reset_unknowns
+
+.PHONY: own-checks $(addprefix own-check-,$(OWN_CHECKS))
+
+# Every check runs, each into its own log, and the target fails if any failed
+own-checks:
+	@mkdir -p $(CHECK_DIR)
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    log=$(CHECK_DIR)/$$check.log; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory own-check-$$check > $$log 2>&1; then \
+	        passed=$$((passed + 1)); verdict=PASS; else failed=$$((failed + 1)); verdict=FAIL; fi; \
+	    echo "$$verdict $$check, $$(( $$(date +%s) - start )) s"; \
+	    grep -v -e 'warning' -e '^make' $$log | tail -n 20 | sed 's/^/    /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Floorplan targets, by the floorplan check
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(CHECK_FLOORPLAN_DEF) \
+	--placed $(CHECK_DEF) $(CHECK_LEFS)
+
+own-check-utilization:
+	@$(FLOORPLAN_CHECK) --only utilization
+
+own-check-outline:
+	@$(FLOORPLAN_CHECK) --only settings
+
+own-check-layers:
+	@$(FLOORPLAN_CHECK) --only layers
+
+own-check-pin_order:
+	@$(FLOORPLAN_CHECK) --only pins
+
+# Approved cells
+# The subset holds from synthesis on, so the synthesized netlist is held to it too.
+own-check-approved_cells:
+	@python3 scripts/check_cells.py --liberty $(CELL_LIB) --lef $(CHECK_CELL_LEF) \
+	    $(foreach macro,$(MACROS),--macro $(macro)) $(CHECK_SYNTH_NETLIST) $(CHECK_NETLIST) $(CHECK_DEF)
+
+# Hold buffers
+own-check-hold_buffer_area:
+	@python3 scripts/check_hold_area.py --def $(CHECK_DEF) $(CHECK_LEFS)
+
+# Scan shift through every chain
+# The SRAMs are outside every chain, so the shift runs with port shells in their place. Their
+# models would otherwise flag the port collisions that random shift data makes at their pins.
+own-check-scan_flush:
+	@rm -rf $(CHECK_DIR)/scan && mkdir -p $(CHECK_DIR)/scan
+	@python3 scripts/scan_chains.py --netlist $(CHECK_NETLIST) --top $(TOP) --liberty $(CELL_LIB) \
+	    $(foreach lef,$(CHECK_MACRO_LEFS),--lef $(lef)) --clocks $(SCAN_CLOCKS) \
+	    --include $(CHECK_DIR)/scan/chains.svh --shells $(CHECK_DIR)/scan/shells.v
+	@printf '%s\n' +incdir+$(CHECK_DIR)/scan +define+FUNCTIONAL +define+UNIT_DELAY= $(CHECK_CELL_MODELS) \
+	    $(CHECK_DIR)/scan/shells.v $(CHECK_NETLIST) scripts/scan_flush_tb.sv > $(CHECK_DIR)/scan/files.f
+	@timeout 600 $(call sim_run,$(CHECK_DIR)/scan/files.f,scan_flush_tb,,$(CHECK_DIR)/scan/sim.log) \
+	    || { grep -v warning $(CHECK_DIR)/scan/sim.log | tail -n 20; exit 1; }
+	@grep -e '^chain' -e '^SCAN' $(CHECK_DIR)/scan/sim.log
+	@grep -qx 'SCAN PASS' $(CHECK_DIR)/scan/sim.log
+
+# Four-state reset, on the RTL and on the netlist
+# Both start from X, take both resets for the specification's minimum length, make a few
+# register accesses and run a search of one hypothesis.
+own-check-reset_unknowns:
+	@rm -rf $(CHECK_DIR)/reset && mkdir -p $(CHECK_DIR)/reset
+	@printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(CHECK_CELL_MODELS) $(wildcard model/sram/*.v) \
+	    $(RTL) scripts/reset_tb.sv > $(CHECK_DIR)/reset/rtl.f
+	@printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(CHECK_CELL_MODELS) $(wildcard model/sram/*.v) \
+	    $(CHECK_NETLIST) scripts/reset_tb.sv > $(CHECK_DIR)/reset/netlist.f
+	@for design in rtl netlist; do \
+	    log=$(CHECK_DIR)/reset/$$design.log; \
+	    timeout 600 $(call sim_run,$(CHECK_DIR)/reset/$$design.f,reset_tb,,$$log) \
+	        || { grep -v warning $$log | tail -n 20; exit 1; }; \
+	    grep -qx 'RESET PASS' $$log || { grep -v warning $$log | tail -n 20; exit 1; }; \
+	    echo "$$design: $$(grep 'unknown values' $$log)"; \
+	done

@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# Checks of every landing: sign-off's function checks, the model, and the flow to global placement
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@"; then
+        echo "pass  $name ($((SECONDS - start)) s)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL  $name ($((SECONDS - start)) s)"
+        failed=$((failed + 1))
+    fi
+}
+
+step "sign-off lock, design, bench and mutants" signoff run signoff/valga_acq.toml --only lock,design,bench,mutants
+step "model self-check" python3 model/test_model.py
+step "synthesis" make synth
+step "layout to global placement" make place
+step "equivalence of the placed netlist" make eq
+step "early sign-off on the placed design" make early
+step "floorplan and scan targets" make floorplan-check
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
