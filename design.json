@@ -31,20 +31,54 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 12.207, "target_ns": 12.207},
-    {"port": "host_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 12.207,
+      "target_ns": 12.207
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "host_rst_n", "active": "low", "sync": false}
+    {
+      "port": "host_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "valga_acq_tb",
-    "files": ["tb/valga_model_pkg.sv", "tb/valga_acq_tb.sv"],
+    "files": [
+      "tb/valga_model_pkg.sv",
+      "tb/valga_acq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cases +cases=strong:image +sink=ready",
+      "+test=cases +cases=overlap:bankedge +sink=toggle",
+      "+test=cases +cases=wrap:second:noise +sink=random +seed=3",
+      "+test=capture +sink=follow +seed=2",
+      "+test=registers +sink=random +seed=9",
+      "+test=reset_core +seed=4",
+      "+test=reset_host +seed=5",
+      "+test=reset_sweep +seed=6",
+      "+test=random_reset +seed=7",
+      "+test=random_reset +seed=8 +rounds=4"
+    ],
+    "seconds": 40
   },
   "spec": "doc/interface.rst",
   "model": "model/valga_model.py",
@@ -56,8 +90,14 @@
   "platform": "sky130hd",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/valga_acq.func.sdc", "constraints/valga_acq.scan.sdc"]
+    "sdc": [
+      "constraints/valga_acq.func.sdc",
+      "constraints/valga_acq.scan.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
