@@ -26,7 +26,7 @@ RTL := $(call design_list,d["files"])
 BENCH := $(call design_list,d["bench"]["files"])
 BENCH_TOP := $(call design_list,[d["bench"]["top"]])
 FUNC_SDC := constraints/$(TOP).func.sdc
-FLOW_FILES := $(filter-out flow/check_placed.tcl flow/drop_ports.py,$(shell find flow -type f -not -path '*/__pycache__/*' | sort))
+FLOW_FILES := $(filter-out flow/check_placed.tcl flow/drop_ports.py flow/gds_pins.py flow/picture.tcl,$(shell find flow -type f -not -path '*/__pycache__/*' | sort))
 
 # Port-only modules for units that are not written yet, named on the command line while the RTL grows
 SYNTH_STUBS ?=
@@ -149,7 +149,7 @@ $(ROUTED_DB): $(LAYOUT_DIR)/stamps/route.sum
 final: $(FINAL_GDS)
 
 $(LAYOUT_DIR)/stamps/final.sum: $(ROUTED_DB) FORCE
-	$(call stamp,$(ROUTED_DB) $(FLOW_FILES) $(FUNC_SDC),$(FLOW_SETTINGS))
+	$(call stamp,$(ROUTED_DB) $(FLOW_FILES) flow/gds_pins.py $(FUNC_SDC),$(FLOW_SETTINGS))
 
 # The stream's technology file is a run-time copy that the flow's own rule makes first. The block's
 # pin shapes are then copied to the drawing datatype, which the kit's decks read.

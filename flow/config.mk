@@ -13,14 +13,16 @@ endif
 # Results under build/, never in the checkout
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow
 
-# Four threads, fixed, so that run times and results compare from run to run
-export NUM_CORES = 4
+# Eight threads, fixed, so that run times and results compare from run to run
+export NUM_CORES = 8
 
 # Inputs
 # Synthesis runs outside the flow. The flow copies this netlist in place of its own synthesis.
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/valga_acq.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/valga_acq.func.sdc
+# The flow drops SDC_FILE after synthesis, and the clock tree step reads the constraints again
+export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # The functional SDC leaves scan_en free and gives the scan ports their shift budgets under this
 # flag, so that shift paths get setup and hold repair beside the functional ones
@@ -123,3 +125,48 @@ export GPL_TIMING_DRIVEN = 1
 # Routability-driven placement inflates cells across the whole die. The SRAM channels are guarded by
 # soft blockages instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Padding for tie cells at every legalization
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/cell_padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/cell_padding.tcl
+
+# Clock tree
+# One tree from each clock port, built from the approved clock buffers alone. The two clock gates
+# head their branches, and the tree builder balances each gated branch, SRAM clock pins included,
+# against the free registers; POST_CTS_TCL prints the arrival by branch. The stock repair after the
+# tree is skipped, and POST_CTS_TCL repairs timing once the port budgets follow the tree.
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Timing repair
+# Hold is repaired with buffers at both corners. The margin covers the change from estimated to
+# extracted wires, which took about 20 ps of it at the fast corner.
+export HOLD_SLACK_MARGIN = 0.12
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+# Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a ratio margin, in place of the stock pass
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Filler cells and metal fill
+export USE_FILL = 1
+
+# GDS layer map
+# The platform's technology file maps no layer for metal fill, so the stream would put the fill of
+# each metal on a layer of its own. A run-time copy maps met1 to met5 fill to the kit's fill
+# datatype 28.
+KLAYOUT_DIR := $(WORK_HOME)/klayout
+override export KLAYOUT_TECH_FILE := $(KLAYOUT_DIR)/sky130hd.lyt
+
+$(KLAYOUT_DIR)/sky130hd.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(@D)
+	sed -e "s|'met1.pin : 68/16'|'met1.FILL : 68/28';&|" \
+	    -e "s|'met2.pin : 69/16'|'met2.FILL : 69/28';&|" \
+	    -e "s|'met3.pin : 70/16'|'met3.FILL : 70/28';&|" \
+	    -e "s|'met4.pin : 71/16'|'met4.FILL : 71/28';&|" \
+	    -e "s|'met5.pin : 72/16'|'met5.FILL : 72/28';&|" \
+	    -e "s|<base-path>.*</base-path>|<base-path>$(FLOW_HOME)/platforms/sky130hd/</base-path>|" $< > $@.tmp
+	test $$(grep -o "met[1-5].FILL : [67][0-9]/28" $@.tmp | sort -u | wc -l) -eq 5
+	mv $@.tmp $@

@@ -14,6 +14,7 @@ set band_height 10.88
 set tree_fanout 24
 set tree_buffer [$db findMaster sky130_fd_sc_hd__buf_4]
 set gate_master [$db findMaster sky130_fd_sc_hd__and2_2]
+set port_buffer [$db findMaster sky130_fd_sc_hd__buf_2]
 
 proc port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
@@ -215,11 +216,20 @@ foreach flops $chains {
   }
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect [$last getNet]
-  [$gate findITerm X] connect $output
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $gated
   set pin [[lindex [$output getBTerms] 0] getBBox]
-  $gate setLocation [$pin xMin] [expr {[$die yMin] + round(10 * $dbu)}]
+  $gate setLocation [$pin xMin] [expr {[$die yMin] + round(15 * $dbu)}]
   $gate setPlacementStatus PLACED
   lappend gates $gate
+
+  # Port buffer, kept from repair, which would take it out where the port's budget is loose
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [$pin xMin] [expr {[$die yMin] + round(8 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 
   utl::info FLW 934 "Chain $chain: [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]."
   incr chain

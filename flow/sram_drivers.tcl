@@ -1,10 +1,12 @@
 # Address drivers at the SRAM pins
 
-# The SRAM address pins allow 0.04 ns of slew, which an x8 inverter meets only within a few microns
-# of the pin. Each clkinv_8 of the wrappers is placed at the keep-out edge facing its pin, on a free
-# legal site, and fixed. The script runs twice. Before the floorplan's timing repair it only marks
-# the drivers and their output nets as untouchable, since that repair would resize them. After
-# the taps, with the macros in place, it places them.
+# The SRAM address pins allow 0.04 ns of slew, measured from 10 to 90%, which is 0.030 ns in the
+# cells' measure from 20 to 80%. The strongest approved inverter only comes near that within a few
+# microns of the pin and with a sharp input. Each clkinv_8 of the wrappers is placed at the keep-out edge
+# facing its pin, on a free legal site, and fixed, and the buf_8 that feeds it goes right beside it.
+# The script runs twice. Before the floorplan's timing repair it only marks the pairs and the nets
+# between them and the macro as untouchable, since repair would shrink the buffers and move them
+# off to the logic. After the taps, with the macros in place, it places them.
 
 set block [ord::get_db_block]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
@@ -21,9 +23,24 @@ foreach inst [$block getInsts] {
 if {[llength $drivers] == 0} {
   utl::error FLW 920 "No SRAM address drivers found."
 }
+set feeders [dict create]
 foreach inst $drivers {
   $inst setDoNotTouch 1
   [[$inst findITerm Y] getNet] setDoNotTouch 1
+  set input [[$inst findITerm A] getNet]
+  set feeder {}
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feeder [$iterm getInst]
+    }
+  }
+  set name [string map {\\ {} / .} [expr {$feeder eq {} ? {} : [$feeder getName]}]]
+  if {![regexp {\.u_addr[01]_buf\[[0-9]+\]\.u_buf$} $name]} {
+    utl::error FLW 926 "[$inst getName] is not fed by its wrapper's address buffer."
+  }
+  $feeder setDoNotTouch 1
+  $input setDoNotTouch 1
+  dict set feeders $inst $feeder
 }
 
 set placed_macros 0
@@ -33,7 +50,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$placed_macros == 0} {
-  utl::info FLW 925 "[llength $drivers] SRAM address drivers kept from repair."
+  utl::info FLW 925 "[llength $drivers] SRAM address drivers and their buffers kept from repair."
   return
 }
 
@@ -110,6 +127,29 @@ proc nearest_row_y {target rows direction} {
   return $best
 }
 
+proc free_spot {x y width height step side rows taken} {
+  # Along the edge first, then one cell further out
+  lassign $step step_x step_y
+  set out_x [expr {$side eq "west" ? -$width : ($side eq "east" ? $width : 0)}]
+  set out_y [expr {$side eq "south" ? -$height : ($side eq "north" ? $height : 0)}]
+  for {set ring 0} {$ring < 4} {incr ring} {
+    for {set k 0} {$k < 81} {incr k} {
+      set offset [expr {(($k + 1) / 2) * ($k % 2 ? 1 : -1)}]
+      set try_x [expr {$x + $offset * $step_x + $ring * $out_x}]
+      set try_y [expr {$y + $offset * $step_y + $ring * $out_y}]
+      set try_x [snap_to_row $try_x $try_y $width $rows]
+      if {$try_x eq {}} {
+        continue
+      }
+      set row [fits $try_x $try_y $width $height $rows $taken]
+      if {$row ne {}} {
+        return [list $try_x $try_y [lindex $row 3]]
+      }
+    }
+  }
+  return {}
+}
+
 set farthest 0.0
 foreach inst $drivers {
   set output [$inst findITerm Y]
@@ -169,35 +209,42 @@ foreach inst $drivers {
     utl::error FLW 922 "No row near the $side pin of [[$pin getInst] getName] for [$inst getName]."
   }
 
-  # Along the edge first, then one cell further out
-  set spot {}
-  lassign $step step_x step_y
-  set out_x [expr {$side eq "west" ? -$width : ($side eq "east" ? $width : 0)}]
-  set out_y [expr {$side eq "south" ? -$height : ($side eq "north" ? $height : 0)}]
-  for {set ring 0} {$ring < 4 && $spot eq {}} {incr ring} {
-    for {set k 0} {$k < 81 && $spot eq {}} {incr k} {
-      set offset [expr {(($k + 1) / 2) * ($k % 2 ? 1 : -1)}]
-      set try_x [expr {$x + $offset * $step_x + $ring * $out_x}]
-      set try_y [expr {$y + $offset * $step_y + $ring * $out_y}]
-      set try_x [snap_to_row $try_x $try_y $width $rows]
-      if {$try_x eq {}} {
-        continue
-      }
-      set row [fits $try_x $try_y $width $height $rows $taken]
-      if {$row ne {}} {
-        set spot [list $try_x $try_y [lindex $row 3]]
-      }
-    }
-  }
+  set spot [free_spot $x $y $width $height $step $side $rows $taken]
   if {$spot eq {}} {
     utl::error FLW 923 "No free site near the $side pin of [[$pin getInst] getName] for [$inst getName]."
   }
-
   lassign $spot x y orient
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+
+  # Buffer right behind the inverter, away from the macro, so that the inverters keep the places
+  # along the edge nearest their pins
+  set feeder [dict get $feeders $inst]
+  set feeder_width [[$feeder getMaster] getWidth]
+  set start_y $y
+  switch $side {
+    west { set start_x [expr {$x - $feeder_width}] }
+    east { set start_x [expr {$x + $width}] }
+    south {
+      set start_x $x
+      set start_y [expr {$y - $height}]
+    }
+    north {
+      set start_x $x
+      set start_y [expr {$y + $height}]
+    }
+  }
+  set spot [free_spot $start_x $start_y $feeder_width $height [list $site_width 0] $side $rows $taken]
+  if {$spot eq {}} {
+    utl::error FLW 927 "No free site beside [$inst getName] for [$feeder getName]."
+  }
+  lassign $spot feeder_x feeder_y orient
+  $feeder setOrient $orient
+  $feeder setLocation $feeder_x $feeder_y
+  $feeder setPlacementStatus FIRM
+  lappend taken [list $feeder_x $feeder_y [expr {$feeder_x + $feeder_width}] [expr {$feeder_y + $height}]]
 
   set output_box [$output getBBox]
   set reach [microns [expr {abs(([$output_box xMin] + [$output_box xMax]) / 2 - $pin_x) \
@@ -205,5 +252,5 @@ foreach inst $drivers {
   set farthest [expr {max($farthest, $reach)}]
 }
 
-utl::info FLW 924 [format "%d SRAM address drivers placed, at most %.1f um from their pins." \
+utl::info FLW 924 [format "%d SRAM address drivers and their buffers placed, at most %.1f um from their pins." \
   [llength $drivers] $farthest]

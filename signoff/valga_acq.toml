@@ -81,40 +81,40 @@ reason = "test_mode bypasses the reset synchronizers, so the pins reach every fl
 
 # Power
 # The block's supply pins are its met5 straps, fed at both ends where the chip grid continues. Each
-# strap gets one point at the west and one at the east edge of the die. The straps are 3.2 um wide
-# at a pitch of 110.4 um, the first VDD strap centred 34.64 um above the south edge and each VSS
-# strap 55.2 um above its VDD strap.
+# strap gets one point at the west and one at the east edge of the die, on its pin. The straps are
+# 3.2 um wide at a pitch of 108.8 um, the first VSS strap centred 32.64 um above the south edge and
+# each VDD strap 54.4 um above a VSS strap.
 [power]
 sources.VDD = [
-    ["met5", 1.6, 34.64], ["met5", 2990.4, 34.64],
-    ["met5", 1.6, 145.04], ["met5", 2990.4, 145.04],
-    ["met5", 1.6, 255.44], ["met5", 2990.4, 255.44],
-    ["met5", 1.6, 365.84], ["met5", 2990.4, 365.84],
-    ["met5", 1.6, 476.24], ["met5", 2990.4, 476.24],
-    ["met5", 1.6, 586.64], ["met5", 2990.4, 586.64],
-    ["met5", 1.6, 697.04], ["met5", 2990.4, 697.04],
-    ["met5", 1.6, 807.44], ["met5", 2990.4, 807.44],
-    ["met5", 1.6, 917.84], ["met5", 2990.4, 917.84],
-    ["met5", 1.6, 1028.24], ["met5", 2990.4, 1028.24],
-    ["met5", 1.6, 1138.64], ["met5", 2990.4, 1138.64],
-    ["met5", 1.6, 1249.04], ["met5", 2990.4, 1249.04],
-    ["met5", 1.6, 1359.44], ["met5", 2990.4, 1359.44],
-    ["met5", 1.6, 1469.84], ["met5", 2990.4, 1469.84]
+    ["met5", 0.8, 87.04], ["met5", 2985.76, 87.04],
+    ["met5", 0.8, 195.84], ["met5", 2985.76, 195.84],
+    ["met5", 0.8, 304.64], ["met5", 2985.76, 304.64],
+    ["met5", 0.8, 413.44], ["met5", 2985.76, 413.44],
+    ["met5", 0.8, 522.24], ["met5", 2985.76, 522.24],
+    ["met5", 0.8, 631.04], ["met5", 2985.76, 631.04],
+    ["met5", 0.8, 739.84], ["met5", 2985.76, 739.84],
+    ["met5", 0.8, 848.64], ["met5", 2985.76, 848.64],
+    ["met5", 0.8, 957.44], ["met5", 2985.76, 957.44],
+    ["met5", 0.8, 1066.24], ["met5", 2985.76, 1066.24],
+    ["met5", 0.8, 1175.04], ["met5", 2985.76, 1175.04],
+    ["met5", 0.8, 1283.84], ["met5", 2985.76, 1283.84],
+    ["met5", 0.8, 1392.64], ["met5", 2985.76, 1392.64]
 ]
 sources.VSS = [
-    ["met5", 1.6, 89.84], ["met5", 2990.4, 89.84],
-    ["met5", 1.6, 200.24], ["met5", 2990.4, 200.24],
-    ["met5", 1.6, 310.64], ["met5", 2990.4, 310.64],
-    ["met5", 1.6, 421.04], ["met5", 2990.4, 421.04],
-    ["met5", 1.6, 531.44], ["met5", 2990.4, 531.44],
-    ["met5", 1.6, 641.84], ["met5", 2990.4, 641.84],
-    ["met5", 1.6, 752.24], ["met5", 2990.4, 752.24],
-    ["met5", 1.6, 862.64], ["met5", 2990.4, 862.64],
-    ["met5", 1.6, 973.04], ["met5", 2990.4, 973.04],
-    ["met5", 1.6, 1083.44], ["met5", 2990.4, 1083.44],
-    ["met5", 1.6, 1193.84], ["met5", 2990.4, 1193.84],
-    ["met5", 1.6, 1304.24], ["met5", 2990.4, 1304.24],
-    ["met5", 1.6, 1414.64], ["met5", 2990.4, 1414.64]
+    ["met5", 0.8, 32.64], ["met5", 2985.76, 32.64],
+    ["met5", 0.8, 141.44], ["met5", 2985.76, 141.44],
+    ["met5", 0.8, 250.24], ["met5", 2985.76, 250.24],
+    ["met5", 0.8, 359.04], ["met5", 2985.76, 359.04],
+    ["met5", 0.8, 467.84], ["met5", 2985.76, 467.84],
+    ["met5", 0.8, 576.64], ["met5", 2985.76, 576.64],
+    ["met5", 0.8, 685.44], ["met5", 2985.76, 685.44],
+    ["met5", 0.8, 794.24], ["met5", 2985.76, 794.24],
+    ["met5", 0.8, 903.04], ["met5", 2985.76, 903.04],
+    ["met5", 0.8, 1011.84], ["met5", 2985.76, 1011.84],
+    ["met5", 0.8, 1120.64], ["met5", 2985.76, 1120.64],
+    ["met5", 0.8, 1229.44], ["met5", 2985.76, 1229.44],
+    ["met5", 0.8, 1338.24], ["met5", 2985.76, 1338.24],
+    ["met5", 0.8, 1447.04], ["met5", 2985.76, 1447.04]
 ]
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 4.0
 macro_mw.sky130_sram_1kbyte_1rw1r_8x1024_8 = 4.0
