@@ -31,3 +31,19 @@ this table.
      - 0 (trial global route)
      - not routed
      - 46.06% of 4.40 mm2
+   * - `route-01 <route-01.rst>`_ run 6
+     - GDS
+     - +1.463 (ss)
+     - 0
+     - +0.105 (ff)
+     - 0
+     - 0
+     - 376,119 um2 of cells, 24,961 cells, 46.6%
+   * - `signoff-01 <signoff-01.rst>`_
+     - whole sign-off, OPEN
+     - +1.463 (ss)
+     - 0
+     - +0.105 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 376,119 um2 of cells

@@ -19,7 +19,7 @@ step() {
     fi
 }
 
-step "sign-off lock, design, bench and mutants" signoff run signoff/valga_acq.toml --only lock,design,bench,mutants
+step "sign-off lock, design, bench, coverage and mutants" signoff run signoff/valga_acq.toml --only lock,design,bench,coverage,mutants
 step "model self-check" python3 model/test_model.py
 step "synthesis" make synth
 step "layout to global placement" make place
