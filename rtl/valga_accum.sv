@@ -36,10 +36,28 @@ module valga_accum (
     logic [9:0] hypotheses_left;
     logic       segment_end;
     logic       hypothesis_end;
+    logic [10:0] position_next;
+    logic [9:0] hypotheses_left_next;
 
     assign take = in_valid & active;
     assign segment_end = position == 11'd2047;
     assign hypothesis_end = segment_end & (segment == 2'd3);
+
+    valga_prefix_adder #(
+        .WIDTH (11)
+    ) u_position_increment (
+        .a   (position),
+        .b   (11'd1),
+        .sum (position_next)
+    );
+
+    valga_prefix_adder #(
+        .WIDTH (10)
+    ) u_hypotheses_decrement (
+        .a   (hypotheses_left),
+        .b   (10'h3FF),
+        .sum (hypotheses_left_next)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -55,13 +73,13 @@ module valga_accum (
             bank <= 1'b0;
             hypotheses_left <= count;
         end else if (take) begin
-            position <= position + 11'd1;
+            position <= position_next;
             if (segment_end) begin
                 segment <= segment + 2'd1;
             end
             if (hypothesis_end) begin
                 bank <= ~bank;
-                hypotheses_left <= hypotheses_left - 10'd1;
+                hypotheses_left <= hypotheses_left_next;
                 if (hypotheses_left == '0) begin
                     active <= 1'b0;
                 end
@@ -123,9 +141,27 @@ module valga_accum (
     logic [10:0] s2_re;
     logic [10:0] s2_im;
     logic        s2_over;
+    logic [14:0] re_negated;
+    logic [14:0] im_negated;
 
-    assign re_magnitude = s1_re[14] ? 15'(-s1_re) : 15'(s1_re);
-    assign im_magnitude = s1_im[14] ? 15'(-s1_im) : 15'(s1_im);
+    valga_prefix_adder #(
+        .WIDTH (15)
+    ) u_re_negate (
+        .a   (~s1_re),
+        .b   (15'd1),
+        .sum (re_negated)
+    );
+
+    valga_prefix_adder #(
+        .WIDTH (15)
+    ) u_im_negate (
+        .a   (~s1_im),
+        .b   (15'd1),
+        .sum (im_negated)
+    );
+
+    assign re_magnitude = s1_re[14] ? re_negated : 15'(s1_re);
+    assign im_magnitude = s1_im[14] ? im_negated : 15'(s1_im);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -219,6 +255,7 @@ module valga_accum (
     logic [3:0]    owner_slot;
     logic [2:0]    owner_offset;
     logic [10:0]   request_start;
+    logic [10:0]   request_bin;
     logic [10:0]   start_table [16];
 
     // Slot numbers 14 and 15 are never requested
@@ -236,6 +273,14 @@ module valga_accum (
     assign queue_bin_advance = queue_bin_valid & (~queue_word_valid | service_issue);
     assign rd_ack = rd_req & (~queue_bin_valid | queue_bin_advance);
     assign request_start = start_table[rd_slot];
+
+    valga_prefix_adder #(
+        .WIDTH (11)
+    ) u_request_bin (
+        .a   (request_start),
+        .b   (11'(rd_offset)),
+        .sum (request_bin)
+    );
 
     valga_slot_match u_service_match (
         .bin        (queue_bin),
@@ -260,7 +305,7 @@ module valga_accum (
 
     always_ff @(posedge clk) begin
         if (rd_ack) begin
-            queue_bin <= request_start + 11'(rd_offset);
+            queue_bin <= request_bin;
         end
         if (queue_bin_advance) begin
             queue_word <= {completed_bank, owner_slot, owner_offset};

@@ -61,9 +61,18 @@ module valga_capture (
     assign smp_ready = ready_q;
 
     // Capture window
-    logic store;
+    logic       store;
+    logic [9:0] word_count_next;
 
     assign store = active_q && word_valid_q;
+
+    valga_prefix_adder #(
+        .WIDTH (10)
+    ) u_word_increment (
+        .a   (word_count_q),
+        .b   (10'd1),
+        .sum (word_count_next)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -79,7 +88,7 @@ module valga_capture (
                 active_q     <= 1'b1;
                 word_count_q <= 10'd0;
             end else if (store) begin
-                word_count_q <= word_count_q + 10'd1;
+                word_count_q <= word_count_next;
 
                 if (&word_count_q) begin
                     active_q <= 1'b0;

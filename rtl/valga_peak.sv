@@ -104,8 +104,26 @@ module valga_peak (
     logic       send_start;
     logic [9:0] index;
     logic [9:0] phase;
+    logic [9:0] index_next;
+    logic [9:0] phase_next;
 
     assign send_start = update_last & (index == count);
+
+    valga_prefix_adder #(
+        .WIDTH (10)
+    ) u_index_increment (
+        .a   (index),
+        .b   (10'd1),
+        .sum (index_next)
+    );
+
+    valga_prefix_adder #(
+        .WIDTH (10)
+    ) u_phase_increment (
+        .a   (phase),
+        .b   (10'd1),
+        .sum (phase_next)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -115,8 +133,8 @@ module valga_peak (
             index <= '0;
             phase <= first;
         end else if (update_last) begin
-            index <= index + 10'd1;
-            phase <= (phase == PHASE_LAST) ? 10'd0 : phase + 10'd1;
+            index <= index_next;
+            phase <= (phase == PHASE_LAST) ? 10'd0 : phase_next;
         end
     end
 

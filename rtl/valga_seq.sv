@@ -130,6 +130,16 @@ module valga_seq (
     end
 
     // Snapshot, done and progress
+    logic [10:0] progress_next;
+
+    valga_prefix_adder #(
+        .WIDTH (11)
+    ) u_progress_increment (
+        .a   (st_progress),
+        .b   (11'd1),
+        .sum (progress_next)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             st_snapshot <= 1'b0;
@@ -145,7 +155,7 @@ module valga_seq (
                 st_progress <= 11'd0;
             end else if (state_q == SEARCH) begin
                 if (sums_ready) begin
-                    st_progress <= st_progress + 11'd1;
+                    st_progress <= progress_next;
                 end
 
                 if (results_done) begin

@@ -53,9 +53,36 @@ module valga_wipeoff (
     endfunction
 
     // Setup and hypothesis counting
-    logic last_pair;
+    logic        last_pair;
+    logic [8:0]  setup_count_next;
+    logic [12:0] pair_next;
+    logic [9:0]  hypotheses_left_next;
 
     assign last_pair = &pair_q;
+
+    valga_prefix_adder #(
+        .WIDTH (9)
+    ) u_setup_increment (
+        .a   (setup_count_q),
+        .b   (9'd1),
+        .sum (setup_count_next)
+    );
+
+    valga_prefix_adder #(
+        .WIDTH (13)
+    ) u_pair_increment (
+        .a   (pair_q),
+        .b   (13'd1),
+        .sum (pair_next)
+    );
+
+    valga_prefix_adder #(
+        .WIDTH (10)
+    ) u_hypotheses_decrement (
+        .a   (hypotheses_left_q),
+        .b   (10'h3FF),
+        .sum (hypotheses_left_next)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -74,7 +101,7 @@ module valga_wipeoff (
             hypotheses_left_q    <= count;
         end else begin
             if (setup_q) begin
-                setup_count_q <= setup_count_q + 9'd1;
+                setup_count_q <= setup_count_next;
 
                 if (setup_count_q == jump_steps_q) begin
                     jump_active_q <= 1'b0;
@@ -87,13 +114,13 @@ module valga_wipeoff (
             end
 
             if (stream_q) begin
-                pair_q <= pair_q + 13'd1;
+                pair_q <= pair_next;
 
                 if (last_pair) begin
                     if (hypotheses_left_q == 10'd0) begin
                         stream_q <= 1'b0;
                     end else begin
-                        hypotheses_left_q <= hypotheses_left_q - 10'd1;
+                        hypotheses_left_q <= hypotheses_left_next;
                     end
                 end
             end
@@ -168,13 +195,23 @@ module valga_wipeoff (
     end
 
     // Adding 511 is a decrement of the low part with a carry into the high part
+    logic [8:0] phase_low_next;
+
+    valga_prefix_adder #(
+        .WIDTH (9)
+    ) u_phase_low_decrement (
+        .a   (phase_low_q),
+        .b   (9'h1FF),
+        .sum (phase_low_next)
+    );
+
     always_ff @(posedge clk) begin
         if (next_valid && next_first) begin
             phase_high_q <= {parity_q, 3'd0};
             phase_low_q  <= 9'd0;
             lfsr_q       <= start_state_q;
         end else if (pair_valid_q) begin
-            phase_low_q <= phase_low_q - 9'd1;
+            phase_low_q <= phase_low_next;
 
             if (|phase_low_q) begin
                 phase_high_q <= phase_high_q + 4'd1;

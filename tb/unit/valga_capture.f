@@ -1,4 +1,5 @@
 tb/unit/valga_capture_tb.sv
+rtl/valga_prefix_adder.sv
 rtl/valga_sram_32x512.sv
 rtl/valga_capture.sv
 model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v

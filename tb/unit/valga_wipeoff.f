@@ -1,4 +1,5 @@
 tb/unit/valga_wipeoff_tb.sv
+rtl/valga_prefix_adder.sv
 rtl/valga_sram_32x512.sv
 rtl/valga_capture.sv
 rtl/valga_wipeoff.sv
