@@ -6,9 +6,28 @@ that shows it, its severity, its fix and what covers it now. Rows R1 to R16
 were found before design work began, and rows P1 to P4 in a later reading of
 the plan. Each fix is part of the plan or of the interface specification.
 
-Bench runs are named by their plusargs (``test=``, ``cases=``, ``sink=``).
-The last column follows the testbench's runs as they stand and will be
-brought up to date when the list of runs is final.
+The last column names the bench runs, the sign-off checks and the run
+records that cover each row. Bench runs are named by their plusargs
+(``test=``, ``cases=``, ``sink=``). The final bench has eleven runs:
+
+- ``test=workload``
+- ``test=cases cases=strong:image sink=ready``
+- ``test=cases cases=overlap:bankedge sink=toggle``
+- ``test=cases cases=wrap:second:noise sink=random``
+- ``test=capture sink=follow``
+- ``test=registers sink=random``
+- ``test=reset_core``
+- ``test=reset_host``
+- ``test=reset_sweep``
+- ``test=random_reset``, twice with different seeds
+
+All eleven pass on the RTL in the sign-off bench check (bench-01,
+signoff-01), and the sign-off gatesim check runs the bench on the synthesized
+and the final netlist (signoff-01). Every run compares each record with the
+reference model and checks the stream rules of the interface specification.
+Sign-off's verdict on the routed block is OPEN (signoff-01). Of its design
+checks only the electrical check fails, on the SRAM address slew of R7, and
+the other open item is the record of the run's figures.
 
 .. list-table::
    :header-rows: 1
@@ -28,10 +47,14 @@ brought up to date when the list of runs is final.
      - res_ready drives the load enable of the 65 result registers directly
        (about 5.7 ns inside the budget). The capture stores exactly the 1,024
        words after its command and drops the rest (see P4).
-     - ``test=workload`` with ``sink=ready``, ``toggle``, ``random`` and
-       ``follow`` (exactly 14 distinct records), ``test=capture`` (1,030
-       back-to-back words, word 0 intact), slow-corner slack of res_ready
-       to the result registers in sign-off timing
+     - every bench run, which fails unless exactly 14 records arrive and
+       none changes or is withdrawn before it is taken, with the sink ready
+       (``test=workload``, ``cases=strong:image``), toggling
+       (``cases=overlap:bankedge``), random (``cases=wrap:second:noise``,
+       ``test=registers``) and following (``test=capture``).
+       ``test=capture`` offers 1,030 back-to-back words and checks word 0.
+       res_ready has 1.71 ns of slack to the result registers at the slow
+       corner in the sign-off slack check (signoff-01)
    * - R2
      - START0 = START1 = 100. Bin 100 must update two words in one cycle
        through one read and one write port. One update is lost, its word
@@ -40,9 +63,12 @@ brought up to date when the list of runs is final.
      - Each bin is updated once, in the word of the lowest-numbered slot
        whose window holds it, and every slot reads its bins through the same
        match.
-     - ``test=cases cases=overlap`` (equal starts, overlaps of 1 to 7 bins,
-       windows across bin 2,047), an assertion that every word read for the
-       peak detector was written in the current hypothesis
+     - ``test=cases cases=overlap:bankedge sink=toggle`` (equal starts,
+       overlaps of 1 to 7 bins, windows across bin 2,047). The assertion
+       that every word read for the peak detector was written in the
+       current hypothesis is in the accumulator's unit testbench
+       (tb/unit/valga_accum_tb.sv), which is not one of the sign-off bench
+       runs
    * - R3
      - START0 = 2,047. The last update of hypothesis h - 1 is written two
        cycles after its read. A peak read one cycle later gets the
@@ -51,9 +77,10 @@ brought up to date when the list of runs is final.
      - The peak detector starts reading bank h - 1 on the write stage's done
        flag, and port 1 never reads the word that port 0 writes in the same
        cycle.
-     - ``test=cases cases=bankedge`` (power at bin 2,047 in segment 3 only,
-       START0 = 2,047, START1 = 2,044), the SRAM models' assertion on the
-       two port addresses
+     - ``test=cases cases=overlap:bankedge sink=toggle`` (power at bin
+       2,047 in segment 3 only, START0 = 2,047, START1 = 2,044), and in
+       every bench run the SRAM models' assertion that port 1 never reads
+       the address that port 0 writes in the same cycle
    * - R4
      - The host writes START3 = 500, the core samples the held value at a
        core_clk edge, and host_rst_n falls 0.2 ns before that edge and clears
@@ -63,9 +90,11 @@ brought up to date when the list of runs is final.
      - Held data carries no reset from its sender, so the receiving copy is
        always its old value or the value sent. Only the request, acknowledge
        and echo flops are reset.
-     - ``test=reset_sweep`` (a reset swept over every cycle of a transfer in
-       each direction), ``test=random_reset``, ``test=reset_core`` and
-       ``test=reset_host`` (first access after each reset)
+     - ``test=reset_sweep`` (a host reset, then a core reset, swept in
+       4.3 ns steps across a command's transfer), both ``test=random_reset``
+       runs, ``test=reset_core`` and ``test=reset_host`` (first access after
+       each reset), and the sign-off crossings check, which finds the held
+       data qualified by the synchronized request (signoff-01)
    * - R5
      - After stitching, scan_out[k] follows the last flop of chain k in
        functional mode, where no budget applies, so the unconstrained-endpoint
@@ -73,8 +102,8 @@ brought up to date when the list of runs is final.
      - serious
      - Each chain reaches its pin through an AND with scan_en, which the
        functional constraints hold at 0.
-     - check_setup and the unconstrained-endpoint report in both modes on
-       the placed database, in CI
+     - the sign-off constrained check in both modes (signoff-01), and every
+       bench run, which fails if scan_out is not 0 while scan_en is low
    * - R6
      - I and Q come from samples half a period apart, so a satellite at
        fs/4 + 3.375 MHz leaves an image at fs/4 - 3.375 MHz only 2.4 dB down.
@@ -85,18 +114,27 @@ brought up to date when the list of runs is final.
      - The front end places 1,602 MHz at fs/4 + 140.625 kHz, modulo
        281.25 kHz, which puts every image 281 kHz from any channel. The model
        carries the same half-sample skew.
-     - ``test=cases cases=image`` (one strong satellite on channel +6 alone,
-       mirrored slots at noise level)
+     - ``test=cases cases=strong:image sink=ready`` (image: one strong
+       satellite on channel +6 alone, the mirrored slots at noise level)
    * - R7
      - The 0.04 ns slew limit on the SRAM address pins was to be excepted as
        unmeetable, but a clkinv_8 into 8.9 fF gives 0.030 ns rising and
        0.031 ns falling at the slow corner.
-     - serious
-     - A clkinv_8 at each switching address pin, driven by a buf_8 beside it
-       so that its input slew stays under 0.1 ns, both placed at the pin
-       ahead of repair. No exception.
-     - sign-off electrical check at every corner, with no entry for these
-       pins
+     - serious, open
+     - A clkinv_8 at each switching address pin, driven by a buf_8 that
+       keeps its input sharp, both placed at the pin ahead of repair. No
+       exception.
+     - The fix was built, and three placements were tried: the inverter fed
+       from the logic (0.202 ns), the buf_8 beside it (0.047 ns), and the
+       buf_8 behind it with the inverter at the pin edge (0.0456 ns)
+       (route-01). The sign-off electrical check still fails at the slow
+       corner, with 104 pins at 0.0402 to 0.0456 ns against 0.04 ns, and
+       passes at the typical and fast corners (signoff-01). The macros'
+       Liberty measures slew from 10 to 90% and the cells' from 20 to 80%,
+       so the limit is 0.030 ns in the cells' measure, and clkinv_8, the
+       strongest approved inverter, gives 0.031 ns into the 6.9 fF pin
+       alone. The row stays open and is listed among the sign-off's open
+       items. No exception is taken
    * - R8
      - A ripple carry costs about 0.85 ns a bit at the slow corner. The
        stage 11 butterfly loop as a ripple chain takes about 15.7 ns against
@@ -105,23 +143,32 @@ brought up to date when the list of runs is final.
      - Every carry chain over 8 bits in one stage is a prefix adder. The plan
        lists the loops that take no pipeline register with their estimated
        slack.
-     - slow-corner slack of those loops after the first placement, in the
-       run records
+     - the sign-off slack check, worst setup slack 1.463 ns at the slow
+       corner (signoff-01). The plan's Timing budget gives each loop's
+       routed slack, 1.58 to 2.35 ns for the stage 10 and 11 butterflies,
+       the slot match and the peak compare, and 6.89 ns for the NCO
+       (signoff-01), beside the placed figures of place-01. The worst path,
+       from twiddle 4 into the stage 9 butterfly, still runs through ten
+       full-adder carries in the routed netlist
    * - R9
      - Sizing the core from the cells before scan leaves the floorplan
        database at about 48% once the scan swap (6,700 flops at
        6.3 um\ :sup:`2`) and about 37,000 taps are counted.
      - minor
      - Utilization is counted as sign-off counts it, after scan swap and
-       taps, which gives about 4.65 mm\ :sup:`2`.
-     - CI floorplan check
+       taps, which gave 4.40 mm\ :sup:`2` from the first synthesis.
+     - the floorplan utilization check, 46.06% on the floorplan database
+       (place-01, and again in signoff-01), and 46.6% after routing
+       (signoff-01)
    * - R10
      - The middle row needs 2,937.74 um with its end channels. A core
        narrower than that cannot hold it.
      - minor
      - The floorplan script checks the inequality and moves u_accum.u_ram to
        the north row if it fails.
-     - the inequality check at the first floorplan
+     - the floorplan script's inequality check and the floorplan check of
+       the macro rows. The row needs 2,937.74 um of the 2,964.70 um core,
+       so u_accum.u_ram stays in the middle row (place-01)
    * - R11
      - Flush in the north-west corner, the capture RAMs' port 0 controls
        (west edge) and tied port 1 pins (north and east) face the core
@@ -129,23 +176,29 @@ brought up to date when the list of runs is final.
      - minor
      - The RAMs sit 60 um from the west edge and 60 um apart, with a routing
        gap north of them.
-     - floorplan check that every connected macro pin faces free space, no
-       opens in sign-off's routing check
+     - the floorplan check that every connected macro pin faces free
+       space, the sign-off macros check, and the sign-off routing check with
+       no open or short and no router violation (signoff-01)
    * - R12
      - One 512x32 wrapper that ties port 1 serves both the capture (port 0
        only) and the stage 2 delay, which reads on port 1.
      - minor
      - The wrapper exposes both ports, and the capture instances tie port 1
        off.
-     - four-state RTL search with no X at the FFT output after the fill
-       latency (``test=workload`` in the four-state simulator)
+     - the sign-off gatesim check, which starts the netlists from random
+       states and from all ones, and the four-state reset check, with no
+       unknown control output after reset (signoff-01). The eleven bench
+       runs also run in the four-state simulator (``make sim``), where the
+       records must match the model, but no run record covers that, and no
+       run checks the FFT output for X directly
    * - R13
      - Best 24, second 24, phase 10 and an 11-bit bin make 69 bits, more than
        one 64-bit beat.
      - minor
      - Record n is slot n and carries the 3-bit window offset, 61 bits in
        one beat.
-     - every bench run decodes each record field against the model
+     - every bench run compares each record field with the model (bench-01,
+       signoff-01)
    * - R14
      - A Doppler midway between bins or a quarter-chip phase error makes the
        second best equal to the best, so the ratio cannot tell a satellite
@@ -153,14 +206,17 @@ brought up to date when the list of runs is final.
      - minor
      - The second best excludes hypotheses within two of the best, counted
        modulo 1,022.
-     - ``test=cases cases=second`` (slot 4 half a bin and a quarter chip off)
+     - ``test=cases cases=wrap:second:noise sink=random`` (second: slot 4
+       half a bin and a quarter chip off, its second best at noise level)
    * - R15
      - The kit's SRAM simulation model prints every access (about 8 GB for
        a full search) and has no timescale.
      - minor
      - The project's own quiet models of the three macros, under the
        project's timescale.
-     - run time and log size of the workload run, in the run records
+     - every bench run uses the quiet models. The eleven runs take about
+       8 s of simulation together (bench-01). Their log size is not
+       recorded
    * - R16
      - Each delay line's write data runs up to 1.1 mm round its macro, the
        sample bus about 1.3 mm to the capture RAMs, and the mirror puts part
@@ -168,7 +224,11 @@ brought up to date when the list of runs is final.
        budget.
      - minor
      - The plan budgets these paths beside the accumulator loop.
-     - their slack in the placed slow-corner report
+     - the routed slack at the slow corner in the plan's Long wires table:
+       delay-line writes 10.16 ns or more, sample bus 10.44 ns, accumulator
+       read address 8.89 ns and accumulator loop 1.69 ns, the paths at SRAM
+       pins being estimates on the typical view (signoff-01). place-01
+       gives the placed figures
    * - P1
      - Peaks of 80 at h = 100, 90 at 102 and 100 at 104. The second best is
        the 80, four away from 104, but a detector that keeps only a best and
@@ -179,17 +239,21 @@ brought up to date when the list of runs is final.
      - Each slot also keeps the values of the first two and the previous two
        hypotheses and the maximum of all others, from which a new best
        rebuilds the second exactly.
-     - ``test=cases cases=second`` (slot 7, copies of rising power two
-       apart) and ``cases=wrap`` (peaks on both sides of the wrap)
+     - ``test=cases cases=wrap:second:noise sink=random`` (second: slot 7
+       with copies of rising power two apart, wrap: peaks on both sides of
+       the wrap), and the peak detector's unit testbench
+       (tb/unit/valga_peak_tb.sv), which runs both examples of this row
    * - P2
      - The order of the sixteen samples within a bus word and their coding
        were undefined, so the packer and the block could disagree.
      - serious
      - The specification fixes them: earliest sample in bits 1:0, sign and
        magnitude with 00 = +1, 01 = +3, 10 = -1, 11 = -3.
-     - every bench case, whose snapshot is coded by the specification and
-       checked against the model, ``test=cases cases=strong`` (peak at its
-       known phase and bin)
+     - the reference model, the case generator and the testbench's own
+       reference all use the coding of the interface specification, Sample
+       bus, and every case's records are checked against the model.
+       ``test=cases cases=strong:image sink=ready`` finds the strong
+       satellite at its known phase and bin
    * - P3
      - The host's status copy was stale right after a start command, so a
        read could show an idle core, and it could stay busy after a core
@@ -198,12 +262,16 @@ brought up to date when the list of runs is final.
      - BUSY is set at the command write and cleared through an echo toggle,
        and the core sends its status continuously.
      - ``test=registers`` (BUSY in the first read after a command),
-       ``test=reset_core`` (STATUS idle again after a core reset alone)
+       ``test=reset_core`` (STATUS idle again after a core reset alone),
+       ``test=reset_sweep`` (no BUSY or CORE_RESET left after a host reset
+       at any point of a command's transfer)
    * - P4
      - With smp_ready low outside a capture, the packer held its word, and
        every snapshot after the first began with that stale word.
      - serious
      - smp_ready is high whenever the core domain is out of reset, and words
        outside a capture are accepted and dropped.
-     - ``test=capture`` (words before, between and after captures, word 0
-       of each snapshot is the first word after its command)
+     - ``test=capture sink=follow`` (words before, between and after
+       captures, 1,030 back-to-back words, a command sent into a running
+       stream, and each snapshot made of 1,024 consecutive words that start
+       after its command)

@@ -1,13 +1,13 @@
 Valga-ACQ integration notes
 ===========================
 
-Valga-ACQ is a hard block of about 3,050 um by 1,525 um (*pending: first
-floorplan*) with one supply, two clocks and all of its 197 signal pins on the
-south edge. It takes 2-bit samples from the front-end packer on the sample
-bus, is programmed by the host through the register port, and sends fourteen
-64-bit records per search on the result stream. The behaviour at every port
-and register is defined in the Valga-ACQ interface specification. These notes
-give what the chip needs around the block.
+Valga-ACQ is a hard block of 2,986.56 um by 1,493.28 um (place-01) with one
+supply, two clocks and all of its 197 signal pins on the south edge. It takes
+2-bit samples from the front-end packer on the sample bus, is programmed by
+the host through the register port, and sends fourteen 64-bit records per
+search on the result stream. The behaviour at every port and register is
+defined in the Valga-ACQ interface specification. These notes give what the
+chip needs around the block.
 
 Front end and frequency plan
 ----------------------------
@@ -56,9 +56,12 @@ Clocks
 
 The packer delivers one word every 80 core_clk cycles, and the capture also
 takes words back to back, so the packer may burst. The block's clock insertion
-delay to its port registers is part of its Liberty views
-(*pending: clock tree*). Two clock gates inside idle most of the block between
-searches, so the core_clk load drops when no search runs.
+delay to its port registers is part of its Liberty views. At the slow corner
+the clock reaches the registers 5.22 ns after the core_clk pin on average and
+about 2.05 ns after the host_clk pin, and the port registers lie within
+0.29 ns (core_clk) and 0.09 ns (host_clk) of those means (signoff-01). Two
+clock gates inside idle most of the block between searches, so the core_clk
+load drops when no search runs.
 
 Resets
 ------
@@ -114,9 +117,9 @@ limits do.
      - core_clk
      - 6.1
      - 5.74
-     - drives the load enable of the 65 result registers, about 1.6 ns of
-       buffer tree and mux, slack about 3.6 ns (estimate, *pending: first
-       placement*)
+     - drives the load enable of the 65 result registers through a buffer
+       tree and mux, slack 2.13 ns placed (place-01) and 1.71 ns routed at
+       the slow corner (signoff-01)
    * - register port
      - host_clk
      - 9.0
@@ -142,8 +145,8 @@ scan_en = 1 and both clocks at 20 MHz. scan_out is held at 0 while scan_en is
 low. Only shift is a signed-off mode. Capture cycles (scan_en low with
 test_mode high) share the functional setup paths at a longer period, but hold
 in that state is not checked, so they should be applied at the shift
-frequency. The chain lengths are given with the
-hand-off (*pending: scan stitching*).
+frequency. Chains 0 to 6 hold 1,081 or 1,082 flops each and chain 7 holds 432
+(place-01, signoff-01).
 
 Programming a search
 --------------------
@@ -215,21 +218,26 @@ Power
 
 The block has one supply, VDD and VSS, at 1.80 V nominal (1.60 V at the slow
 corner and 1.95 V at the fast corner). Its supply pins are its met5 straps,
-1.6 um wide at a 27.2 um pitch, which run the full width of the block and end
-on its west and east edges. The chip grid must join every strap at both ends.
-The SRAMs' vccd1 and vssd1 are tied to VDD and VSS inside.
+3.2 um wide at a 108.8 um pitch for each net, which run the full width of the
+block and end on its west and east edges. The chip grid must join every strap
+at both ends. The SRAMs' vccd1 and vssd1 are tied to VDD and VSS inside.
 
 The block's static IR drop is held under 3% of the supply on each rail,
 measured from the strap ends. The chip's own drop up to those ends comes on
-top and must be budgeted at the chip level. During a search the block draws
-about 88 mW at the typical corner, 60 mW of logic and 4 mW for each SRAM
-(estimate, *pending: workload run power*).
+top and must be budgeted at the chip level. The worst static drop inside the
+block is 13.3 mV, 0.74% of the supply (signoff-01). During a search the block
+draws 107.7 mW at the typical corner, measured on the workload run
+(signoff-01). The SRAMs' part of it rests on their typical Liberty and the
+specification's estimate of 4 mW each, so the total and the drop are
+estimates.
 
 Hand-off views
 --------------
 
 ``make views`` builds every view from a clean checkout and writes them to
-``build/views/``.
+``build/views/``. The timing views and parasitics come in three corners,
+named as in the cell library: ss_100C_1v60 with the maximum RC,
+tt_025C_1v80 with the nominal RC and ff_n40C_1v95 with the minimum RC.
 
 .. list-table::
    :header-rows: 1
@@ -242,20 +250,35 @@ Hand-off views
      - routed block merged with the cell and SRAM layouts
    * - abstract
      - valga_acq.lef
-     - pins, met5 supply straps, obstructions on met1 to met5
+     - signal pins on met2 at the south edge, VDD and VSS on the met5
+       straps, obstructions over the whole block on met1 to met5
    * - timing
-     - valga_acq.ss_100C_1v60.lib, valga_acq.tt_025C_1v80.lib,
-       valga_acq.ff_n40C_1v95.lib
-     - arcs through the SRAMs rest on their typical view and are estimates
+     - valga_acq_ss_100C_1v60.lib, valga_acq_tt_025C_1v80.lib,
+       valga_acq_ff_n40C_1v95.lib
+     - functional mode, with arcs through the SRAMs resting on their typical
+       view, so those are estimates
    * - netlist
      - valga_acq.v
-     - routed netlist
+     - routed netlist without supply pins, antenna diodes included
    * - parasitics
-     - valga_acq.spef
-     - extracted from the routed layout
+     - valga_acq_ss_100C_1v60.spef, valga_acq_tt_025C_1v80.spef,
+       valga_acq_ff_n40C_1v95.spef
+     - extracted from the routed layout with the kit's rules for each corner
    * - constraints
-     - valga_acq.func.sdc, valga_acq.scan.sdc
-     - one file per mode
-   * - cell check
-     - valga_acq.cells.rpt
-     - every instance against the approved cell list
+     - valga_acq.sdc
+     - functional mode
+
+Each timing view is written in a session with its corner alone, from the
+functional constraints without the input driving cell, so the chip's own
+drivers count once. The functional mode holds the test pins low, so
+scan_en, test_mode, scan_in and scan_out have no arcs, and neither has
+reg_wdata[31:11], which nothing reads. The scan-mode constraints stay in
+the repository beside the functional ones, and the check of every instance
+against the approved cell list runs under make signoff, with its log in
+build/checks/.
+
+The constraints take every port delay from the mean clock arrival at the
+port registers through the sign-off command's SDC helper, which they source.
+A chip team without that helper can replace each at_mean_arrival by -clock
+and the port's clock, and add the insertion delay that the timing view of its
+corner gives (5.37 ns on core_clk at the slow corner).

@@ -8,7 +8,7 @@ code off the snapshot, mixes it to complex baseband, transforms it in four
 Doppler bins over the four segments. A peak detector keeps the best and
 second-best power of every channel over the search and sends them out on the
 result stream. The block is closed flat on sky130hd at 81.92 MHz with the
-approved cell subset, about 36,000 placed cells and seven SRAM macros.
+approved cell subset, 24,961 placed cells and seven SRAM macros.
 
 What is seen at the ports and registers is defined in the Valga-ACQ interface
 specification, and this plan does not repeat it. The plan explains how the
@@ -16,9 +16,10 @@ block produces that behaviour, where everything sits on the die, and where its
 sizes and margins come from. Every figure here is either derived from the kit
 data (the SRAM abstracts and Liberty views, the sky130hd technology LEF and
 the standard-cell Liberty at the slow and fast corners) and the
-specification's limits, or marked as an estimate. No figure comes from a run
-of the design yet. Where a run will supply the real figure, the text says
-*pending* and names the run.
+specification's limits, or marked as an estimate, or measured on the design.
+A measured figure names the run record that gave it (synth-01, place-01,
+route-01, signoff-01 or bench-01). Figures that rest on the SRAMs' typical-only
+views stay estimates even when a run measured them.
 
 
 Data flow
@@ -72,10 +73,15 @@ takes exactly 8,192 cycles. Hypotheses follow each other with no gap.
      - best and second best per slot, result stream
      - 3,000
 
-The estimates sum to about 33,000 synthesized cells. Scan, the clock tree and
-repair are expected to take that to about 36,000 placed cells. These are
-starting estimates, to be replaced by the figures of the first synthesis
-(*pending: first synthesis*).
+The estimates sum to about 33,000 synthesized cells, which scan, the clock
+tree and repair were expected to take to about 36,000 placed cells. The first
+synthesis of the whole RTL gave 21,602 cells, 8,003 of them registers, with
+299,371 um\ :sup:`2` of cell area (synth-01). Most of the difference is in
+the FFT, which maps to 13,557 cells against its 24,000, because the Booth
+twiddle multipliers with carry-save trees and the octant twiddle table are
+smaller than the array multipliers that the estimate assumed. The routed
+block holds 24,961 cells after the scan swap, the clock tree, repair and hold
+buffers (signoff-01).
 
 Snapshot capture
 ~~~~~~~~~~~~~~~~
@@ -335,8 +341,10 @@ best and the second.
 
 A slot's state is seven 24-bit values, a 10-bit phase and a 3-bit offset, 181
 bits, and 2,534 flops for fourteen slots. That is more than the starting
-estimate of 3,000 cells for u_peak allowed for, and the first synthesis will show
-by how much (*pending: first synthesis*). The slot states sit in a ring of
+estimate of 3,000 cells for u_peak allowed for. The first synthesis does not
+split its count by unit, but the whole block came to 21,602 cells against the
+33,000 estimated (synth-01), and the outline was sized from that count, so the
+extra state is inside the area it was given. The slot states sit in a ring of
 registers that turns by one slot per update, so one compare datapath serves
 every slot without a 14-way read mux.
 
@@ -473,9 +481,9 @@ Every flop is a scan flop, with no lockup latch. Chains 0 to 6 are on core_clk
 clock domain. Flops are swapped after the floorplan and stitched by location
 after the first global placement. Each chain reaches its scan_out pin through
 an AND with scan_en, so scan_out stays 0 in functional mode and needs no
-functional budget. With about 6,700 flops in the starting estimate and 1,680
-more for the peak detector's state, the core chains hold about 1,150 flops
-each (estimate, *pending: scan stitching*).
+functional budget. The first synthesis has 8,003 flops (synth-01). After
+stitching, chains 0 to 6 hold 1,081 or 1,082 flops each, 7,571 in all, and
+chain 7 holds 432 (place-01, signoff-01).
 
 
 Memories
@@ -558,17 +566,17 @@ swap and tap insertion.
    * - synthesized cells
      - 0.42
      - starting estimate
-     - *pending*
+     - 0.299
    * - scan swap
      - 0.04
      - 6,700 flops x 6.26 um\ :sup:`2` (sdfxtp_1 at 26.28 less dfxtp_1 at
        20.02), estimate
-     - *pending*
+     - 0.050
    * - taps
      - 0.05
      - one 1.25 um\ :sup:`2` tap per 27.6 um of row (the platform's 14 um
        distance, checkerboarded) over about 3.0 mm\ :sup:`2` of rows, estimate
-     - *pending*
+     - 0.045
    * - macros
      - 1.629
      - seven abstracts, sizes in the table above
@@ -576,16 +584,28 @@ swap and tap insertion.
    * - total
      - 2.14
      -
-     - *pending*
+     - 2.024
 
-The core is 2.14 / 0.46 = 4.65 mm\ :sup:`2`, which at 2:1 gives a width of
-sqrt(2 x 4.65) mm, about 3,050 um, and a height of about 1,525 um. The
-floorplan script rounds the height to whole rows (561 rows of 2.72 um,
-1,525.92 um) and the width to whole sites. The peak detector's state for the
-second best adds about 1,680 flops (0.044 mm\ :sup:`2` as scan flops) that the
-starting estimate did not include, which would widen the core by about
-30 um. The outline is set from the first synthesis figures above and fixed at
-RTL freeze (*pending: first synthesis, first floorplan*).
+From the starting estimates the core would have been 2.14 / 0.46 =
+4.65 mm\ :sup:`2`, about 3,050 by 1,525 um at 2:1. The outline was instead
+derived from the first synthesis (synth-01, place-01). Its scan swap is 8,003
+flops at 6.28 um\ :sup:`2` on average, and the taps take 1.64% of the core
+outside the macros, so the core area A follows from
+
+   0.46 A = 0.299 + 0.050 + 1.629 + 0.0164 (A - 1.629) mm\ :sup:`2`,
+
+which gives A = 4.40 mm\ :sup:`2`, about 2,967 by 1,483 um at 2:1. Rounded to
+whole sites and rows, the core is 6,445 sites of 0.46 um (2,964.70 um) by 545
+rows of 2.72 um (1,482.40 um), 4.395 mm\ :sup:`2`. It runs from (10.12, 5.44)
+to (2,974.82, 1,487.84) in a die of 2,986.56 by 1,493.28 um, which is exactly
+2:1. The floorplan database reads 46.06% after the scan swap and the taps
+(place-01).
+
+The RTL is frozen, and from RTL freeze on the outline is fixed. The die
+(2,986.56 by 1,493.28 um) and the core (2,964.70 by 1,482.40 um) are set as
+numbers in the flow's settings and are no longer derived from the cell count.
+The derivation above is kept as the record of how they were chosen. A later
+change to the RTL needs a reason from a report, a review or a failing test.
 
 Placement of the macros
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -661,14 +681,14 @@ control pins add 360 um, so the row fits if
 
    W\ :sub:`core` >= 2,577.74 + 6 x 60 = 2,937.74 um.
 
-At the estimated 3,050 um the margin is about 113 um, which we leave at the
-east end beside the register file. The inequality fails if the core comes out
-below 4.32 mm\ :sup:`2` (2,937.74\ :sup:`2` / 2), that is below
-1.985 mm\ :sup:`2` of counted area at 46%. With the macros fixed at
-1.629 mm\ :sup:`2`, that needs the synthesized cells to come out more than
-about 35% below their estimate. The floorplan script checks the inequality on
-every run and takes the fallback below if it fails (*pending: first
-floorplan*).
+The inequality fails if the core comes out below 4.32 mm\ :sup:`2`
+(2,937.74\ :sup:`2` / 2), that is below 1.985 mm\ :sup:`2` of counted area at
+46%. With the macros fixed at 1.629 mm\ :sup:`2`, that needs the synthesized
+cells to come out more than about 35% below their estimate. They came out 29%
+below it, and the core is 2,964.70 um wide, so the row fits with 27 um to
+spare and u_accum.u_ram stays in it (place-01). The spare width is left at the
+east end beside the register file. The floorplan script checks the inequality
+on every run and takes the fallback below if it fails.
 
 If it fails, u_accum.u_ram moves to the north row, 60 um east of u_ram1,
 mirrored like the middle row, with the read-add-write logic in the channel
@@ -686,7 +706,7 @@ host clock and reset, then the test pins, west to east with bits ascending.
 The sample bus pins sit at the west end, below the channel that the bus takes
 north between u_delay1024 and u_delay512. The result stream pins sit under the
 peak detector and the register port at the east end beside the register file.
-At 197 pins over 3,050 um the average pitch is 15.5 um, so the floorplan
+At 197 pins over 2,986.56 um the average pitch is 15.2 um, so the floorplan
 script can keep each group under its logic without crowding. No pin is on
 another edge.
 
@@ -712,30 +732,34 @@ flops each take about 0.040 pJ of internal clock energy per cycle (sdfxtp_1,
 typical Liberty) and switch about 5.7 fF of pin and wire at 1.8 V, about
 40 mW at 81.92 MHz. The data part is about 11 mW at an average of 0.2 toggles
 per cell per cycle and 0.018 pJ per toggle, and the clock buffers make up the
-rest. The total is about 88 mW, 49 mA. The power figure of the workload run
-will replace this (*pending: workload run power*).
+rest. The total is about 88 mW, 49 mA. Sign-off measured 107.7 mW at the
+typical corner on the workload run, about 60 mA (signoff-01), of which the
+clock tree takes 14.4 mW (route-01). The SRAMs' share of it rests on the
+specification's 4 mW each and their typical Liberty, so the total is an
+estimate.
 
-**met5.** A 1.6 um strap has 0.0285 / 1.6 = 0.0178 ohm/um, 54.3 ohm over the
-3,050 um width. A strap fed at both ends with a current I drawn evenly along
-it drops I R / 8 at its middle. At a pitch of 27.2 um (ten rows, each strap
-a VDD and VSS pair) the worst straps are in the south band, which we expect to
-draw about 70% of the logic current over 450 um, 16.5 straps. That is 1.41 mA
-per strap and 9.6 mV. The straps over the middle row carry the five ring
-SRAMs, 11.1 mA over 16.4 straps, 0.68 mA each and 4.6 mV. The worst strap
-uses about a fifth of the budget, so the grid carries about five times the
-estimated current before it reaches 3%.
+**met5.** The straps are 3.2 um wide at a pitch of 108.8 um (forty rows) for
+each net, with each VDD strap 54.4 um above a VSS strap, 13 VDD straps in all.
+A strap has 0.0285 / 3.2 = 0.0089 ohm/um, 26.6 ohm over the 2,986.56 um
+width, and a strap fed at both ends with a current I drawn evenly along it
+drops I R / 8 at its middle. Spread evenly over the 13 straps, the estimated
+49 mA is 3.8 mA a strap and drops about 13 mV. If the south band drew 70% of
+the logic current through its own four straps alone, with no help from the
+met4 straps that join them to the rest, its worst strap would carry 5.7 mA
+and drop about 19 mV, still under half the budget.
 
-**met4 and met1.** With met5 at 27.2 um pitch, no met4 segment carries current
-further than one met5 pitch, and its drop is in microvolts. The met1 rails
-(0.48 um, 0.26 ohm/um) are fed by the met4 straps. At a met4 pitch of
-54.28 um (118 sites), a rail segment in the south band carries about 2.5 uA
-over 14 ohm and drops about 4 uV. We therefore set the met4 straps at
-1.6 um every 54.28 um, which takes about 8% of the met4 tracks, where a
-27.14 um pitch would take 16% for no measurable gain.
+**met4 and met1.** The met4 straps join every met5 strap, so no met4 segment
+carries current further than one met5 pitch, and its drop is well under a
+millivolt. The met1 rails (0.48 um, 0.26 ohm/um) are fed by the met4 straps.
+At a met4 pitch of 55.2 um (120 sites), a rail segment in the south band
+carries about 2.5 uA over 14 ohm and drops about 4 uV. We therefore set the
+met4 straps at 1.6 um every 55.2 um, where half that pitch would take twice
+the met4 tracks for no measurable gain.
 
-The drops of the vias and the SRAMs' own rings are not estimated here. The
-static IR-drop run at sign-off gives the real figure
-(*pending: sign-off IR drop*).
+The static IR-drop analysis at sign-off, which includes the vias and the
+SRAMs' own rings, found a worst drop of 13.3 mV, 0.74% of the supply, at the
+107.7 mW of the workload run (signoff-01). Because the SRAMs' part of that
+power is an estimate, so is the drop.
 
 
 Timing budget
@@ -750,9 +774,10 @@ multiplier is pipelined into at least three stages, and every carry chain
 longer than 8 bits within one stage is a prefix adder.
 In the estimates below a prefix adder costs an xor2 for propagate and
 generate (0.40 ns), one a21o per level (0.35 to 0.45 ns) and an xor2 for the
-sum (0.39 ns), all from the slow Liberty at about 9 fF load. The estimates
-will be replaced by the placed figures (*pending: first placement, slow
-corner*).
+sum (0.39 ns), all from the slow Liberty at about 9 fF load. Beside each
+estimate the tables give the routed slack at the slow corner from the
+sign-off timing of the routed block (signoff-01), taken as the worst setup
+slack at the path's own end registers or pins.
 
 Loops without a pipeline register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -764,34 +789,34 @@ Loops without a pipeline register
      - Logic in the cycle
      - Estimate (ns)
      - Slack estimate (ns)
-     - Placed slack
+     - Routed slack (ns)
    * - stage 11 butterfly, delay 1
      - 15-bit subtract (4 prefix levels), delay-input mux
      - 4.00
      - 7.4
-     - *pending*
+     - 1.68 or more
    * - stage 10 butterfly, delay 2
      - 14-bit subtract (4 prefix levels), delay-input mux
      - 4.00
      - 7.4
-     - *pending*
+     - 1.58
    * - chip NCO
      - 13-bit phase add (4 prefix levels), LFSR step mux
      - 4.21
      - 7.1
-     - *pending*
+     - 6.89
    * - slot match
      - 11-bit window subtract, zero test of bits 10:3, lowest-slot select
        over 14, word select
      - 6.91
      - 4.5
-     - *pending*
+     - 1.64 (accumulator), 2.35 (peak read)
    * - peak compare
      - 24-bit compare (5 prefix levels), decision, fan-out to the state
        muxes
      - 4.77
      - 6.6
-     - *pending*
+     - 2.17
 
 Each estimate includes the clock to Q and the 5% derate. The slack is what
 remains after setup and uncertainty. The butterflies with delays 1 and 2 hold
@@ -804,6 +829,17 @@ reads and writes the slot state in one cycle. All five have several
 nanoseconds of margin as prefix adders, where a ripple carry would miss
 (the 15-bit subtract alone would take about 13 ns).
 
+After routing all five meet timing, but only the NCO keeps the margin that
+was estimated. The worst path into the stage 11 delay register starts at
+twiddle 5, so the loop itself has at least the 1.68 ns shown. The routed
+slacks of the slot match are at its word address registers (u_accum.s1_address
+from the position counter, u_accum.queue_word for a peak read), and that of
+the peak compare is at the slot-state ring. The worst path of the whole
+block, 1.463 ns from twiddle 4 into the stage 9 butterfly, passes through ten
+full-adder carries (fa_1, eight of them at about 0.93 ns) in the routed
+netlist, so not every adder came out of synthesis in the prefix form that
+these estimates assume (signoff-01).
+
 SRAM read path
 ~~~~~~~~~~~~~~
 
@@ -814,7 +850,9 @@ slow view, so the latest data arrives at 6.10 + 1.1 x 0.53 = 6.69 ns after the
 rising edge (32x512, the slowest). The read-data register needs it by
 12.207 - 0.37 - 0.41 = 11.43 ns, which leaves 4.7 ns. This figure is an
 estimate, because it rests on the typical view. If the real slow-corner
-access were twice the derated value the margin would still be 4.2 ns.
+access were twice the derated value the margin would still be 4.2 ns. After
+routing the worst read-data register has 3.29 ns (u_capture.data1_q behind
+u_capture.u_ram1), again an estimate on the typical view (signoff-01).
 
 The binding limit on this path is the load, not the time. dout0 and dout1
 allow at most 27.56 fF, which after the register's 1.6 fF pin is 120 um of
@@ -825,21 +863,42 @@ SRAM address slew
 ~~~~~~~~~~~~~~~~~
 
 The macros' Liberty sets a 0.04 ns limit on the slew at their address and
-mask pins. A pin is 6.89 fF, so with a few microns of wire the driver sees
-about 8.9 fF. At the slow corner a clkinv_8 into 8.9 fF gives 0.030 ns rising
-and 0.031 ns falling with a sharp input (0.028 ns). The limit is met, so it is
-not excepted. The inverter's output slew grows with its own input slew,
-reaching 0.037 ns at 0.10 ns and the limit at 0.115 ns. The buffers cannot
-replace it, since even a buf_8 gives 0.049 ns into 8.9 fF.
+mask pins. It measures slew from 10 to 90% of the swing, where the cells'
+Liberty measures from 20 to 80%, so in the cells' measure the limit is
+0.030 ns. A pin is 6.89 fF. At the slow corner clkinv_8, the strongest
+approved inverter, gives 0.031 ns into the pin alone with a sharp input,
+before any wire, and the buffers are weaker (a buf_8 gives 0.049 ns into
+8.9 fF). No approved driver therefore meets the limit at the slow corner.
+The pin capacitance and the limit come from the macros' typical-only view.
 
-So each switching address pin gets its own clkinv_8 at the pin, driven by a
-buf_8 beside it. The buf_8 gives 0.078 to 0.086 ns into the inverter's
-20.4 fF for any input slew from 0.1 to 0.6 ns, and the pin then sees 0.033 to
-0.034 ns. Both cells are instantiated in the wrappers and placed at the
-pins by a script ahead of repair, because repair can only resize the
-clkinv_8, which is already the largest allowed size. The mask pins are tied
-high and do not switch. At the fast and typical corners the pin sees 0.026
-and 0.029 ns.
+We still drive each switching address pin as sharply as the approved cells
+allow, with its own clkinv_8 at the pin and a buf_8 that keeps the
+inverter's input sharp. The inverter's output slew grows with its own input
+slew, and the buf_8 gives 0.078 to 0.086 ns into the inverter's 20.4 fF for
+any input slew from 0.1 to 0.6 ns. Both cells are instantiated in the
+wrappers and placed by a script ahead of repair, because repair can only
+resize the clkinv_8, which is already the largest allowed size. The mask pins
+are tied high and do not switch. Three layouts of the driver were tried
+(route-01, signoff-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver layout
+     - Worst pin slew at ss (ns)
+   * - inverter fed from the logic (repair had shrunk the buf_8 and left it
+       there)
+     - 0.202
+   * - buf_8 beside its inverter
+     - 0.047
+   * - buf_8 behind its inverter, inverter at the pin edge
+     - 0.0456
+
+With the last layout the 104 switching address pins read 0.0402 to
+0.0456 ns at the slow corner in both modes, and the typical and fast corners
+pass (signoff-01). The limit is still missed at the slow corner for the
+reason above. It stays open and is listed among the sign-off's open items,
+and no exception is taken for these pins.
 
 Long wires
 ~~~~~~~~~~
@@ -890,30 +949,30 @@ but with a 0.38 ns slew.
      - Length
      - Estimate (ns)
      - Slack estimate (ns)
-     - Placed slack
+     - Routed slack (ns)
    * - accumulator loop, read-data register through the add and clear mux
        round u_accum.u_ram to din0
      - about 1.0 mm
      - 5.09 + 0.11 setup
      - 6.6
-     - *pending*
+     - 1.69 (estimate)
    * - delay-line write data, write-data register round the macro to din0
        (u_delay512 the longest)
      - up to 1.1 mm
      - 1.91 + 0.11 setup
      - 9.8
-     - *pending*
+     - 10.16 at u_delay128, 10.71 at u_delay512 (estimate)
    * - sample bus, pin register to the capture's write-data register
      - about 1.3 mm
      - 2.12 + 0.47 setup
      - 9.2
-     - *pending*
+     - 10.44
    * - accumulator read address, register to the north-side addr1 pins
        through buf_8 and clkinv_8
      - about 0.65 mm
      - 1.85 + 0.11 setup
      - 9.9
-     - *pending*
+     - 8.89, worst of all addr1 pins (estimate)
 
 The accumulator loop is the one-cycle read-add-write above. Its read-data
 register sits under dout1 on the south side, and the adder's result must go
@@ -925,6 +984,11 @@ accumulator's read address pins that the mirror puts on the north side (four
 bits at x = 414 um in the macro, three on the east edge near the top) are
 reached round the east end. The SRAM input pins use the macros' typical setup
 of 0.103 ns with the 10% derate.
+
+The routed slacks that end at SRAM pins rest on the macros' typical view and
+are estimates. The accumulator loop keeps 1.69 ns against the 6.6 ns
+estimated, with its worst path from the registered square (u_accum.power)
+through the adder to din0. The other three keep 8.9 to 10.7 ns.
 
 Hold
 ~~~~
@@ -945,7 +1009,12 @@ requirement of -0.056 ns in the typical view, and their drivers include the
 address buffers and inverters. If each macro input needed three buf_1, that
 would be about 1,100 buffers, 0.9% of the area. A hold repair that asks for
 more than about one buffer per scan flop points at clock skew, and the tree is
-fixed instead (*pending: first route, hold repair*).
+fixed instead.
+
+The hold repair of the routed block added 650 buffers with 2,963 um\ :sup:`2`,
+0.79% of the standard-cell area, far below one per scan flop. The worst hold
+slack at the fast corner is 0.105 ns, and the clock skew is 0.46 ns
+(route-01, signoff-01).
 
 
 Throughput
@@ -961,10 +1030,11 @@ a hypothesis costs exactly 8,192 cycles in steady state, and a full search of
 81.92 MHz, plus the pipeline latency and the fourteen records. The capture
 before it takes 81,920 cycles (1.0 ms) at the packer's rate.
 
-The workload run of the testbench measures the mean interval between the
-completions of consecutive hypotheses in a sustained search, which the
-limits hold to 8,192 cycles at most, and the search latency
-(*pending: workload run*).
+The workload run of the testbench measures the interval between the
+completions of consecutive hypotheses in a sustained search of 24 hypotheses,
+which the limits hold to 8,192 cycles at most. It measured 8,192 cycles per
+hypothesis (bench-01, signoff-01). The search latency is not measured by any run
+so far.
 
 
 FFT length
@@ -1024,11 +1094,18 @@ plan.
 .. list-table::
    :header-rows: 1
 
-   * - First synthesis at 2,048 points
+   * - At 2,048 points
      - Figure
-   * - synthesized cells
-     - *pending: first synthesis*
-   * - projected placed cells
-     - *pending: first synthesis*
-   * - FFT_POINTS chosen
-     - *pending: decided after the first synthesis*
+   * - synthesized cells (synth-01)
+     - 21,602
+   * - placed cells after routing (signoff-01)
+     - 24,961
+   * - FFT_POINTS chosen (synth-01)
+     - 2,048
+
+We kept 2,048. At 1,024 points the FFT loses a stage and a twiddle
+multiplier, which takes the block still further below 36,000 cells. At 4,096
+points the first two delays no longer fit the macros they use now, and the
+extra delay macros do not fit the seven-macro floorplan of the hand-off. The
+36,000-cell figure is therefore not met. The block is smaller than planned,
+which leaves margin in routing and in the hold-buffer budget.
