@@ -140,9 +140,12 @@ the other open item is the record of the run's figures.
        stage 11 butterfly loop as a ripple chain takes about 15.7 ns against
        12.207 ns, and the 11-bit window subtract misses too.
      - serious
-     - Every carry chain over 8 bits in one stage is a prefix adder. The plan
-       lists the loops that take no pipeline register with their estimated
-       slack.
+     - Every carry chain over 8 bits in one stage is written in the RTL as a
+       Sklansky prefix adder, counters included. The synthesis tool has no
+       setting that forces the form and rebuilds an adder with slack to
+       spare as a shorter ripple chain, so a few such chains remain in the
+       netlist, each on a path that meets timing. The plan lists the loops
+       that take no pipeline register with their slack.
      - the sign-off slack check, worst setup slack 1.463 ns at the slow
        corner (signoff-01). The plan's Timing budget gives each loop's
        routed slack, 1.58 to 2.35 ns for the stage 10 and 11 butterflies,

@@ -633,20 +633,22 @@ Placement of the macros
      - Height (um)
      - Contents
    * - north gap
-     - 27.2
-     - ten rows for the tie cells of the capture RAMs' port 1 pins
+     - 24.2
+     - routes to the capture RAMs' idle port 1 pins (20 um asked, the rest
+       from the macro's edge alignment)
    * - north row
      - 416.54
      - u_ram0 and u_ram1 in R0, port 0 facing south, 60 um from the west
        edge and 60 um apart
    * - channel
-     - about 185
+     - 101
      - wipeoff, capture read side, the write-data routes of the delay lines
    * - middle row
      - 397.5 to 446.46
-     - the five ring macros mirrored (MX), south edges aligned at y = 450 um
+     - the five ring macros mirrored (MX), top edges aligned at y = 946.1 um,
+       so their south edges lie between y = 499.6 and 548.6 um
    * - south band
-     - 450
+     - 494 to 543
      - butterflies, twiddle multipliers, flop delays, squares, read-add-write,
        peak detector, port registers, register file at the east end
 
@@ -654,8 +656,10 @@ The south band holds about 0.40 mm\ :sup:`2` of the 0.46 mm\ :sup:`2` of
 standard cells. The non-macro area averages only 17% standard-cell density
 (0.51 mm\ :sup:`2` over about 3.0 mm\ :sup:`2`), and we allow the south band
 about 30% because the FFT's wide datapaths and the channel mouths need room to
-route. That gives 0.40 / 0.30 / 3.05, about 440 um, which we round to 450 um.
-The channel takes what is left of the height.
+route. That gives 0.40 / 0.30 / 3.05, about 440 um. The floorplan script sets the
+north gap and a 100 um channel and aligns the middle row by its top edges, on
+the grid the SRAM rings need, which leaves the south band 494 um under the
+tallest macro (u_delay1024) and 543 um under the 256-word ones.
 
 The middle-row macros are mirrored about the x axis so that dout1 faces the
 south band where the butterflies sit. The port 0 write pins then face north
@@ -669,8 +673,7 @@ blockages so that the channel mouths keep room for the routes.
 The capture RAMs stay in R0 with port 0 facing south towards the channel,
 where the wipeoff reads them. Their port 0 controls are on the west edges,
 which is why each has 60 um of free space to its west, and their tied port 1
-pins are on the north and east edges, served by the north gap. We keep the gap
-at ten rows so that its rows take taps.
+pins are on the north and east edges, served by the north gap.
 
 Middle-row width
 ~~~~~~~~~~~~~~~~

@@ -173,7 +173,19 @@ set die [$block getDieArea]
 set gates {}
 set chain 0
 foreach flops $chains {
-  [[lindex $flops 0] findITerm SCD] connect [input_net "scan_in\[$chain\]"]
+  # Port buffer on scan_in where placement put none, kept from repair like the one on scan_out
+  set input [input_net "scan_in\[$chain\]"]
+  if {[llength [$input getBTerms]] > 0} {
+    set in_pin [[lindex [$input getBTerms] 0] getBBox]
+    set in_buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+    [$in_buffer findITerm A] connect $input
+    set input [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$in_buffer findITerm X] connect $input
+    $in_buffer setLocation [$in_pin xMin] [expr {[$die yMin] + round(8 * $dbu)}]
+    $in_buffer setPlacementStatus PLACED
+    $in_buffer setDoNotTouch 1
+  }
+  [[lindex $flops 0] findITerm SCD] connect $input
   for {set index 1} {$index < [llength $flops]} {incr index} {
     set previous [[lindex $flops [expr {$index - 1}]] findITerm Q]
     if {[$previous getNet] eq "NULL"} {
