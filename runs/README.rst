@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is a run that decided something. The record of each is beside
-this table.
+this table. signoff.csv holds the main figures of the last recorded whole
+sign-off run and is written by that run (signoff run with --record).
 
 .. list-table::
    :header-rows: 1
@@ -47,3 +48,11 @@ this table.
      - 0
      - 0 (KLayout deck)
      - 376,119 um2 of cells
+   * - `signoff-02 <signoff-02.rst>`_
+     - whole sign-off after the prefix adders
+     - +1.352 (ss)
+     - 0
+     - +0.108 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 374,328 um2 of cells, 25,076 cells, 46.6%
