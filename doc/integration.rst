@@ -14,7 +14,9 @@ Front end and frequency plan
 
 The front end samples the GLONASS L1 band as real 2-bit samples at
 fs = 16.384 Msps, and the packer sends sixteen of them per 32-bit word,
-earliest in bits 1:0, coded 00 = +1, 01 = +3, 10 = -1, 11 = -3. It must place
+earliest in bits 1:0, coded 00 = +1, 01 = +3, 10 = -1, 11 = -3. This format
+is the block's definition, so the packer must be built or set to send exactly
+it: a reversed sample order or another code loses every acquisition. It must place
 1,602 MHz at fs/4 + 140.625 kHz at the sampler, as the interface
 specification's frequency plan requires. With low-side mixing that is an IF
 of 4.236625 MHz, for example from an LO at 1,597.763375 MHz. Channel c then
@@ -57,9 +59,9 @@ Clocks
 The packer delivers one word every 80 core_clk cycles, and the capture also
 takes words back to back, so the packer may burst. The block's clock insertion
 delay to its port registers is part of its Liberty views. At the slow corner
-the clock reaches the registers 5.22 ns after the core_clk pin on average and
-about 2.05 ns after the host_clk pin, and the port registers lie within
-0.29 ns (core_clk) and 0.09 ns (host_clk) of those means (signoff-01). Two
+the clock reaches the registers 5.40 ns after the core_clk pin on average and
+about 1.94 ns after the host_clk pin, and the port registers lie within
+0.30 ns (core_clk) and 0.09 ns (host_clk) of those means (signoff-02). Two
 clock gates inside idle most of the block between searches, so the core_clk
 load drops when no search runs.
 
@@ -118,8 +120,8 @@ limits do.
      - 6.1
      - 5.74
      - drives the load enable of the 65 result registers through a buffer
-       tree and mux, slack 2.13 ns placed (place-01) and 1.71 ns routed at
-       the slow corner (signoff-01)
+       tree and mux, slack 2.13 ns placed (place-01) and 1.93 ns routed at
+       the slow corner (signoff-02)
    * - register port
      - host_clk
      - 9.0
@@ -146,7 +148,7 @@ low. Only shift is a signed-off mode. Capture cycles (scan_en low with
 test_mode high) share the functional setup paths at a longer period, but hold
 in that state is not checked, so they should be applied at the shift
 frequency. Chains 0 to 6 hold 1,081 or 1,082 flops each and chain 7 holds 432
-(place-01, signoff-01).
+(place-01, signoff-02).
 
 Programming a search
 --------------------
@@ -225,9 +227,9 @@ at both ends. The SRAMs' vccd1 and vssd1 are tied to VDD and VSS inside.
 The block's static IR drop is held under 3% of the supply on each rail,
 measured from the strap ends. The chip's own drop up to those ends comes on
 top and must be budgeted at the chip level. The worst static drop inside the
-block is 13.3 mV, 0.74% of the supply (signoff-01). During a search the block
-draws 107.7 mW at the typical corner, measured on the workload run
-(signoff-01). The SRAMs' part of it rests on their typical Liberty and the
+block is 13.2 mV, 0.73% of the supply (signoff-02). During a search the block
+draws 106.8 mW at the typical corner, measured on the workload run
+(signoff-02). The SRAMs' part of it rests on their typical Liberty and the
 specification's estimate of 4 mW each, so the total and the drop are
 estimates.
 

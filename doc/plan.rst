@@ -8,7 +8,7 @@ code off the snapshot, mixes it to complex baseband, transforms it in four
 Doppler bins over the four segments. A peak detector keeps the best and
 second-best power of every channel over the search and sends them out on the
 result stream. The block is closed flat on sky130hd at 81.92 MHz with the
-approved cell subset, 24,961 placed cells and seven SRAM macros.
+approved cell subset, 25,076 placed cells and seven SRAM macros.
 
 What is seen at the ports and registers is defined in the Valga-ACQ interface
 specification, and this plan does not repeat it. The plan explains how the
@@ -18,8 +18,8 @@ data (the SRAM abstracts and Liberty views, the sky130hd technology LEF and
 the standard-cell Liberty at the slow and fast corners) and the
 specification's limits, or marked as an estimate, or measured on the design.
 A measured figure names the run record that gave it (synth-01, place-01,
-route-01, signoff-01 or bench-01). Figures that rest on the SRAMs' typical-only
-views stay estimates even when a run measured them.
+route-01, signoff-01, signoff-02 or bench-01). Figures that rest on the SRAMs'
+typical-only views stay estimates even when a run measured them.
 
 
 Data flow
@@ -79,9 +79,10 @@ synthesis of the whole RTL gave 21,602 cells, 8,003 of them registers, with
 299,371 um\ :sup:`2` of cell area (synth-01). Most of the difference is in
 the FFT, which maps to 13,557 cells against its 24,000, because the Booth
 twiddle multipliers with carry-save trees and the octant twiddle table are
-smaller than the array multipliers that the estimate assumed. The routed
-block holds 24,961 cells after the scan swap, the clock tree, repair and hold
-buffers (signoff-01).
+smaller than the array multipliers that the estimate assumed. With the
+prefix adders that R8 of the Valga-ACQ design review asks for, synthesis gives
+21,731 cells, and the routed block holds 25,076 cells after the scan swap, the
+clock tree, repair and hold buffers (signoff-02).
 
 Snapshot capture
 ~~~~~~~~~~~~~~~~
@@ -483,7 +484,7 @@ after the first global placement. Each chain reaches its scan_out pin through
 an AND with scan_en, so scan_out stays 0 in functional mode and needs no
 functional budget. The first synthesis has 8,003 flops (synth-01). After
 stitching, chains 0 to 6 hold 1,081 or 1,082 flops each, 7,571 in all, and
-chain 7 holds 432 (place-01, signoff-01).
+chain 7 holds 432 (place-01, signoff-02).
 
 
 Memories
@@ -601,11 +602,20 @@ to (2,974.82, 1,487.84) in a die of 2,986.56 by 1,493.28 um, which is exactly
 2:1. The floorplan database reads 46.06% after the scan swap and the taps
 (place-01).
 
-The RTL is frozen, and from RTL freeze on the outline is fixed. The die
+The RTL was frozen, and from RTL freeze on the outline is fixed. The die
 (2,986.56 by 1,493.28 um) and the core (2,964.70 by 1,482.40 um) are set as
 numbers in the flow's settings and are no longer derived from the cell count.
 The derivation above is kept as the record of how they were chosen. A later
 change to the RTL needs a reason from a report, a review or a failing test.
+
+After the freeze the RTL was changed once, for R8 of the Valga-ACQ design
+review. Every carry chain over 8 bits within one stage, counters included,
+became a prefix adder. The layout was then rebuilt from synthesis with the
+same scripts and settings, and the outline did not change. The change leaves
+the behaviour alone, as the bench and mutant results show. The eleven bench
+runs pass as before with 8,192 cycles per hypothesis, and the bench still
+catches 28 of the 30 mutants and 17 of the 20 in control logic (bench-01,
+signoff-02).
 
 Placement of the macros
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -735,9 +745,9 @@ flops each take about 0.040 pJ of internal clock energy per cycle (sdfxtp_1,
 typical Liberty) and switch about 5.7 fF of pin and wire at 1.8 V, about
 40 mW at 81.92 MHz. The data part is about 11 mW at an average of 0.2 toggles
 per cell per cycle and 0.018 pJ per toggle, and the clock buffers make up the
-rest. The total is about 88 mW, 49 mA. Sign-off measured 107.7 mW at the
-typical corner on the workload run, about 60 mA (signoff-01), of which the
-clock tree takes 14.4 mW (route-01). The SRAMs' share of it rests on the
+rest. The total is about 88 mW, 49 mA. Sign-off measured 106.8 mW at the
+typical corner on the workload run, about 59 mA, of which the clock tree
+takes 13.5 mW (signoff-02). The SRAMs' share of it rests on the
 specification's 4 mW each and their typical Liberty, so the total is an
 estimate.
 
@@ -760,8 +770,8 @@ met4 straps at 1.6 um every 55.2 um, where half that pitch would take twice
 the met4 tracks for no measurable gain.
 
 The static IR-drop analysis at sign-off, which includes the vias and the
-SRAMs' own rings, found a worst drop of 13.3 mV, 0.74% of the supply, at the
-107.7 mW of the workload run (signoff-01). Because the SRAMs' part of that
+SRAMs' own rings, found a worst drop of 13.2 mV, 0.73% of the supply, at the
+106.8 mW of the workload run (signoff-02). Because the SRAMs' part of that
 power is an estimate, so is the drop.
 
 
@@ -779,7 +789,7 @@ In the estimates below a prefix adder costs an xor2 for propagate and
 generate (0.40 ns), one a21o per level (0.35 to 0.45 ns) and an xor2 for the
 sum (0.39 ns), all from the slow Liberty at about 9 fF load. Beside each
 estimate the tables give the routed slack at the slow corner from the
-sign-off timing of the routed block (signoff-01), taken as the worst setup
+sign-off timing of the routed block (signoff-02), taken as the worst setup
 slack at the path's own end registers or pins.
 
 Loops without a pipeline register
@@ -797,29 +807,29 @@ Loops without a pipeline register
      - 15-bit subtract (4 prefix levels), delay-input mux
      - 4.00
      - 7.4
-     - 1.68 or more
+     - 1.65 or more
    * - stage 10 butterfly, delay 2
      - 14-bit subtract (4 prefix levels), delay-input mux
      - 4.00
      - 7.4
-     - 1.58
+     - 1.69
    * - chip NCO
      - 13-bit phase add (4 prefix levels), LFSR step mux
      - 4.21
      - 7.1
-     - 6.89
+     - 4.76
    * - slot match
      - 11-bit window subtract, zero test of bits 10:3, lowest-slot select
        over 14, word select
      - 6.91
      - 4.5
-     - 1.64 (accumulator), 2.35 (peak read)
+     - 1.61 (accumulator), 1.78 (peak read)
    * - peak compare
      - 24-bit compare (5 prefix levels), decision, fan-out to the state
        muxes
      - 4.77
      - 6.6
-     - 2.17
+     - 1.75
 
 Each estimate includes the clock to Q and the 5% derate. The slack is what
 remains after setup and uncertainty. The butterflies with delays 1 and 2 hold
@@ -832,16 +842,18 @@ reads and writes the slot state in one cycle. All five have several
 nanoseconds of margin as prefix adders, where a ripple carry would miss
 (the 15-bit subtract alone would take about 13 ns).
 
-After routing all five meet timing, but only the NCO keeps the margin that
-was estimated. The worst path into the stage 11 delay register starts at
-twiddle 5, so the loop itself has at least the 1.68 ns shown. The routed
-slacks of the slot match are at its word address registers (u_accum.s1_address
-from the position counter, u_accum.queue_word for a peak read), and that of
-the peak compare is at the slot-state ring. The worst path of the whole
-block, 1.463 ns from twiddle 4 into the stage 9 butterfly, passes through ten
-full-adder carries (fa_1, eight of them at about 0.93 ns) in the routed
-netlist, so not every adder came out of synthesis in the prefix form that
-these estimates assume (signoff-01).
+After routing all five meet timing, but none keeps the margin that was
+estimated, and the NCO comes closest. The worst path into the stage 11 delay
+register starts at twiddle 5, so the loop itself has at least the 1.65 ns
+shown. The routed slacks of the slot match are at its word address registers
+(u_accum.s1_address from the position counter, u_accum.queue_word for a peak
+read), and that of the peak compare is at the slot-state ring (u_peak.second,
+from the search position). The worst path of the whole block, 1.352 ns,
+lies inside twiddle 1. It runs from the coefficient register through the
+Booth row select and five full-adder levels of the carry-save tree (fa_1,
+about 1.1 to 1.2 ns each) into the sum register (u_fft.u_p1.sum_im), with no
+carry chain on it. The path from twiddle 4 into the stage 9 butterfly, the
+worst of signoff-01, now has 1.457 ns (signoff-02).
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -854,8 +866,8 @@ rising edge (32x512, the slowest). The read-data register needs it by
 12.207 - 0.37 - 0.41 = 11.43 ns, which leaves 4.7 ns. This figure is an
 estimate, because it rests on the typical view. If the real slow-corner
 access were twice the derated value the margin would still be 4.2 ns. After
-routing the worst read-data register has 3.29 ns (u_capture.data1_q behind
-u_capture.u_ram1), again an estimate on the typical view (signoff-01).
+routing the worst read-data register has 4.09 ns (u_capture.data0_q behind
+u_capture.u_ram0), again an estimate on the typical view (signoff-02).
 
 The binding limit on this path is the load, not the time. dout0 and dout1
 allow at most 27.56 fF, which after the register's 1.6 fF pin is 120 um of
@@ -882,7 +894,8 @@ any input slew from 0.1 to 0.6 ns. Both cells are instantiated in the
 wrappers and placed by a script ahead of repair, because repair can only
 resize the clkinv_8, which is already the largest allowed size. The mask pins
 are tied high and do not switch. Three layouts of the driver were tried
-(route-01, signoff-01):
+(route-01, signoff-01), and the last was measured again on the rebuilt layout
+(signoff-02):
 
 .. list-table::
    :header-rows: 1
@@ -895,11 +908,11 @@ are tied high and do not switch. Three layouts of the driver were tried
    * - buf_8 beside its inverter
      - 0.047
    * - buf_8 behind its inverter, inverter at the pin edge
-     - 0.0456
+     - 0.0456, rebuilt 0.0471
 
-With the last layout the 104 switching address pins read 0.0402 to
-0.0456 ns at the slow corner in both modes, and the typical and fast corners
-pass (signoff-01). The limit is still missed at the slow corner for the
+With the last layout the 104 switching address pins read 0.0403 to
+0.0471 ns at the slow corner in both modes, and the typical and fast corners
+pass (signoff-02). The limit is still missed at the slow corner for the
 reason above. It stays open and is listed among the sign-off's open items,
 and no exception is taken for these pins.
 
@@ -958,24 +971,24 @@ but with a 0.38 ns slew.
      - about 1.0 mm
      - 5.09 + 0.11 setup
      - 6.6
-     - 1.69 (estimate)
+     - 1.81 (estimate)
    * - delay-line write data, write-data register round the macro to din0
        (u_delay512 the longest)
      - up to 1.1 mm
      - 1.91 + 0.11 setup
      - 9.8
-     - 10.16 at u_delay128, 10.71 at u_delay512 (estimate)
+     - 10.51 at u_delay1024, 10.63 at u_delay512 (estimate)
    * - sample bus, pin register to the capture's write-data register
      - about 1.3 mm
      - 2.12 + 0.47 setup
      - 9.2
-     - 10.44
+     - 10.39
    * - accumulator read address, register to the north-side addr1 pins
        through buf_8 and clkinv_8
      - about 0.65 mm
      - 1.85 + 0.11 setup
      - 9.9
-     - 8.89, worst of all addr1 pins (estimate)
+     - 8.70, worst of all addr1 pins (estimate)
 
 The accumulator loop is the one-cycle read-add-write above. Its read-data
 register sits under dout1 on the south side, and the adder's result must go
@@ -989,9 +1002,9 @@ reached round the east end. The SRAM input pins use the macros' typical setup
 of 0.103 ns with the 10% derate.
 
 The routed slacks that end at SRAM pins rest on the macros' typical view and
-are estimates. The accumulator loop keeps 1.69 ns against the 6.6 ns
-estimated, with its worst path from the registered square (u_accum.power)
-through the adder to din0. The other three keep 8.9 to 10.7 ns.
+are estimates. The accumulator loop keeps 1.81 ns against the 6.6 ns
+estimated, with its worst path from the read-data register (u_accum.read_data)
+through the adder to din0. The other three keep 8.7 to 10.8 ns (signoff-02).
 
 Hold
 ~~~~
@@ -1014,10 +1027,10 @@ would be about 1,100 buffers, 0.9% of the area. A hold repair that asks for
 more than about one buffer per scan flop points at clock skew, and the tree is
 fixed instead.
 
-The hold repair of the routed block added 650 buffers with 2,963 um\ :sup:`2`,
-0.79% of the standard-cell area, far below one per scan flop. The worst hold
-slack at the fast corner is 0.105 ns, and the clock skew is 0.46 ns
-(route-01, signoff-01).
+The hold repair of the routed block added 433 buffers with 2,063 um\ :sup:`2`,
+0.55% of the standard-cell area, far below one per scan flop. The worst hold
+slack at the fast corner is 0.108 ns, and the clock skew is 0.52 ns
+(signoff-02).
 
 
 Throughput
@@ -1036,8 +1049,8 @@ before it takes 81,920 cycles (1.0 ms) at the packer's rate.
 The workload run of the testbench measures the interval between the
 completions of consecutive hypotheses in a sustained search of 24 hypotheses,
 which the limits hold to 8,192 cycles at most. It measured 8,192 cycles per
-hypothesis (bench-01, signoff-01). The search latency is not measured by any run
-so far.
+hypothesis (bench-01, signoff-02). The search latency is not measured by any
+run so far.
 
 
 FFT length
@@ -1101,8 +1114,10 @@ plan.
      - Figure
    * - synthesized cells (synth-01)
      - 21,602
-   * - placed cells after routing (signoff-01)
-     - 24,961
+   * - synthesized cells with the prefix adders (signoff-02)
+     - 21,731
+   * - placed cells after routing (signoff-02)
+     - 25,076
    * - FFT_POINTS chosen (synth-01)
      - 2,048
 
