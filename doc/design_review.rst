@@ -198,9 +198,9 @@ and the electrical check still open (signoff-02).
        states and from all ones, and the four-state reset check, with no
        unknown port value after reset in the RTL or the routed netlist
        (signoff-02). The eleven bench
-       runs also run in the four-state simulator (``make sim``), where the
-       records must match the model, but no run record covers that, and no
-       run checks the FFT output for X directly
+       runs also pass in the four-state simulator, where an X at the FFT
+       output would reach the records, which all match (sim-01); no run
+       looks at the FFT output itself
    * - R13
      - Best 24, second 24, phase 10 and an 11-bit bin make 69 bits, more than
        one 64-bit beat.
@@ -225,8 +225,8 @@ and the electrical check still open (signoff-02).
      - The project's own quiet models of the three macros, under the
        project's timescale.
      - every bench run uses the quiet models. The eleven runs take about
-       8 s of simulation together (bench-01). Their log size is not
-       recorded
+       8 s of simulation together in Verilator (bench-01) and 24 s in the
+       four-state simulator, with 5 kB of logs in all (sim-01)
    * - R16
      - Each delay line's write data runs up to 1.1 mm round its macro, the
        sample bus about 1.3 mm to the capture RAMs, and the mirror puts part

@@ -56,3 +56,11 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck)
      - 374,328 um2 of cells, 25,076 cells, 46.6%
+   * - `sim-01 <sim-01.rst>`_
+     - bench in the four-state simulator
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - RTL
