@@ -136,6 +136,15 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cell_padding.tcl
 # against the free registers; POST_CTS_TCL prints the arrival by branch. The stock repair after the
 # tree is skipped, and POST_CTS_TCL repairs timing once the port budgets follow the tree.
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+
+# Leaf clusters
+# The builder splits each branch in two at every level, so the depth follows the number of leaves.
+# Clusters of up to 28 registers within 70 um, each driven by a clkbuf_8, take out levels and the
+# padding that the free branch needs to match them. The small diameter keeps the leaf wires short
+# enough for the clock slew limit. CTS_ARGS replaces the stock arguments, which are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -sink_clustering_size 28 -sink_clustering_max_diameter 70 \
+  -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
