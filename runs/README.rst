@@ -64,3 +64,19 @@ sign-off run and is written by that run (signoff run with --record).
      - not routed
      - not routed
      - RTL
+   * - `clock-01 <clock-01.rst>`_
+     - clock tree, quick sign-off
+     - +1.258 (ss)
+     - 0
+     - +0.113 (ff)
+     - 0
+     - not run
+     - 324 hold buffers
+   * - `signoff-03 <signoff-03.rst>`_
+     - whole sign-off, OPEN
+     - +1.258 (ss)
+     - 0
+     - +0.113 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 376,038 um2 of cells, 24,965 cells, 46.6%
