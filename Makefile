@@ -50,7 +50,7 @@ GROUTE_DB := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTED_DB := $(FLOW_RESULTS)/5_route.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place cts groute route final picture eq early floorplan-check signoff test sim clean FORCE
+.PHONY: synth floorplan place cts groute route final picture eq early floorplan-check signoff test unit sim clean FORCE
 FORCE:
 
 # Content stamps
@@ -209,6 +209,12 @@ signoff: $(FINAL_GDS) $(NETLIST) $(FLOORPLAN_DEF)
 
 test:
 	bash scripts/test.sh
+
+# Unit benches of the FFT, the control units, the accumulator and the peak detector, in both simulators
+unit:
+	$(MAKE) --no-print-directory -f tb/unit/fft.mk unit-fft
+	$(MAKE) --no-print-directory -f tb/unit/ctrl.mk unit-ctrl
+	$(MAKE) --no-print-directory -f tb/unit/accum.mk unit-accum
 
 # Bench in the simulator, one run for each entry of the design's run list
 BENCH_RUNS := $(call design_list,["\"" + run + "\"" for run in d["bench"]["plusargs"]])
