@@ -22,15 +22,13 @@ records that cover each row. Bench runs are named by their plusargs
 - ``test=random_reset``, twice with different seeds
 
 All eleven pass on the RTL in the sign-off bench check (bench-01,
-signoff-02), and the sign-off gatesim check runs the bench on the synthesized
-and the final netlist (signoff-02). Every run compares each record with the
+signoff-03), and the sign-off gatesim check runs the bench on the synthesized
+and the final netlist (signoff-03). Every run compares each record with the
 reference model and checks the stream rules of the interface specification.
-In the last whole sign-off run on the routed block every design check passes
-except the electrical check, which stays open on the SRAM address slew of R7.
-That run's verdict was FAIL only because the pending row of its record item
-outlived the first recorded run. With the row removed, a following run of
-slack, electrical, clocks and record gives PARTIAL, with the record passing
-and the electrical check still open (signoff-02).
+The last whole sign-off run on the routed block, made after the clock tree
+change, gives OPEN and records its figures. Of its checks, 28 pass and only
+the electrical check stays open, on the SRAM address slew of R7
+(signoff-03).
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +54,8 @@ and the electrical check still open (signoff-02).
        (``cases=overlap:bankedge``), random (``cases=wrap:second:noise``,
        ``test=registers``) and following (``test=capture``).
        ``test=capture`` offers 1,030 back-to-back words and checks word 0.
-       res_ready has 1.93 ns of slack to the result registers at the slow
-       corner in the sign-off slack check (signoff-02)
+       res_ready has 1.99 ns of slack to the result registers at the slow
+       corner in the sign-off slack check (signoff-03)
    * - R2
      - START0 = START1 = 100. Bin 100 must update two words in one cycle
        through one read and one write port. One update is lost, its word
@@ -97,7 +95,7 @@ and the electrical check still open (signoff-02).
        4.3 ns steps across a command's transfer), both ``test=random_reset``
        runs, ``test=reset_core`` and ``test=reset_host`` (first access after
        each reset), and the sign-off crossings check, which finds the held
-       data qualified by the synchronized request (signoff-02)
+       data qualified by the synchronized request (signoff-03)
    * - R5
      - After stitching, scan_out[k] follows the last flop of chain k in
        functional mode, where no budget applies, so the unconstrained-endpoint
@@ -105,7 +103,7 @@ and the electrical check still open (signoff-02).
      - serious
      - Each chain reaches its pin through an AND with scan_en, which the
        functional constraints hold at 0.
-     - the sign-off constrained check in both modes (signoff-02), and every
+     - the sign-off constrained check in both modes (signoff-03), and every
        bench run, which fails if scan_out is not 0 while scan_en is low
    * - R6
      - I and Q come from samples half a period apart, so a satellite at
@@ -130,10 +128,10 @@ and the electrical check still open (signoff-02).
      - The fix was built, and three placements were tried: the inverter fed
        from the logic (0.202 ns), the buf_8 beside it (0.047 ns), and the
        buf_8 behind it with the inverter at the pin edge (0.0456 ns)
-       (route-01). On the layout rebuilt after R8 the sign-off electrical
-       check still fails at the slow corner, with 104 pins at 0.0403 to
-       0.0471 ns against 0.04 ns, and passes at the typical and fast
-       corners (signoff-02). The macros'
+       (route-01). On the layout rebuilt after R8 and again after the
+       clock tree change, the sign-off electrical check still fails at the
+       slow corner, with 104 pins at 0.0402 to 0.0455 ns against 0.04 ns,
+       and passes at the typical and fast corners (signoff-03). The macros'
        Liberty measures slew from 10 to 90% and the cells' from 20 to 80%,
        so the limit is 0.030 ns in the cells' measure, and clkinv_8, the
        strongest approved inverter, gives 0.031 ns into the 6.9 fF pin
@@ -150,15 +148,16 @@ and the electrical check still open (signoff-02).
        spare as a shorter ripple chain, so a few such chains remain in the
        netlist, each on a path that meets timing. The plan lists the loops
        that take no pipeline register with their slack.
-     - the sign-off slack check, worst setup slack 1.352 ns in functional
-       mode and 3.831 ns in scan mode at the slow corner (signoff-02). The
-       plan's Timing budget gives each loop's routed slack, 1.61 to 1.78 ns
+     - the sign-off slack check, worst setup slack 1.258 ns in functional
+       mode and 2.782 ns in scan mode at the slow corner (signoff-03). The
+       plan's Timing budget gives each loop's routed slack, 1.37 to 2.39 ns
        for the stage 10 and 11 butterflies, the slot match and the peak
-       compare, and 4.76 ns for the NCO (signoff-02), beside the placed
-       figures of place-01. The worst path now lies in the carry-save tree
-       of twiddle 1, with no carry chain on it (signoff-02). The prefix
-       adders came after RTL freeze, and the bench and mutant results did
-       not change (bench-01, signoff-02)
+       compare, and 4.83 ns for the NCO (signoff-03), beside the placed
+       figures of place-01. The worst path now runs through the
+       accumulator's 11-bit squarer into u_accum.s3_re_square, and the
+       carry-save tree of twiddle 1, the worst of signoff-02, keeps
+       1.382 ns (signoff-03). The prefix adders came after RTL freeze, and
+       the bench and mutant results did not change (bench-01, signoff-03)
    * - R9
      - Sizing the core from the cells before scan leaves the floorplan
        database at about 48% once the scan swap (6,700 flops at
@@ -168,7 +167,7 @@ and the electrical check still open (signoff-02).
        taps, which gave 4.40 mm\ :sup:`2` from the first synthesis.
      - the floorplan utilization check, 46.06% on the floorplan database
        (place-01, and again in signoff-02), and 46.6% after routing
-       (signoff-02)
+       (signoff-03)
    * - R10
      - The middle row needs 2,937.74 um with its end channels. A core
        narrower than that cannot hold it.
@@ -187,7 +186,7 @@ and the electrical check still open (signoff-02).
        gap north of them.
      - the floorplan check that every connected macro pin faces free
        space, the sign-off macros check, and the sign-off routing check with
-       no open or short and no router violation (signoff-02)
+       no open or short and no router violation (signoff-03)
    * - R12
      - One 512x32 wrapper that ties port 1 serves both the capture (port 0
        only) and the stage 2 delay, which reads on port 1.
@@ -195,9 +194,9 @@ and the electrical check still open (signoff-02).
      - The wrapper exposes both ports, and the capture instances tie port 1
        off.
      - the sign-off gatesim check, which starts the netlists from random
-       states and from all ones, and the four-state reset check, with no
-       unknown port value after reset in the RTL or the routed netlist
-       (signoff-02). The eleven bench
+       states and from all ones (signoff-03), and the four-state reset
+       check, with no unknown port value after reset in the RTL or the
+       routed netlist (signoff-02). The eleven bench
        runs also pass in the four-state simulator, where an X at the FFT
        output would reach the records, which all match (sim-01); no run
        looks at the FFT output itself
@@ -208,7 +207,7 @@ and the electrical check still open (signoff-02).
      - Record n is slot n and carries the 3-bit window offset, 61 bits in
        one beat.
      - every bench run compares each record field with the model (bench-01,
-       signoff-02)
+       signoff-03)
    * - R14
      - A Doppler midway between bins or a quarter-chip phase error makes the
        second best equal to the best, so the ratio cannot tell a satellite
@@ -235,9 +234,9 @@ and the electrical check still open (signoff-02).
      - minor
      - The plan budgets these paths beside the accumulator loop.
      - the routed slack at the slow corner in the plan's Long wires table:
-       delay-line writes 10.51 ns or more, sample bus 10.39 ns, accumulator
-       read address 8.70 ns and accumulator loop 1.81 ns, the paths at SRAM
-       pins being estimates on the typical view (signoff-02). place-01
+       delay-line writes 10.53 ns or more, sample bus 10.38 ns, accumulator
+       read address 8.81 ns and accumulator loop 1.76 ns, the paths at SRAM
+       pins being estimates on the typical view (signoff-03). place-01
        gives the placed figures
    * - P1
      - Peaks of 80 at h = 100, 90 at 102 and 100 at 104. The second best is

@@ -59,9 +59,9 @@ Clocks
 The packer delivers one word every 80 core_clk cycles, and the capture also
 takes words back to back, so the packer may burst. The block's clock insertion
 delay to its port registers is part of its Liberty views. At the slow corner
-the clock reaches the registers 5.40 ns after the core_clk pin on average and
-about 1.94 ns after the host_clk pin, and the port registers lie within
-0.30 ns (core_clk) and 0.09 ns (host_clk) of those means (signoff-02). Two
+the clock reaches the registers 4.56 ns after the core_clk pin on average and
+about 1.92 ns after the host_clk pin, and the port registers lie within
+0.26 ns (core_clk) and 0.06 ns (host_clk) of those means (signoff-03). Two
 clock gates inside idle most of the block between searches, so the core_clk
 load drops when no search runs.
 
@@ -120,8 +120,8 @@ limits do.
      - 6.1
      - 5.74
      - drives the load enable of the 65 result registers through a buffer
-       tree and mux, slack 2.13 ns placed (place-01) and 1.93 ns routed at
-       the slow corner (signoff-02)
+       tree and mux, slack 2.13 ns placed (place-01) and 1.99 ns routed at
+       the slow corner (signoff-03)
    * - register port
      - host_clk
      - 9.0
@@ -227,9 +227,9 @@ at both ends. The SRAMs' vccd1 and vssd1 are tied to VDD and VSS inside.
 The block's static IR drop is held under 3% of the supply on each rail,
 measured from the strap ends. The chip's own drop up to those ends comes on
 top and must be budgeted at the chip level. The worst static drop inside the
-block is 13.2 mV, 0.73% of the supply (signoff-02). During a search the block
-draws 106.8 mW at the typical corner, measured on the workload run
-(signoff-02). The SRAMs' part of it rests on their typical Liberty and the
+block is 13.3 mV, 0.74% of the supply (signoff-03). During a search the block
+draws 107.9 mW at the typical corner, measured on the workload run
+(signoff-03). The SRAMs' part of it rests on their typical Liberty and the
 specification's estimate of 4 mW each, so the total and the drop are
 estimates.
 
@@ -283,4 +283,4 @@ The constraints take every port delay from the mean clock arrival at the
 port registers through the sign-off command's SDC helper, which they source.
 A chip team without that helper can replace each at_mean_arrival by -clock
 and the port's clock, and add the insertion delay that the timing view of its
-corner gives (5.37 ns on core_clk at the slow corner).
+corner gives, which lies close to the mean arrivals given under Clocks.

@@ -8,7 +8,7 @@ code off the snapshot, mixes it to complex baseband, transforms it in four
 Doppler bins over the four segments. A peak detector keeps the best and
 second-best power of every channel over the search and sends them out on the
 result stream. The block is closed flat on sky130hd at 81.92 MHz with the
-approved cell subset, 25,076 placed cells and seven SRAM macros.
+approved cell subset, 24,965 placed cells and seven SRAM macros.
 
 What is seen at the ports and registers is defined in the Valga-ACQ interface
 specification, and this plan does not repeat it. The plan explains how the
@@ -18,8 +18,9 @@ data (the SRAM abstracts and Liberty views, the sky130hd technology LEF and
 the standard-cell Liberty at the slow and fast corners) and the
 specification's limits, or marked as an estimate, or measured on the design.
 A measured figure names the run record that gave it (synth-01, place-01,
-route-01, signoff-01, signoff-02 or bench-01). Figures that rest on the SRAMs'
-typical-only views stay estimates even when a run measured them.
+route-01, signoff-01, signoff-02, clock-01, signoff-03 or bench-01). Figures
+that rest on the SRAMs' typical-only views stay estimates even when a run
+measured them.
 
 
 Data flow
@@ -81,8 +82,8 @@ the FFT, which maps to 13,557 cells against its 24,000, because the Booth
 twiddle multipliers with carry-save trees and the octant twiddle table are
 smaller than the array multipliers that the estimate assumed. With the
 prefix adders that R8 of the Valga-ACQ design review asks for, synthesis gives
-21,731 cells, and the routed block holds 25,076 cells after the scan swap, the
-clock tree, repair and hold buffers (signoff-02).
+21,731 cells, and the routed block holds 24,965 cells after the scan swap, the
+clock tree, repair and hold buffers (signoff-03).
 
 Snapshot capture
 ~~~~~~~~~~~~~~~~
@@ -431,6 +432,51 @@ the gate's setup to the rising edge (0.29 to 0.44 ns at the slow corner).
 Each gate's test enable is test_mode, so scan shift sees every flop clocked.
 The capture side, the wipeoff and the register file are not gated.
 
+Clock tree
+~~~~~~~~~~
+
+The router's clock tree builder makes the tree from clkbuf_4 and clkbuf_8.
+It treats fft_clk and accum_clk as branches of core_clk behind their gates,
+moves each gate to the middle of its sinks and sizes it, so the sdlclkp_4 of
+the RTL ends up as an sdlclkp_2 for u_fft_gate and an sdlclkp_1 for
+u_accum_gate (signoff-03). No trunk is built by hand.
+
+We set the leaf clusters to at most 28 registers within 70 um, each driven by
+a clkbuf_8. With the builder's default clusters every branch split in two at
+each level, about 0.4 ns a level at the slow corner, and the free branch was
+padded with chains of clkbuf_4 to match the deeper FFT branch. The larger
+clusters give fewer leaves and fewer levels, and the mean insertion fell from
+5.40 ns (signoff-02) to 4.56 ns (signoff-03). Clusters of 24 within 100 um
+also worked but took the clock-pin slew to 145 ps against the 150 ps limit,
+which is why the diameter stays at 70 um (clock-01).
+
+We also tried placing each gate by script at the centre of its registers and
+SRAM clock pins after global placement. The insertion got no shorter and the
+tree took 1,144 to 1,183 buffers instead of 700, because a fixed gate takes
+away the placement and sizing that the builder does itself, so we dropped it
+(clock-01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch at ss
+     - Registers (ns)
+     - SRAM clock pins (ns)
+   * - fft_clk, behind u_fft_gate
+     - 4.561
+     - 4.585
+   * - accum_clk, behind u_accum_gate
+     - 4.567
+     - 4.586
+   * - ungated core_clk
+     - 4.524
+     - 4.544
+
+The branch means are taken on the sign-off parasitics (clock-01). Over the
+whole block the clock skew is 0.43 ns, the port registers lie within 0.26 ns
+of the mean arrival, and the worst clock-pin slew is 128 ps at the typical
+corner (signoff-03).
+
 Crossings
 ~~~~~~~~~
 
@@ -615,7 +661,7 @@ same scripts and settings, and the outline did not change. The change leaves
 the behaviour alone, as the bench and mutant results show. The eleven bench
 runs pass as before with 8,192 cycles per hypothesis, and the bench still
 catches 28 of the 30 mutants and 17 of the 20 in control logic (bench-01,
-signoff-02).
+signoff-03).
 
 Placement of the macros
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -745,9 +791,9 @@ flops each take about 0.040 pJ of internal clock energy per cycle (sdfxtp_1,
 typical Liberty) and switch about 5.7 fF of pin and wire at 1.8 V, about
 40 mW at 81.92 MHz. The data part is about 11 mW at an average of 0.2 toggles
 per cell per cycle and 0.018 pJ per toggle, and the clock buffers make up the
-rest. The total is about 88 mW, 49 mA. Sign-off measured 106.8 mW at the
-typical corner on the workload run, about 59 mA, of which the clock tree
-takes 13.5 mW (signoff-02). The SRAMs' share of it rests on the
+rest. The total is about 88 mW, 49 mA. Sign-off measured 107.9 mW at the
+typical corner on the workload run, about 60 mA, of which the clock tree
+takes 14.6 mW (signoff-03). The SRAMs' share of it rests on the
 specification's 4 mW each and their typical Liberty, so the total is an
 estimate.
 
@@ -770,8 +816,8 @@ met4 straps at 1.6 um every 55.2 um, where half that pitch would take twice
 the met4 tracks for no measurable gain.
 
 The static IR-drop analysis at sign-off, which includes the vias and the
-SRAMs' own rings, found a worst drop of 13.2 mV, 0.73% of the supply, at the
-106.8 mW of the workload run (signoff-02). Because the SRAMs' part of that
+SRAMs' own rings, found a worst drop of 13.3 mV, 0.74% of the supply, at the
+107.9 mW of the workload run (signoff-03). Because the SRAMs' part of that
 power is an estimate, so is the drop.
 
 
@@ -783,13 +829,16 @@ A scan flop (sdfxtp_1) costs 0.72 ns from clock to Q and 0.41 to 0.47 ns of
 setup, and the sign-off's 5% OCV takes 5% of each data path. A full adder
 carry (fa_1, CIN to COUT) takes 0.85 ns, so a ripple carry longer than about
 8 bits leaves too little of the cycle for the rest of its stage. Every
-multiplier is pipelined into at least three stages, and every carry chain
-longer than 8 bits within one stage is a prefix adder.
+twiddle multiplier is pipelined into at least three stages, and every carry
+chain longer than 8 bits within one stage is written as a prefix adder. The
+accumulator's squarer is the exception to the first rule: a magnitude of
+2,048 or more saturates the power anyway, so it squares only 11 bits, in one
+stage, and that stage has the block's smallest slack (1.258 ns, signoff-03).
 In the estimates below a prefix adder costs an xor2 for propagate and
 generate (0.40 ns), one a21o per level (0.35 to 0.45 ns) and an xor2 for the
 sum (0.39 ns), all from the slow Liberty at about 9 fF load. Beside each
 estimate the tables give the routed slack at the slow corner from the
-sign-off timing of the routed block (signoff-02), taken as the worst setup
+sign-off timing of the routed block (signoff-03), taken as the worst setup
 slack at the path's own end registers or pins.
 
 Loops without a pipeline register
@@ -807,29 +856,29 @@ Loops without a pipeline register
      - 15-bit subtract (4 prefix levels), delay-input mux
      - 4.00
      - 7.4
-     - 1.65 or more
+     - 1.37 or more
    * - stage 10 butterfly, delay 2
      - 14-bit subtract (4 prefix levels), delay-input mux
      - 4.00
      - 7.4
-     - 1.69
+     - 1.79
    * - chip NCO
      - 13-bit phase add (4 prefix levels), LFSR step mux
      - 4.21
      - 7.1
-     - 4.76
+     - 4.83
    * - slot match
      - 11-bit window subtract, zero test of bits 10:3, lowest-slot select
        over 14, word select
      - 6.91
      - 4.5
-     - 1.61 (accumulator), 1.78 (peak read)
+     - 1.85 (accumulator), 2.10 (peak read)
    * - peak compare
      - 24-bit compare (5 prefix levels), decision, fan-out to the state
        muxes
      - 4.77
      - 6.6
-     - 1.75
+     - 2.39
 
 Each estimate includes the clock to Q and the 5% derate. The slack is what
 remains after setup and uncertainty. The butterflies with delays 1 and 2 hold
@@ -844,16 +893,20 @@ nanoseconds of margin as prefix adders, where a ripple carry would miss
 
 After routing all five meet timing, but none keeps the margin that was
 estimated, and the NCO comes closest. The worst path into the stage 11 delay
-register starts at twiddle 5, so the loop itself has at least the 1.65 ns
+register starts at twiddle 5, so the loop itself has at least the 1.37 ns
 shown. The routed slacks of the slot match are at its word address registers
 (u_accum.s1_address from the position counter, u_accum.queue_word for a peak
 read), and that of the peak compare is at the slot-state ring (u_peak.second,
-from the search position). The worst path of the whole block, 1.352 ns,
-lies inside twiddle 1. It runs from the coefficient register through the
-Booth row select and five full-adder levels of the carry-save tree (fa_1,
-about 1.1 to 1.2 ns each) into the sum register (u_fft.u_p1.sum_im), with no
-carry chain on it. The path from twiddle 4 into the stage 9 butterfly, the
-worst of signoff-01, now has 1.457 ns (signoff-02).
+from the search position). The worst path of the whole block, 1.258 ns,
+runs from the registered magnitude of a bin's real part (u_accum.s2_re)
+through nine full adders of the 11-bit squarer (fa_2, about 0.7 to 0.8 ns
+each) into u_accum.s3_re_square. The worst path of signoff-02, inside
+twiddle 1, runs from the coefficient register through the Booth row select
+and five full-adder levels of the carry-save tree (fa_1, about 1.1 to 1.2 ns
+each) into the sum register (u_fft.u_p1.sum_im), with no carry chain on it,
+and now has 1.382 ns. The
+path from twiddle 4 into the stage 9 butterfly, the worst of signoff-01, now
+has 1.518 ns (signoff-03).
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -866,8 +919,9 @@ rising edge (32x512, the slowest). The read-data register needs it by
 12.207 - 0.37 - 0.41 = 11.43 ns, which leaves 4.7 ns. This figure is an
 estimate, because it rests on the typical view. If the real slow-corner
 access were twice the derated value the margin would still be 4.2 ns. After
-routing the worst read-data register has 4.09 ns (u_capture.data0_q behind
-u_capture.u_ram0), again an estimate on the typical view (signoff-02).
+routing the worst read-data register has 3.99 ns (u_fft.s3_delay_out behind
+u_fft.u_delay256) and the capture's worst 4.12 ns (u_capture.data0_q behind
+u_capture.u_ram0), again estimates on the typical view (signoff-03).
 
 The binding limit on this path is the load, not the time. dout0 and dout1
 allow at most 27.56 fF, which after the register's 1.6 fF pin is 120 um of
@@ -894,8 +948,9 @@ any input slew from 0.1 to 0.6 ns. Both cells are instantiated in the
 wrappers and placed by a script ahead of repair, because repair can only
 resize the clkinv_8, which is already the largest allowed size. The mask pins
 are tied high and do not switch. Three layouts of the driver were tried
-(route-01, signoff-01), and the last was measured again on the rebuilt layout
-(signoff-02):
+(route-01, signoff-01), and the last was measured again on the layout rebuilt
+after the prefix adders (signoff-02) and after the clock tree change
+(signoff-03):
 
 .. list-table::
    :header-rows: 1
@@ -908,11 +963,11 @@ are tied high and do not switch. Three layouts of the driver were tried
    * - buf_8 beside its inverter
      - 0.047
    * - buf_8 behind its inverter, inverter at the pin edge
-     - 0.0456, rebuilt 0.0471
+     - 0.0456, rebuilt 0.0471, new tree 0.0455
 
-With the last layout the 104 switching address pins read 0.0403 to
-0.0471 ns at the slow corner in both modes, and the typical and fast corners
-pass (signoff-02). The limit is still missed at the slow corner for the
+With the last layout the 104 switching address pins read 0.0402 to
+0.0455 ns at the slow corner in both modes, and the typical and fast corners
+pass (signoff-03). The limit is still missed at the slow corner for the
 reason above. It stays open and is listed among the sign-off's open items,
 and no exception is taken for these pins.
 
@@ -971,24 +1026,24 @@ but with a 0.38 ns slew.
      - about 1.0 mm
      - 5.09 + 0.11 setup
      - 6.6
-     - 1.81 (estimate)
+     - 1.76 (estimate)
    * - delay-line write data, write-data register round the macro to din0
        (u_delay512 the longest)
      - up to 1.1 mm
      - 1.91 + 0.11 setup
      - 9.8
-     - 10.51 at u_delay1024, 10.63 at u_delay512 (estimate)
+     - 10.53 at u_delay1024, 10.62 at u_delay512 (estimate)
    * - sample bus, pin register to the capture's write-data register
      - about 1.3 mm
      - 2.12 + 0.47 setup
      - 9.2
-     - 10.39
+     - 10.38
    * - accumulator read address, register to the north-side addr1 pins
        through buf_8 and clkinv_8
      - about 0.65 mm
      - 1.85 + 0.11 setup
      - 9.9
-     - 8.70, worst of all addr1 pins (estimate)
+     - 8.81, worst of all addr1 pins (estimate)
 
 The accumulator loop is the one-cycle read-add-write above. Its read-data
 register sits under dout1 on the south side, and the adder's result must go
@@ -1002,9 +1057,9 @@ reached round the east end. The SRAM input pins use the macros' typical setup
 of 0.103 ns with the 10% derate.
 
 The routed slacks that end at SRAM pins rest on the macros' typical view and
-are estimates. The accumulator loop keeps 1.81 ns against the 6.6 ns
+are estimates. The accumulator loop keeps 1.76 ns against the 6.6 ns
 estimated, with its worst path from the read-data register (u_accum.read_data)
-through the adder to din0. The other three keep 8.7 to 10.8 ns (signoff-02).
+through the adder to din0. The other three keep 8.8 to 10.8 ns (signoff-03).
 
 Hold
 ~~~~
@@ -1027,10 +1082,10 @@ would be about 1,100 buffers, 0.9% of the area. A hold repair that asks for
 more than about one buffer per scan flop points at clock skew, and the tree is
 fixed instead.
 
-The hold repair of the routed block added 433 buffers with 2,063 um\ :sup:`2`,
-0.55% of the standard-cell area, far below one per scan flop. The worst hold
-slack at the fast corner is 0.108 ns, and the clock skew is 0.52 ns
-(signoff-02).
+The hold repair of the routed block added 324 buffers with 1,411 um\ :sup:`2`,
+0.38% of the standard-cell area, far below one per scan flop. The worst hold
+slack at the fast corner is 0.113 ns, and the clock skew is 0.43 ns
+(signoff-03).
 
 
 Throughput
@@ -1049,7 +1104,7 @@ before it takes 81,920 cycles (1.0 ms) at the packer's rate.
 The workload run of the testbench measures the interval between the
 completions of consecutive hypotheses in a sustained search of 24 hypotheses,
 which the limits hold to 8,192 cycles at most. It measured 8,192 cycles per
-hypothesis (bench-01, signoff-02). The search latency is not measured by any
+hypothesis (bench-01, signoff-03). The search latency is not measured by any
 run so far.
 
 
@@ -1114,10 +1169,10 @@ plan.
      - Figure
    * - synthesized cells (synth-01)
      - 21,602
-   * - synthesized cells with the prefix adders (signoff-02)
+   * - synthesized cells with the prefix adders (signoff-03)
      - 21,731
-   * - placed cells after routing (signoff-02)
-     - 25,076
+   * - placed cells after routing (signoff-03)
+     - 24,965
    * - FFT_POINTS chosen (synth-01)
      - 2,048
 
