@@ -7,6 +7,8 @@ CHECK_DEF ?= $(FLOW_RESULTS)/6_final.def
 CHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 CHECK_FLOORPLAN_DEF ?= $(FLOW_RESULTS)/2_floorplan.odb.def
 CHECK_SYNTH_NETLIST ?= $(NETLIST)
+CHECK_SPEF_MAX ?= $(ECO_DIR)/after_max.spef
+CHECK_SPEF_MIN ?= $(ECO_DIR)/after_min.spef
 CHECK_DIR := build/checks
 
 # Kit views
@@ -19,7 +21,7 @@ CHECK_LEFS := $(foreach lef,$(CHECK_CELL_LEF) $(CHECK_MACRO_LEFS),--lef $(lef))
 # Chains 0 to 6 shift on core_clk and chain 7 on host_clk
 SCAN_CLOCKS := core_clk,core_clk,core_clk,core_clk,core_clk,core_clk,core_clk,host_clk
 
-OWN_CHECKS := utilization outline layers pin_order approved_cells hold_buffer_area scan_flush reset_unknowns
+OWN_CHECKS := utilization outline layers pin_order approved_cells hold_buffer_area scan_flush reset_unknowns clock
 
 .PHONY: own-checks $(addprefix own-check-,$(OWN_CHECKS))
 
@@ -94,3 +96,26 @@ own-check-reset_unknowns:
 	    grep -qx 'RESET PASS' $$log || { grep -v warning $$log | tail -n 20; exit 1; }; \
 	    echo "$$design: $$(grep 'unknown values' $$log)"; \
 	done
+
+# Clock tree targets, on the extracted layout at the slow and fast corners
+# Each corner has a session of its own, because the latencies of several loaded corners mix. Both
+# read the functional constraints as sign-off does, without the layout flow's scan flag.
+CLOCK_MAX_INSERTION ?= 3.7
+CLOCK_MAX_SKEW ?= 0.35
+CLOCK_TAP_PATTERN ?= _tap_[0-9]+$$
+CLOCK_DIR := $(CHECK_DIR)/clock
+CLOCK_LEFS = $(PLATFORM_LEFS) $(CHECK_MACRO_LEFS)
+
+# $(1) corner, $(2) parasitics
+clock_session = env -u FLOW_SCAN_FREE CLOCK_CORNER=$(1) CLOCK_SPEF=$(2) CLOCK_TABLE=$(CLOCK_DIR)/$(1).txt \
+	CLOCK_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(MACRO_LIBS)" CLOCK_LEFS="$(CLOCK_LEFS)" \
+	CLOCK_DEF=$(CHECK_DEF) CLOCK_SDC=$(FUNC_SDC) CLOCK_TAP_PATTERN='$(CLOCK_TAP_PATTERN)' CLOCK_THREADS=4 \
+	timeout 900 $(OPENROAD) -exit -no_init scripts/check_clock.tcl > $(CLOCK_DIR)/$(1).log 2>&1
+
+own-check-clock:
+	@rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+	@$(call clock_session,ss_100C_1v60,$(CHECK_SPEF_MAX)) & slow=$$!; \
+	    $(call clock_session,ff_n40C_1v95,$(CHECK_SPEF_MIN)) & fast=$$!; \
+	    wait $$slow; wait $$fast; \
+	    python3 scripts/check_clock.py --slow $(CLOCK_DIR)/ss_100C_1v60.txt --fast $(CLOCK_DIR)/ff_n40C_1v95.txt \
+	        --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW)
