@@ -88,7 +88,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sum
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	NUM_CORES=$(NUM_CORES) CLOCK_TREE=$(CLOCK_TREE) OPENROAD_EXE=$(ROUTER_EXE) OPENSTA_EXE=$(shell command -v sta) \
 	YOSYS_EXE=$(shell command -v yosys) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
-CLOCK_TREE ?= builder
+CLOCK_TREE ?= trunk
 FLOW_SETTINGS = $(ROUTER_EXE) $(NUM_CORES) $(FLOW_HOME) $(CLOCK_TREE)
 
 floorplan: $(FLOORPLAN_DB)

@@ -3,15 +3,14 @@
 source [file join [file dirname [info script]] cell_padding.tcl]
 
 # The flow sources this file inside a procedure, and the procedures below share these
-global made macro_boxes trunk_cell
+global made macro_boxes macro_rows taps stages
 
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-
-set root_cell sky130_fd_sc_hd__clkbuf_8
-set trunk_cell sky130_fd_sc_hd__clkinv_8
-set tap_cells [list sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkinv_8]
-set pad_cell sky130_fd_sc_hd__clkbuf_4
+set library sky130_fd_sc_hd
+set root_cell ${library}__clkbuf_8
+set gate_cell ${library}__sdlclkp_4
+set tie_cell ${library}__conb_1
+set trunk_cell ${library}__clkinv_8
 set made {}
 
 proc microns {point} {
@@ -70,8 +69,8 @@ proc clear_of_macros {point} {
   return [lindex [lsort -real -index 0 $moves] 0 1]
 }
 
-# A new buffer that drives the given pins, which share one net
-proc add_buffer {name master point loads {net {}}} {
+# A new cell of the given master that drives the given pins, which share one net, from that net
+proc add_driver {name master point loads {net {}}} {
   if {$net eq {}} {
     set net [get_full_name [get_nets -of_objects [get_pins [lindex $loads 0]]]]
   }
@@ -83,16 +82,69 @@ proc add_buffer {name master point loads {net {}}} {
     disconnect_pin [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
     connect_pin ${name}_net $pin
   }
-  connect_pin $net $name/A
+  connect_pin $net [get_full_name [get_pins -of_objects [get_cells $name] -filter "direction == input"]]
   connect_pin ${name}_net [get_full_name [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
   lappend ::made $name
   return $name
 }
 
+proc move_cell {name point} {
+  lassign [clear_of_macros $point] x y
+  place_inst -name $name -location [list $x $y] -status PLACED
+}
+
+proc resize_cell {name master} {
+  replace_cell [get_cells $name] $master
+}
+
+# Point at the given length along the L from one point to another, over the corner that crosses
+# fewer macros
+proc route_corner {from to} {
+  set best {}
+  foreach corner [list [list [lindex $to 0] [lindex $from 1]] [list [lindex $from 0] [lindex $to 1]]] {
+    set blocked 0
+    foreach {a b} [list $from $corner $corner $to] {
+      for {set step 1} {$step < 20} {incr step} {
+        set point [list [expr {[lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $step / 20.0}] \
+          [expr {[lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $step / 20.0}]]
+        if {[in_macro $point] ne {}} {
+          incr blocked
+        }
+      }
+    }
+    lappend best [list $blocked $corner]
+  }
+  return [lindex [lsort -integer -index 0 $best] 0 1]
+}
+
+proc point_along {from to length} {
+  set corner [route_corner $from $to]
+  set first [distance $from $corner]
+  if {$length > $first} {
+    set from $corner
+    set corner $to
+    set length [expr {$length - $first}]
+  }
+  set leg [distance $from $corner]
+  set share [expr {$leg > 0 ? min(1.0, $length / $leg) : 0.0}]
+  return [list [expr {[lindex $from 0] + ([lindex $corner 0] - [lindex $from 0]) * $share}] \
+    [expr {[lindex $from 1] + ([lindex $corner 1] - [lindex $from 1]) * $share}]]
+}
+
+proc centre {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point end-1]}]
+    set y [expr {$y + [lindex $point end]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
 # Sink regions
-# Sinks are split where they lie furthest apart, on either axis, until each region is small enough
-# for the builder to reach in two or three levels. The widest gap is most often a macro row, so a
-# region never straddles the SRAMs.
+# Sinks are first parted by the floorplan's bands, which the macro rows bound: the south band, the
+# middle row's channels, the channel between the rows and the north row. Within a band they are
+# split where they lie furthest apart, until each region is small enough for two builder levels.
 proc split_region {sinks span most} {
   set lows {1e9 1e9}
   set highs {-1e9 -1e9}
@@ -108,7 +160,6 @@ proc split_region {sinks span most} {
   if {($width <= $span && $height <= $span && [llength $sinks] <= $most) || [llength $sinks] < 2} {
     return [list $sinks]
   }
-
   set best_gap 0
   foreach axis {0 1} {
     set sorted [lsort -real -index [expr {$axis + 1}] $sinks]
@@ -130,201 +181,189 @@ proc split_region {sinks span most} {
     [split_region [lrange $sorted $index end] $span $most]]
 }
 
-proc centre {region} {
-  set x 0.0
-  set y 0.0
-  foreach sink $region {
-    set x [expr {$x + [lindex $sink 1]}]
-    set y [expr {$y + [lindex $sink 2]}]
+proc band_of {y} {
+  set band 0
+  foreach row $::macro_rows {
+    lassign $row low high
+    if {$y >= $high} {
+      incr band 2
+    } elseif {$y > $low} {
+      incr band 1
+      break
+    } else {
+      break
+    }
   }
-  return [list [expr {$x / [llength $region]}] [expr {$y / [llength $region]}]]
+  return $band
 }
 
-# Trunk
-# A tap joins the trunk at the deepest buffer that lies on a shortest way from the head of its
-# branch and still has wire to spare, and the rest of the way gets a buffer at every hop. Far taps
-# go first, so that the taps along their way share the long runs.
-proc route_corner {from to} {
-  # The L whose sampled points fall least often on a macro
-  set best {}
-  foreach corner [list [list [lindex $to 0] [lindex $from 1]] [list [lindex $from 0] [lindex $to 1]]] {
-    set blocked 0
-    foreach {a b} [list $from $corner $corner $to] {
-      for {set step 1} {$step < 20} {incr step} {
-        set point [list [expr {[lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $step / 20.0}] \
-          [expr {[lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $step / 20.0}]]
-        if {[in_macro $point] ne {}} {
-          incr blocked
-        }
-      }
-    }
-    lappend best [list $blocked $corner]
+# Macro rows as y ranges
+set macro_rows {}
+foreach box [lsort -real -index 1 $macro_boxes] {
+  lassign $box x0 y0 x1 y1
+  if {[llength $macro_rows] && $y0 < [lindex $macro_rows end 1]} {
+    lset macro_rows end 1 [expr {max($y1, [lindex $macro_rows end 1])}]
+  } else {
+    lappend macro_rows [list $y0 $y1]
   }
-  return [lindex [lsort -integer -index 0 $best] 0 1]
 }
 
-proc point_along {from corner to length} {
-  set first [distance $from $corner]
-  if {$length > $first} {
-    set from $corner
-    set corner $to
-    set length [expr {$length - $first}]
+# Root and gates
+# The clock port drives one buffer at its pin, and that buffer drives only the clock gates beside
+# it. The free registers get a gate of their own with its enable tied on, so that every branch
+# passes one gate and the branches track each other at every corner. A closed gate stops its
+# whole branch, trunk included.
+set clock_name core_clk
+set port [get_ports $clock_name]
+lassign [pin_xy $port] x y
+set root_point [list $x [expr {$y + 10.0}]]
+set loads [lmap pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {get_full_name $pin}]
+set root [add_driver ${clock_name}_root $root_cell $root_point $loads]
+
+set free_gate ${clock_name}_free_gate
+make_instance $free_gate $gate_cell
+make_instance ${clock_name}_free_tie $tie_cell
+lappend made $free_gate ${clock_name}_free_tie
+make_net ${clock_name}_free_on
+make_net ${clock_name}_free_off
+connect_pin ${clock_name}_free_on ${clock_name}_free_tie/HI
+connect_pin ${clock_name}_free_off ${clock_name}_free_tie/LO
+connect_pin ${clock_name}_free_on $free_gate/GATE
+connect_pin ${clock_name}_free_off $free_gate/SCE
+connect_pin ${root}_net $free_gate/CLK
+make_net ${free_gate}_net
+connect_pin ${free_gate}_net $free_gate/GCLK
+
+set gates {}
+foreach pin $loads {
+  set cell [get_full_name [get_cells -of_objects [get_pins $pin]]]
+  if {[get_pins -quiet $cell/GCLK] ne {}} {
+    lappend gates $cell
+  } else {
+    disconnect_pin ${root}_net $pin
+    connect_pin ${free_gate}_net $pin
   }
-  set leg [distance $from $corner]
-  set share [expr {$leg > 0 ? $length / $leg : 0.0}]
-  return [list [expr {[lindex $from 0] + ([lindex $corner 0] - [lindex $from 0]) * $share}] \
-    [expr {[lindex $from 1] + ([lindex $corner 1] - [lindex $from 1]) * $share}]]
 }
+lappend gates $free_gate
 
-proc grow_trunk {name head_net head_point head_parity taps reach} {
-  # Nodes: driven net, place, way from the head, wire driven so far
-  set nodes [list [list $head_net $head_point 0.0 0.0 $head_parity]]
-  set joins [dict create]
-  set count 0
-  set order [lsort -real -decreasing -index 3 [lmap tap $taps {list {*}$tap [distance $head_point [lrange $tap 1 2]]}]]
-  foreach tap $order {
-    lassign $tap pin x y direct
-    set point [list $x $y]
-
-    # Deepest node on a shortest way
-    set chosen 0
-    set chosen_way -1
-    for {set index 0} {$index < [llength $nodes]} {incr index} {
-      lassign [lindex $nodes $index] net place way driven
-      if {$way + [distance $place $point] <= $direct + 0.25 * $reach && $way > $chosen_way} {
-        set chosen $index
-        set chosen_way $way
-      }
-    }
-
-    # The first hop takes the wire that the node has left. A node with none left feeds a new
-    # buffer beside itself, which only adds a pin to its load. The rest is split evenly.
-    lassign [lindex $nodes $chosen] net place way driven
-    set length [distance $place $point]
-    set corner [route_corner $place $point]
-    set first [expr {min($length, $reach - $driven)}]
-    if {$reach - $driven < 0.1 * $reach} {
-      set first 0.0
-    }
-    set hops [expr {int(ceil(($length - $first) / $reach))}]
-    set stops {}
-    if {$length > $first || $first == 0.0} {
-      lappend stops $first
-      for {set step 1} {$step < $hops} {incr step} {
-        lappend stops [expr {$first + ($length - $first) * $step / $hops}]
-      }
-    }
-    set last 0.0
-    set parent $chosen
-    foreach stop $stops {
-      set stop_point [point_along $place $corner $point $stop]
-      set buffer ${name}_trunk_$count
-      incr count
-      make_instance $buffer $::trunk_cell
-      lassign [clear_of_macros $stop_point] bx by
-      place_inst -name $buffer -location [list $bx $by] -status PLACED
-      make_net ${buffer}_net
-      connect_pin [lindex $nodes $parent 0] $buffer/A
-      connect_pin ${buffer}_net $buffer/Y
-      lappend ::made $buffer
-      lset nodes $parent 3 [expr {[lindex $nodes $parent 3] + $stop - $last}]
-      lappend nodes [list ${buffer}_net $stop_point [expr {$way + $stop}] 0.0 [expr {1 - [lindex $nodes $parent 4]}]]
-      set parent [expr {[llength $nodes] - 1}]
-      set last $stop
-    }
-    lset nodes $parent 3 [expr {[lindex $nodes $parent 3] + $length - $last}]
-    dict set joins $pin [list [lindex $nodes $parent 0] [lindex $nodes $parent 4]]
-  }
-  return $joins
+set beside 9.0
+set offset 0
+foreach gate $gates {
+  incr offset
+  move_cell $gate [list [expr {$x + $offset * $beside}] [lindex $root_point 1]]
 }
+move_cell ${clock_name}_free_tie [list [expr {$x + ($offset + 1) * $beside}] [lindex $root_point 1]]
 
-# Roots and branches
-# Each clock port drives one buffer at its pin, and that buffer drives only cells beside it: the
-# clock gates and a head buffer for the free registers. A closed gate so stops its whole branch,
-# trunk included. Each gate drives a head buffer of its own.
-set root_lift 10.0
-set beside 8.0
-set branches {}
-set builder_nets {}
-foreach clock [all_clocks] {
-  set port [lindex [get_property $clock sources] 0]
-  set clock_name [get_name $clock]
-
-  # A clock without gates, such as host_clk with its registers in one group, gets the builder's
-  # tree straight from its pin
-  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
-  set gated [lmap pin $loads {expr {[get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/GCLK] ne {}}}]
-  if {1 ni $gated} {
-    lappend builder_nets [get_full_name [get_nets -of_objects $port]]
-    continue
+# Regions and taps
+set region_span 700.0
+set region_most 800
+set region_least 150
+set taps {}
+foreach gate $gates {
+  set output [get_pins $gate/GCLK]
+  set sinks {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    lappend sinks [list [get_full_name $pin] {*}[pin_xy $pin]]
   }
-  lassign [pin_xy $port] x y
-  set root_point [list $x [expr {$y + $root_lift}]]
-  set root [add_buffer ${clock_name}_root $root_cell $root_point [lmap pin $loads {get_full_name $pin}]]
+  set bands [dict create]
+  foreach sink $sinks {
+    dict lappend bands [band_of [lindex $sink 2]] $sink
+  }
+  set regions {}
+  dict for {band members} $bands {
+    lappend regions {*}[split_region $members $region_span $region_most]
+  }
 
-  set free {}
-  set offset 0
-  foreach pin $loads {
-    set cell [get_full_name [get_cells -of_objects $pin]]
-    set gated [get_pins -quiet $cell/GCLK]
-    if {$gated eq {}} {
-      lappend free [get_full_name $pin]
+  # A region too small for the builder's two levels joins the nearest larger one of its branch
+  set large [lmap region $regions {expr {[llength $region] >= $region_least ? $region : [continue]}}]
+  foreach region $regions {
+    if {[llength $region] >= $region_least || ![llength $large]} {
       continue
     }
-    incr offset
-    set gate_point [list [expr {$x + $offset * $beside}] [lindex $root_point 1]]
-    place_inst -name $cell -location $gate_point -status PLACED
-    set name [lindex [split $cell .] 0]
-    set sinks [lmap pin [get_pins -of_objects [get_nets -of_objects $gated] -filter "direction == input"] {get_full_name $pin}]
-    set head [add_buffer ${name}_head $trunk_cell $gate_point $sinks]_net
-    lappend branches [list $clock_name $name $head $gate_point $sinks]
+    set point [centre $region]
+    set nearest [lindex [lsort -real -index 0 [lmap other $large {list [distance $point [centre $other]] [lsearch -exact $large $other]}]] 0 1]
+    lset large $nearest [concat [lindex $large $nearest] $region]
   }
-  incr offset
-  set head_point [list [expr {$x + $offset * $beside}] [lindex $root_point 1]]
-  set head [add_buffer ${clock_name}_head $trunk_cell $head_point $free]_net
-  lappend branches [list $clock_name $clock_name $head $head_point $free]
-}
 
-# Taps and trunks
-# The trunk is built of clkinv_8, which at the slow corner passes an edge in about half the time of
-# a clkbuf_8 with the same wire. Each tap at the centre of its region is a clkbuf_8 or a clkinv_8,
-# whichever gives its sinks the clock of the pin. A trunk cell drives up to 1,200 um of wire, which
-# keeps its output edge under 0.5 ns at the slow corner.
-set region_span 1200.0
-set region_most 4000
-set reach 1200.0
-set taps [dict create]
-foreach branch $branches {
-  lassign $branch clock_name name head head_point sinks
-  set regions [split_region [lmap pin $sinks {list $pin {*}[pin_xy [get_pins $pin]]}] $region_span $region_most]
-  set ends {}
   set index 0
-  foreach region $regions {
-    lappend ends [list $index {*}[clear_of_macros [centre $region]]]
+  set name [string map {.u_cell {}} $gate]
+  foreach region $large {
+    set point [clear_of_macros [centre $region]]
+    lappend taps [list $gate ${name}_tap_$index $point [lmap sink $region {lindex $sink 0}]]
     incr index
   }
-  set joins [grow_trunk $name $head $head_point 1 $ends $reach]
-  foreach end $ends region $regions {
-    lassign $end index x y
-    lassign [dict get $joins $index] net parity
-    set pins [lmap sink $region {lindex $sink 0}]
-    set tap [add_buffer ${name}_tap_$index [lindex $tap_cells $parity] [list $x $y] $pins $net]
-    dict set taps $tap [list $clock_name $pins]
+}
+
+# Trunks
+# Every tap is three inverter stages from its gate: a head beside the gate and a second stage for
+# each group of nearby taps, then a third stage for each tap. Each group has a head of its own, so
+# that trimming one group leaves the others alone. With the tap's own inverter the sinks see the
+# clock of the pin. The second stage starts halfway along the way from the gate to its group, and
+# the third halfway from the second stage to its tap.
+set group_radius 600.0
+set trunk {}
+set stages {}
+foreach gate $gates {
+  set name [string map {.u_cell {}} $gate]
+  set gate_point [pin_xy [get_pins $gate/GCLK]]
+  set net [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]]
+  set own [lsearch -all -inline -index 0 $taps $gate]
+
+  # Taps
+  foreach tap $own {
+    lassign $tap - tap_name point sinks
+    add_driver $tap_name $trunk_cell $point $sinks $net
   }
-  utl::info FLW 960 [format "%s: %d sinks in %d regions." $name [llength $sinks] [llength $regions]]
+
+  # Groups, nearest first
+  set groups {}
+  foreach tap $own {
+    set point [lindex $tap 2]
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {[distance [centre [lmap member [lindex $groups $index] {lindex $member 2}]] $point] <= $group_radius} {
+        lset groups $index [concat [lindex $groups $index] [list $tap]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $tap]
+    }
+  }
+
+  set index 0
+  foreach group $groups {
+    set group_point [centre [lmap member $group {lindex $member 2}]]
+    set middle [point_along $gate_point $group_point [expr {0.5 * [distance $gate_point $group_point]}]]
+    set thirds {}
+    foreach tap $group {
+      lassign $tap - tap_name point
+      set third_point [point_along $middle $point [expr {0.5 * [distance $middle $point]}]]
+      lappend thirds [add_driver ${name}_drive_[string range $tap_name [string length ${name}_tap_] end] $trunk_cell $third_point [list $tap_name/A] $net]/A
+      dict set trunk $tap_name [list $name ${name}_stage_$index ${name}_drive_[string range $tap_name [string length ${name}_tap_] end]]
+    }
+    add_driver ${name}_stage_$index $trunk_cell $middle $thirds $net
+    add_driver ${name}_head_$index $trunk_cell $gate_point [list ${name}_stage_$index/A] $net
+    dict set stages ${name}_stage_$index [list $gate_point $group_point [distance $gate_point $middle] 0.0]
+    incr index
+  }
+  utl::info FLW 960 [format "%s: %d taps in %d groups." $name [llength $own] [llength $groups]]
 }
 detailed_placement
 
 # Leaves
-clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets [concat $builder_nets [lmap tap [dict keys $taps] {string cat $tap _net}]]
+set builder_nets [list [get_full_name [get_nets -of_objects [get_ports host_clk]]]]
+set builder_nets [lsort -unique [concat $builder_nets [lmap tap $taps {string cat [lindex $tap 1] _net}]]]
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $builder_nets
 
-# Balance
-# Each tap's sinks are brought to the mean arrival of the latest tap of their clock at the slow
-# corner. The delay goes in as clkbuf_4 ahead of the highest trunk cell whose taps all need it, so
-# that a branch which is early as a whole is padded once, at its head. Arrivals are taken on global
-# routes, because the placement estimate prices the long trunk runs up to 0.15 ns apart from the
-# extracted layout, which is more than the pads are meant to correct. The global routing stage
-# routes the design again.
+# Trim
+# Every tap is brought to one target arrival at the slow corner, 50 ps before the latest tap as
+# built, on global routes with the router's own layers. A group that is early as a whole moves its
+# second stage on beyond its centre, away from the gate, so that its head and second stage drive
+# more wire. Within a group, the third stage of an early tap moves back along the way to its second
+# stage, so that it drives more of the wire to the tap, and drops a size where the way is too short.
+# Between rounds only the moved cells' nets are routed again.
 source [file join [file dirname [info script]] pre_global_route.tcl]
 
 proc mean_arrival {pins} {
@@ -332,7 +371,7 @@ proc mean_arrival {pins} {
   set count 0
   foreach pin $pins {
     with_output_to_variable text [list report_arrival -scene slow $pin]
-    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    if {[regexp {\(\S+ \^\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> early late]} {
       set sum [expr {$sum + ($early + $late) / 2.0}]
       incr count
     }
@@ -340,89 +379,164 @@ proc mean_arrival {pins} {
   return [expr {$count ? $sum / $count : 0.0}]
 }
 
-proc input_of {cell} {
-  foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] in {A CLK}} {
-      return [get_full_name $pin]
-    }
+proc measure_taps {{incremental 0}} {
+  if {$incremental} {
+    global_route -end_incremental
+  } else {
+    global_route
   }
-}
-
-proc driver_of {cell} {
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [input_of $cell]]] -filter "direction == output"]
-  return [expr {$driver eq {} ? {} : [get_full_name [get_cells -of_objects $driver]]}]
-}
-
-set pad_delay 0.25
-set pads 0
-for {set round 0} {$round < 3} {incr round} {
-  global_route
   estimate_parasitics -global_routing
   set arrival [dict create]
-  set latest [dict create]
-  dict for {tap record} $taps {
-    lassign $record clock_name pins
-    dict set arrival $tap [mean_arrival $pins]
-    if {![dict exists $latest $clock_name] || [dict get $arrival $tap] > [dict get $latest $clock_name]} {
-      dict set latest $clock_name [dict get $arrival $tap]
+  foreach tap $::taps {
+    dict set arrival [lindex $tap 1] [mean_arrival [lindex $tap 3]]
+  }
+  return $arrival
+}
+
+# Sizes of the third stage, strongest first, with the delay that a micron of its wire adds and the
+# longest wire that keeps its edge within the transition limit at the slow corner
+set sizes [list ${library}__clkinv_8 ${library}__clkinv_4 ${library}__clkinv_2]
+set slope [dict create ${library}__clkinv_8 0.00045 ${library}__clkinv_4 0.0009 ${library}__clkinv_2 0.0018]
+set longest [dict create ${library}__clkinv_8 1000.0 ${library}__clkinv_4 500.0 ${library}__clkinv_2 250.0]
+set settled 0.02
+set shortest 15.0
+
+set arrival [measure_taps]
+set target [expr {[tcl::mathfunc::max {*}[dict values $arrival]] - 0.05}]
+dict for {tap_name value} $arrival {
+  lassign [dict get $trunk $tap_name] name stage drive
+  utl::info FLW 961 [format "%-28s %5d sinks, mean arrival %.3f ns before trimming" $tap_name \
+    [llength [lindex [lsearch -inline -index 1 $taps $tap_name] 3]] $value]
+}
+
+# A group whose taps are early as a whole moves its second stage on beyond its centre, away from
+# the head, so that both the head and the second stage drive more wire; a late group moves it back.
+# The taps of a group that moved wait for the next round before their third stages move.
+set group_settled 0.05
+set group_slope [dict create]
+# The trim cells' places and sizes are kept for the round with the least spread between taps, and
+# restored at the end
+proc trim_state {} {
+  set state {}
+  foreach cell [get_cells -filter "ref_name =~ *clkinv*"] {
+    set name [get_full_name $cell]
+    if {[regexp {_(stage|drive)_[0-9]+$} $name]} {
+      lappend state [list $name [get_property $cell ref_name] [pin_xy [get_pins $name/A]]]
     }
   }
+  return $state
+}
+set best_spread [expr {[tcl::mathfunc::max {*}[dict values $arrival]] - [tcl::mathfunc::min {*}[dict values $arrival]]}]
+set best_state [trim_state]
+set best_arrival $arrival
 
-  # Cells above each tap, up to the root buffer
-  set below [dict create]
-  set depth [dict create]
-  set need [dict create]
-  dict for {tap record} $taps {
-    set clock_name [lindex $record 0]
-    dict set need $tap [expr {[dict get $latest $clock_name] - [dict get $arrival $tap]}]
-    set chain [list $tap]
-    for {set cell [driver_of $tap]} {$cell ne {} && $cell ne "${clock_name}_root"} {set cell [driver_of $cell]} {
-      lappend chain $cell
-    }
-    foreach cell $chain level [lreverse [lsearch -all $chain *]] {
-      dict lappend below $cell $tap
-      dict set depth $cell $level
-    }
+for {set round 0} {$round < 16} {incr round} {
+  set gain [expr {$round < 6 ? 0.6 : 0.35}]
+  global_route -start_incremental
+  set moved 0
+  set resized {}
+  set groups_of [dict create]
+  dict for {tap_name record} $trunk {
+    dict lappend groups_of [lindex $record 1] $tap_name
   }
-
-  set added 0
-  set order [lsort -integer -index 0 [lmap cell [dict keys $below] {list [dict get $depth $cell] $cell}]]
-  foreach cell [lmap entry $order {lindex $entry 1}] {
-    set least 1e9
-    foreach tap [dict get $below $cell] {
-      set least [expr {min($least, [dict get $need $tap])}]
+  dict for {stage members} $groups_of {
+    set sum 0.0
+    foreach tap_name $members {
+      set sum [expr {$sum + [dict get $arrival $tap_name]}]
     }
-    set count [expr {int($least / $pad_delay + 0.3)}]
-    if {$count <= 0} {
+    set mean [expr {$sum / [llength $members]}]
+    set need [expr {$target - $mean}]
+    lassign [dict get $stages $stage] head_point group_point base shift
+    if {[dict exists $group_slope $stage]} {
+      lassign [dict get $group_slope $stage] previous_shift previous_mean rate
+      if {abs($shift - $previous_shift) > 20.0 && ($mean - $previous_mean) / ($shift - $previous_shift) > 0.0002} {
+        set rate [expr {($mean - $previous_mean) / ($shift - $previous_shift)}]
+      }
+    } else {
+      set rate 0.0009
+    }
+    dict set group_slope $stage [list $shift $mean $rate]
+    set settle [expr {[llength $members] > 1 ? $group_settled : $settled}]
+    if {abs($need) <= $settle || ($need < 0 && $shift == 0.0)} {
       continue
     }
-    set point [pin_xy [get_pins [input_of $cell]]]
-    set load [input_of $cell]
-    for {set step 0} {$step < $count} {incr step} {
-      set pad [add_buffer clock_pad_$pads $pad_cell $point [list $load]]
-      set load $pad/A
-      incr pads
-      incr added
-    }
-    foreach tap [dict get $below $cell] {
-      dict set need $tap [expr {[dict get $need $tap] - $count * $pad_delay}]
-    }
+    set shift [expr {max(0.0, $shift + max(-300.0, min(300.0, $gain * $need / $rate)))}]
+    set far [list [expr {[lindex $head_point 0] + 4.0 * ([lindex $group_point 0] - [lindex $head_point 0])}] \
+      [expr {[lindex $head_point 1] + 4.0 * ([lindex $group_point 1] - [lindex $head_point 1])}]]
+    move_cell $stage [point_along $head_point $far [expr {$base + $shift}]]
+    dict set stages $stage [list $head_point $group_point $base $shift]
+    lappend resized $stage
+    incr moved
   }
-  utl::info FLW 961 [format "Balance round %d: %d pads added, taps up to %.3f ns early before it." $round $added \
-    [tcl::mathfunc::max {*}[lmap tap [dict keys $taps] {expr {[dict get $latest [lindex [dict get $taps $tap] 0]] - [dict get $arrival $tap]}}]]]
-  if {$added == 0} {
+
+  foreach tap $taps {
+    set tap_name [lindex $tap 1]
+    lassign [dict get $trunk $tap_name] name stage drive
+    set need [expr {$target - [dict get $arrival $tap_name]}]
+    if {abs($need) <= $settled || $stage in $resized || [llength [dict get $groups_of $stage]] == 1} {
+      continue
+    }
+    set master [get_property [get_cells $drive] ref_name]
+    set tap_point [pin_xy [get_pins $tap_name/A]]
+    set stage_point [pin_xy [get_pins $stage/A]]
+    set length [distance [pin_xy [get_pins $drive/A]] $tap_point]
+    set wanted [expr {$length + max(-300.0, min(300.0, $gain * $need / [dict get $slope $master]))}]
+    set limit [expr {min([dict get $longest $master], [distance $tap_point $stage_point])}]
+    set position [lsearch $sizes $master]
+    if {$wanted > $limit && $position < [llength $sizes] - 1} {
+      set master [lindex $sizes [expr {$position + 1}]]
+      resize_cell $drive $master
+      set wanted [expr {0.5 * $wanted}]
+      set limit [expr {min([dict get $longest $master], [distance $tap_point $stage_point])}]
+    } elseif {$wanted < $shortest && $position > 0} {
+      set master [lindex $sizes [expr {$position - 1}]]
+      resize_cell $drive $master
+      set wanted [expr {2.0 * $wanted}]
+      set limit [expr {min([dict get $longest $master], [distance $tap_point $stage_point])}]
+    }
+    set wanted [expr {max($shortest, min($wanted, $limit))}]
+    move_cell $drive [point_along $tap_point $stage_point $wanted]
+    incr moved
+  }
+  if {$moved == 0} {
+    global_route -end_incremental
     break
   }
   detailed_placement
+  set arrival [measure_taps 1]
+
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $arrival]] - [tcl::mathfunc::min {*}[dict values $arrival]]}]
+  utl::info FLW 962 [format "Trim round %d: %d taps trimmed, taps from %.3f to %.3f ns against %.3f ns." $round $moved \
+    [tcl::mathfunc::min {*}[dict values $arrival]] [tcl::mathfunc::max {*}[dict values $arrival]] $target]
+  if {$spread < $best_spread} {
+    set best_spread $spread
+    set best_state [trim_state]
+    set best_arrival $arrival
+  }
 }
 
-global_route
-estimate_parasitics -global_routing
-dict for {tap record} $taps {
-  lassign $record clock_name pins
-  utl::info FLW 962 [format "%-24s %5d sinks, mean arrival %.3f ns" $tap [llength $pins] [mean_arrival $pins]]
+# Best round
+global_route -start_incremental
+foreach entry $best_state {
+  lassign $entry name master point
+  if {[get_property [get_cells $name] ref_name] ne $master} {
+    resize_cell $name $master
+  }
+  move_cell $name $point
+}
+detailed_placement
+set arrival [measure_taps 1]
+utl::info FLW 964 [format "Trim kept with taps from %.3f to %.3f ns." \
+  [tcl::mathfunc::min {*}[dict values $arrival]] [tcl::mathfunc::max {*}[dict values $arrival]]]
+
+foreach tap $taps {
+  set tap_name [lindex $tap 1]
+  lassign [dict get $trunk $tap_name] name stage drive
+  utl::info FLW 963 [format "%-28s %5d sinks, %-26s %6.0f um to the tap, mean arrival %.3f ns" $tap_name \
+    [llength [lindex $tap 3]] [get_property [get_cells $drive] ref_name] \
+    [distance [pin_xy [get_pins $drive/A]] [pin_xy [get_pins $tap_name/A]]] [dict get $arrival $tap_name]]
 }
 
 # The flow's own call keeps this tree, and the later steps leave its cells as they are
-set_dont_touch [concat $made [dict keys $taps] [get_cells -filter "ref_name =~ *dlclkp*"]]
+set_dont_touch [concat $made [get_cells -filter "ref_name =~ *dlclkp*"]]
 set ::env(CTS_ARGS) -keep_tree

@@ -130,19 +130,16 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/cell_padding.tcl
 
 # Clock tree
-# One tree from each clock port, built from the approved clock buffers alone. The two clock gates
-# head their branches, and the tree builder balances each gated branch, SRAM clock pins included,
-# against the free registers; POST_CTS_TCL prints the arrival by branch. The stock repair after the
-# tree is skipped, and POST_CTS_TCL repairs timing once the port budgets follow the tree.
+# core_clk's tree is built by flow/clock_tree.tcl ahead of the builder: a clkbuf_8 at the pin, the
+# two clock gates and a third gate with its enable tied on for the free registers beside it, and
+# behind each gate three stages of clkinv_8 out to one tap for each region of sinks. The builder
+# makes only the leaves below the taps, and the script then trims each tap's third stage on global
+# routes. host_clk keeps the builder's own tree. CLOCK_TREE = builder gives the builder's tree for
+# both clocks, as in release 1.0, for comparison. The stock repair after the tree is skipped, and
+# POST_CTS_TCL repairs timing once the port budgets follow the tree.
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 
-# Scripted trunk
-# CLOCK_TREE = trunk builds each tree from its port by script instead: a root buffer at the pin, the
-# clock gates beside it, clkinv_8 trunks out to one tap for each region of sinks, the builder's
-# leaves below the taps and pads that bring every tap to the latest. It gave 1.1 ns less insertion
-# but more skew, clock power and hold buffers on this layout (clock-02), so the builder's tree
-# stands and the trunk stays an option.
-CLOCK_TREE ?= builder
+CLOCK_TREE ?= trunk
 ifeq ($(CLOCK_TREE),trunk)
   export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 else

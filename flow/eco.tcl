@@ -101,6 +101,93 @@ if {$step eq "repair"} {
     }
   }
 
+  # Clock trim
+  # Each tap of the scripted tree is brought to the median of the taps' mean arrivals at the slow
+  # corner, now on extracted wires, by moving the third stage that drives it along the way to its
+  # second stage, or by a size of that stage where the way is too short. The tree's cells are kept
+  # from repair, so they are freed for this step alone.
+  set trim_moves 0
+  set microns [$block getDbUnitsPerMicron]
+  set trim_slope [dict create sky130_fd_sc_hd__clkinv_8 0.00045 sky130_fd_sc_hd__clkinv_4 0.0009 sky130_fd_sc_hd__clkinv_2 0.0018]
+  set trim_sizes {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
+  set trim_longest [dict create sky130_fd_sc_hd__clkinv_8 1000.0 sky130_fd_sc_hd__clkinv_4 500.0 sky130_fd_sc_hd__clkinv_2 250.0]
+  set tap_arrival [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {_tap_[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set nets [list [[$inst findITerm Y] getNet]]
+    set sum 0.0
+    set count 0
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set output [$load findITerm X]
+        if {[string match *clkbuf* [[$load getMaster] getName]] && $output ne "NULL"} {
+          lappend nets [$output getNet]
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[$load getMaster] isBlock]} {
+          with_output_to_variable text [list report_arrival -scene ss_100C_1v60 [$iterm getName]]
+          if {[regexp {\(\S+ \^\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> early late]} {
+            set sum [expr {$sum + ($early + $late) / 2.0}]
+            incr count
+          }
+        }
+      }
+    }
+    if {$count == 0} {
+      utl::error FLW 973 "No register arrival below [$inst getName]."
+    }
+    dict set tap_arrival [$inst getName] [expr {$sum / $count}]
+  }
+  if {[dict size $tap_arrival]} {
+    set sorted [lsort -real [dict values $tap_arrival]]
+    set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+    dict for {tap_name arrival} $tap_arrival {
+      set need [expr {$target - $arrival}]
+      if {abs($need) <= 0.03} {
+        continue
+      }
+      set tap [$block findInst $tap_name]
+      set drive [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+      set stage [[[[$drive findITerm A] getNet] getFirstOutput] getInst]
+      set master [[$drive getMaster] getName]
+      if {![dict exists $trim_slope $master]} {
+        continue
+      }
+      lassign [[$tap findITerm A] getAvgXY] - tap_x tap_y
+      lassign [[$stage findITerm A] getAvgXY] - stage_x stage_y
+      lassign [[$drive findITerm A] getAvgXY] - drive_x drive_y
+      set reach [expr {(abs($stage_x - $tap_x) + abs($stage_y - $tap_y)) / double($microns)}]
+      set length [expr {(abs($drive_x - $tap_x) + abs($drive_y - $tap_y)) / double($microns)}]
+      set wanted [expr {$length + 0.8 * $need / [dict get $trim_slope $master]}]
+      set position [lsearch $trim_sizes $master]
+      $drive setDoNotTouch 0
+      if {$wanted > min($reach, [dict get $trim_longest $master]) && $position < [llength $trim_sizes] - 1} {
+        set master [lindex $trim_sizes [expr {$position + 1}]]
+        replace_cell [$drive getName] $master
+        set wanted [expr {0.5 * $wanted}]
+      } elseif {$wanted < 15.0 && $position > 0} {
+        set master [lindex $trim_sizes [expr {$position - 1}]]
+        replace_cell [$drive getName] $master
+        set wanted [expr {2.0 * $wanted}]
+      }
+      set wanted [expr {max(15.0, min($wanted, $reach, [dict get $trim_longest $master]))}]
+      set share [expr {$reach > 0 ? $wanted / $reach : 0.0}]
+      set x [expr {round($tap_x + ($stage_x - $tap_x) * $share)}]
+      set y [expr {round($tap_y + ($stage_y - $tap_y) * $share)}]
+      $drive setLocation $x $y
+      $drive setPlacementStatus PLACED
+      $drive setDoNotTouch 1
+      incr trim_moves
+      utl::info FLW 974 [format "Clock trim: %s at %.3f ns against %.3f ns, %s %.0f um from it." \
+        $tap_name $arrival $target $master $wanted]
+    }
+  }
+
   # Repair
   # Global routing stays open across the repair, so that the router replans only what changed.
   # New and changed nets are timed on estimated wires, which read slew on long nets into the
@@ -116,8 +203,8 @@ if {$step eq "repair"} {
 
   # Hold buffers of the flow and of this repair
   set share [dict get [measure] hold_share]
-  if {$share >= 8.0} {
-    utl::error FLW 972 "Hold buffers take [format %.2f $share]% of the cell area, where 8% is the limit."
+  if {$share >= 1.0} {
+    utl::error FLW 972 "Hold buffers take [format %.2f $share]% of the cell area, where 1% is the limit."
   }
 
   # Legal sites for new and resized cells alone
@@ -125,7 +212,7 @@ if {$step eq "repair"} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [lindex [dict get $cells $name] 1] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

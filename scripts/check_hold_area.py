@@ -12,7 +12,7 @@ import check_floorplan  # noqa: E402
 
 # Hold repair names each buffer that it inserts hold1, hold2 and so on
 HOLD_NAME = re.compile(r"hold\d+$")
-LIMIT_PERCENT = 8.0
+LIMIT_PERCENT = 1.0
 
 
 def physical_only(name, master):
