@@ -1,12 +1,14 @@
 # Read-back of the Liberty model in VIEW_LIB against VIEW_CORNER and the ports of VIEW_NETLIST
 
 set corner $::env(VIEW_CORNER)
+set library [file rootname [file tail $::env(VIEW_LIB)]]
 read_liberty $::env(VIEW_LIB)
 
+# The library is named after its file, for example valga_acq_scan_ss_100C_1v60.
 set faults {}
-set cell [get_lib_cells -quiet valga_acq_$corner/valga_acq]
+set cell [get_lib_cells -quiet $library/valga_acq]
 if {$cell eq ""} {
-    puts "no cell valga_acq_$corner/valga_acq in $::env(VIEW_LIB)"
+    puts "no cell $library/valga_acq in $::env(VIEW_LIB)"
     exit 1
 }
 
@@ -45,7 +47,7 @@ foreach {-> range name} [regexp -all -inline -line {^\s*(?:input|output|inout)\s
     }
 }
 set model {}
-foreach pin [get_lib_pins -quiet valga_acq_$corner/valga_acq/*] {
+foreach pin [get_lib_pins -quiet $library/valga_acq/*] {
     if {![$pin is_bus]} {
         lappend model [get_name $pin]
     }
@@ -85,7 +87,7 @@ foreach port $ports {
     }
 }
 
-puts "valga_acq_$corner: $temperature C, $voltage V, [llength $model] ports, [llength [$cell timing_arc_sets]] arc sets"
+puts "$library: $temperature C, $voltage V, [llength $model] ports, [llength [$cell timing_arc_sets]] arc sets"
 puts "ports without arcs: [llength $silent] ([join $silent { }])"
 foreach fault $faults {
     puts "fault: $fault"

@@ -13,7 +13,9 @@ set netlist [read $file]
 close $file
 set declarations [regexp -all -inline -line {^\s*(?:input|output|inout)\s+(?:\[\d+:0\]\s+)?\w+;} $netlist]
 set names [lmap declaration $declarations {lindex [regexp -inline {(\w+);} $declaration] 1}]
-set wrapper [file join [file dirname $::env(VIEW_SLACKS)] model_top.v]
+# The wrapper and its constraints are named after VIEW_SLACKS, so that corners and modes built at the
+# same time keep their own.
+set wrapper [file rootname $::env(VIEW_SLACKS)].top.v
 set file [open $wrapper w]
 puts $file "module model_top ([join $names {, }]);"
 puts $file [join $declarations \n]
@@ -42,7 +44,7 @@ close $file
 set file [open $::env(VIEW_SDC)]
 set commands [split [regsub -all {\\\n} [read $file] ""] \n]
 close $file
-set constraints [file join [file dirname $::env(VIEW_SLACKS)] model_top.sdc]
+set constraints [file rootname $::env(VIEW_SLACKS)].top.sdc
 set file [open $constraints w]
 foreach command $commands {
     if {[regexp {^(set_(?:input|output)_delay) (\S+) (-clock \[get_clocks \{\S+\}\]) (-min |-max )?-add_delay -reference_pin \[get_pins \{(\S+)\}\] (\[get_ports \{\S+\}\])$} \

@@ -2,6 +2,7 @@
 
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set corner $::env(VIEW_CORNER)
+set library [file rootname [file tail $::env(VIEW_LIB)]]
 set_thread_count $::env(VIEW_THREADS)
 
 # Libraries
@@ -18,10 +19,11 @@ link_design valga_acq
 read_spef $::env(VIEW_SPEF)
 
 # Constraints
-# The hand-off constraints of functional mode, without the port drivers, which the model would
-# otherwise count into every arc
+# The hand-off constraints of one mode, without the port drivers, which the model would otherwise
+# count into every arc. The library takes the file's name, so the models of both modes can be read
+# together.
 read_sdc $::env(VIEW_SDC)
 
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name valga_acq_$corner -cell_name valga_acq $::env(VIEW_LIB)
+write_timing_model -library_name $library -cell_name valga_acq $::env(VIEW_LIB)
