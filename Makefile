@@ -26,7 +26,7 @@ RTL := $(call design_list,d["files"])
 BENCH := $(call design_list,d["bench"]["files"])
 BENCH_TOP := $(call design_list,[d["bench"]["top"]])
 FUNC_SDC := constraints/$(TOP).func.sdc
-FLOW_FILES := $(filter-out flow/check_placed.tcl flow/drop_ports.py flow/gds_pins.py flow/picture.tcl,$(shell find flow -type f -not -path '*/__pycache__/*' | sort))
+FLOW_FILES := $(filter-out flow/check_placed.tcl flow/drop_ports.py flow/gds_pins.py flow/picture.tcl flow/clock_picture.tcl,$(shell find flow -type f -not -path '*/__pycache__/*' | sort))
 
 # Port-only modules for units that are not written yet, named on the command line while the RTL grows
 SYNTH_STUBS ?=
@@ -50,7 +50,7 @@ GROUTE_DB := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTED_DB := $(FLOW_RESULTS)/5_route.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place cts groute route final eco picture eq early floorplan-check signoff test unit sim clean FORCE
+.PHONY: synth floorplan place cts groute route final eco picture clock-picture eq early floorplan-check signoff test unit sim clean FORCE
 FORCE:
 
 # Content stamps
@@ -254,6 +254,16 @@ $(PICTURE): $(ECO_GDS) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DEF) PICTURE=$@ \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+# Clock tree picture
+CLOCK_PICTURE := $(LAYOUT_DIR)/$(TOP)_clock.png
+
+clock-picture: $(CLOCK_PICTURE)
+
+$(CLOCK_PICTURE): $(ECO_GDS) flow/clock_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DEF) PICTURE=$@ \
+	    $(OPENROAD) -exit -no_init flow/clock_picture.tcl > $(LAYOUT_DIR)/clock_picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/clock_picture.log; exit 1; }
 
 # Equivalence of the placed, scan-stitched netlist with the RTL
 # The scan outputs leave both designs, scan_en is held low, and the check runs in the real folder
