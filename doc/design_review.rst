@@ -3,8 +3,9 @@ Valga-ACQ design review
 
 This table keeps every fault found in the plan, each with a concrete case
 that shows it, its severity, its fix and what covers it now. Rows R1 to R16
-were found before design work began, and rows P1 to P4 in a later reading of
-the plan. Each fix is part of the plan or of the interface specification.
+were found before design work began, rows P1 to P4 in a later reading of
+the plan, and rows C1 to C6 in the review of the plan's designed clock tree
+for release 1.1. Each fix is part of the plan or of the interface specification.
 
 The last column names the bench runs, the sign-off checks and the run
 records that cover each row. Bench runs are named by their plusargs
@@ -287,3 +288,60 @@ open, is closed by a listed exception with its reason.
        captures, 1,030 back-to-back words, a command sent into a running
        stream, and each snapshot made of 1,024 consecutive words that start
        after its command)
+   * - C1
+     - The 3.5 ns insertion target came from the scripted trunk on the
+       signoff-03 placement. On the signed-off layout the same script gave
+       3.99 ns, 0.63 ns of skew, 15.40 mW and +0.924 ns of setup slack.
+     - serious
+     - The target is at most 3.7 ns, from a stage budget to the farthest
+       sinks (root, gate, three clkinv_8 stages, tap, two builder levels) in
+       the plan, with regions sized for two builder levels. The 1.0 placement
+       was kept, because the budget fits it.
+     - The clock check under ``make signoff`` (mean insertion at ss) and
+       sign-off's clock_latency_ns goal: 3.17 ns (clock-03, signoff-06)
+   * - C2
+     - A free tap skips the sdlclkp_4, so the 687 free registers, the
+       sample-bus port registers among them, would arrive about 0.38 ns early
+       at ss, more than the skew target and most of the port-register band.
+     - serious
+     - A third sdlclkp_4 with its enable tied on heads the free branch,
+       inserted by the clock script.
+     - Per-branch arrivals at ss and ff in the clock check (clock-03) and
+       sign-off's clocks and equiv checks (signoff-06)
+   * - C3
+     - Regions of 34 to about 3,000 registers get different numbers of
+       builder levels, one level is 0.4 ns at ss, and trimming it with trunk
+       wire pushes a clkinv_8 towards the 1.0 ns transition limit.
+     - serious
+     - Regions by band and gap of at most 800 sinks and 700 um, small ones
+       joined to a neighbour, and each tap's arrival trimmed after the
+       builder runs, at its third stage, within a stated wire range for each
+       size.
+     - The per-tap table of the clock check (clock-03). Skew is still
+       0.38 ns against 0.35 ns, which signoff/pending lists
+   * - C4
+     - The scripted trunk measured 15.40 mW against 15.0 mW, and matched
+       trunk lengths to near taps add about 7 mm of wire.
+     - serious
+     - A clock power budget by part of the tree in the plan, and a target of
+       15.5 mW.
+     - Sign-off's clock_power_mw goal on the workload run (signoff-06) and
+       the split by part of the tree in clock-03
+   * - C5
+     - Insertion and skew were not defined. The old clock report spans early
+       to late arrival, and the 5% derates alone span 0.35 ns at 3.5 ns.
+     - serious
+     - Both are measured as sign-off measures them, midway arrivals at the
+       register clock pins with SRAMs and gates left out, at ss in
+       functional mode, with the SRAM pins on their own line and the 1.0
+       figures measured again the same way.
+     - The clock check, which reproduces sign-off's figures on the 1.0 layout
+       and fails there on insertion (clock-03)
+   * - C6
+     - A setup target of +1.0 ns gave up 88 ps of 1.0's +1.088 ns, and a
+       hold-buffer limit of 8% allowed 21 times 1.0's 391 buffers.
+     - minor
+     - Setup at least +1.088 ns as a sign-off goal, and hold buffers at most
+       1% of the standard-cell area in the hold-buffer check and the ECO.
+     - The whole sign-off and the hold-buffer check (signoff-06). Setup is
+       +1.048 ns, which signoff/pending lists

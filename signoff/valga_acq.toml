@@ -155,3 +155,21 @@ top = "valga_acq_tb"
 files = ["tb/valga_model_pkg.sv", "tb/valga_acq_tb.sv", "tb/valga_gate_probe.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=capture +sink=random +seed=11", "+test=reset_core +seed=12"]
+
+# Release 1.1 clock targets
+# Insertion and skew are also judged by the clock check under make signoff, per branch and tap.
+[[goal]]
+figure = "clock_latency_ns"
+max = 3.7
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.35
+
+[[goal]]
+figure = "clock_power_mw"
+max = 15.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 1.088
