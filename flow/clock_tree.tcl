@@ -361,22 +361,27 @@ clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $builder_nets
 # Every tap is brought to one target arrival at the slow corner, 50 ps before the latest tap as
 # built, on global routes with the router's own layers. A group that is early as a whole moves its
 # second stage on beyond its centre, away from the gate, so that its head and second stage drive
-# more wire. Within a group, the third stage of an early tap moves back along the way to its second
-# stage, so that it drives more of the wire to the tap, and drops a size where the way is too short.
-# Between rounds only the moved cells' nets are routed again.
+# more wire. Within a group, a tap is trimmed at its third stage. Moving that stage along the way
+# from the second stage to the tap only hands wire from one driver to the other, so it changes the
+# delay only where the two differ in size: an early tap's third stage first drops a size, and then
+# moves back towards the second stage to take on more of the wire. Between rounds only the moved
+# cells' nets are routed again.
 source [file join [file dirname [info script]] pre_global_route.tcl]
 
-proc mean_arrival {pins} {
-  set sum 0.0
-  set count 0
+# A tap's arrival is the middle of the range over its sinks, so that aligned taps leave only the
+# widest range as skew
+proc tap_arrival {pins} {
+  set values {}
   foreach pin $pins {
     with_output_to_variable text [list report_arrival -scene slow $pin]
     if {[regexp {\(\S+ \^\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> early late]} {
-      set sum [expr {$sum + ($early + $late) / 2.0}]
-      incr count
+      lappend values [expr {($early + $late) / 2.0}]
     }
   }
-  return [expr {$count ? $sum / $count : 0.0}]
+  if {![llength $values]} {
+    utl::error FLW 965 "No sink arrival below a tap."
+  }
+  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
 }
 
 proc measure_taps {{incremental 0}} {
@@ -388,7 +393,7 @@ proc measure_taps {{incremental 0}} {
   estimate_parasitics -global_routing
   set arrival [dict create]
   foreach tap $::taps {
-    dict set arrival [lindex $tap 1] [mean_arrival [lindex $tap 3]]
+    dict set arrival [lindex $tap 1] [tap_arrival [lindex $tap 3]]
   }
   return $arrival
 }
@@ -477,24 +482,31 @@ for {set round 0} {$round < 16} {incr round} {
       continue
     }
     set master [get_property [get_cells $drive] ref_name]
+    set position [lsearch $sizes $master]
     set tap_point [pin_xy [get_pins $tap_name/A]]
     set stage_point [pin_xy [get_pins $stage/A]]
     set length [distance [pin_xy [get_pins $drive/A]] $tap_point]
-    set wanted [expr {$length + max(-300.0, min(300.0, $gain * $need / [dict get $slope $master]))}]
+    set rate [expr {[dict get $slope $master] - [dict get $slope [get_property [get_cells $stage] ref_name]]}]
+    if {$rate <= 0.0} {
+      if {$need > 0 && $position < [llength $sizes] - 1} {
+        resize_cell $drive [lindex $sizes [expr {$position + 1}]]
+        incr moved
+      }
+      continue
+    }
+    set wanted [expr {$length + max(-300.0, min(300.0, $gain * $need / $rate))}]
     set limit [expr {min([dict get $longest $master], [distance $tap_point $stage_point])}]
-    set position [lsearch $sizes $master]
-    if {$wanted > $limit && $position < [llength $sizes] - 1} {
+    if {$wanted > $limit && $need > 0 && $position < [llength $sizes] - 1} {
       set master [lindex $sizes [expr {$position + 1}]]
       resize_cell $drive $master
-      set wanted [expr {0.5 * $wanted}]
-      set limit [expr {min([dict get $longest $master], [distance $tap_point $stage_point])}]
-    } elseif {$wanted < $shortest && $position > 0} {
+      set wanted [expr {min($length, [dict get $longest $master])}]
+    } elseif {$wanted < $shortest && $need < 0 && $position > 0} {
       set master [lindex $sizes [expr {$position - 1}]]
       resize_cell $drive $master
-      set wanted [expr {2.0 * $wanted}]
-      set limit [expr {min([dict get $longest $master], [distance $tap_point $stage_point])}]
+      set wanted $length
+    } else {
+      set wanted [expr {max($shortest, min($wanted, $limit))}]
     }
-    set wanted [expr {max($shortest, min($wanted, $limit))}]
     move_cell $drive [point_along $tap_point $stage_point $wanted]
     incr moved
   }

@@ -102,23 +102,33 @@ if {$step eq "repair"} {
   }
 
   # Clock trim
-  # Each tap of the scripted tree is brought to the median of the taps' mean arrivals at the slow
-  # corner, now on extracted wires, by moving the third stage that drives it along the way to its
-  # second stage, or by a size of that stage where the way is too short. The tree's cells are kept
-  # from repair, so they are freed for this step alone.
+  # Where the register skew at the slow corner on extracted wires is over the 1.1 target, each tap
+  # of the scripted tree is brought to the median of the taps' arrivals at its third stage, as in
+  # the clock tree step. A tap's arrival is the middle of its sinks' range. The moved stages' nets
+  # are timed on estimates until they are routed again, which brings hold repair, so a tree that
+  # meets the target is left alone. The tree's cells are kept from repair, so they are freed for
+  # this step alone.
   set trim_moves 0
   set microns [$block getDbUnitsPerMicron]
   set trim_slope [dict create sky130_fd_sc_hd__clkinv_8 0.00045 sky130_fd_sc_hd__clkinv_4 0.0009 sky130_fd_sc_hd__clkinv_2 0.0018]
   set trim_sizes {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
   set trim_longest [dict create sky130_fd_sc_hd__clkinv_8 1000.0 sky130_fd_sc_hd__clkinv_4 500.0 sky130_fd_sc_hd__clkinv_2 250.0]
+  set trim_macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend trim_macros [list [expr {[$box xMin] - 5 * $microns}] [expr {[$box yMin] - 5 * $microns}] \
+        [expr {[$box xMax] + 5 * $microns}] [expr {[$box yMax] + 5 * $microns}]]
+    }
+  }
   set tap_arrival [dict create]
+  set register_arrivals {}
   foreach inst [$block getInsts] {
     if {![regexp {_tap_[0-9]+$} [$inst getName]]} {
       continue
     }
     set nets [list [[$inst findITerm Y] getNet]]
-    set sum 0.0
-    set count 0
+    set values {}
     while {[llength $nets]} {
       set nets [lassign $nets net]
       foreach iterm [$net getITerms] {
@@ -132,18 +142,25 @@ if {$step eq "repair"} {
         } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[$load getMaster] isBlock]} {
           with_output_to_variable text [list report_arrival -scene ss_100C_1v60 [$iterm getName]]
           if {[regexp {\(\S+ \^\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> early late]} {
-            set sum [expr {$sum + ($early + $late) / 2.0}]
-            incr count
+            lappend values [expr {($early + $late) / 2.0}]
           }
         }
       }
     }
-    if {$count == 0} {
+    if {![llength $values]} {
       utl::error FLW 973 "No register arrival below [$inst getName]."
     }
-    dict set tap_arrival [$inst getName] [expr {$sum / $count}]
+    dict set tap_arrival [$inst getName] [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+    lappend register_arrivals {*}$values
   }
-  if {[dict size $tap_arrival]} {
+  set trim_skew 0.35
+  set skew 0.0
+  if {[llength $register_arrivals]} {
+    set skew [expr {[tcl::mathfunc::max {*}$register_arrivals] - [tcl::mathfunc::min {*}$register_arrivals]}]
+    utl::info FLW 975 [format "Clock trim: %d taps, register skew %.3f ns against %.3f ns." \
+      [dict size $tap_arrival] $skew $trim_skew]
+  }
+  if {$skew > $trim_skew} {
     set sorted [lsort -real [dict values $tap_arrival]]
     set target [lindex $sorted [expr {[llength $sorted] / 2}]]
     dict for {tap_name arrival} $tap_arrival {
@@ -155,7 +172,8 @@ if {$step eq "repair"} {
       set drive [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
       set stage [[[[$drive findITerm A] getNet] getFirstOutput] getInst]
       set master [[$drive getMaster] getName]
-      if {![dict exists $trim_slope $master]} {
+      set stage_master [[$stage getMaster] getName]
+      if {![dict exists $trim_slope $master] || ![dict exists $trim_slope $stage_master]} {
         continue
       }
       lassign [[$tap findITerm A] getAvgXY] - tap_x tap_y
@@ -163,22 +181,55 @@ if {$step eq "repair"} {
       lassign [[$drive findITerm A] getAvgXY] - drive_x drive_y
       set reach [expr {(abs($stage_x - $tap_x) + abs($stage_y - $tap_y)) / double($microns)}]
       set length [expr {(abs($drive_x - $tap_x) + abs($drive_y - $tap_y)) / double($microns)}]
-      set wanted [expr {$length + 0.8 * $need / [dict get $trim_slope $master]}]
       set position [lsearch $trim_sizes $master]
       $drive setDoNotTouch 0
-      if {$wanted > min($reach, [dict get $trim_longest $master]) && $position < [llength $trim_sizes] - 1} {
+
+      # Moving the third stage hands wire between it and the second stage, which changes the delay
+      # only where the two differ in size, so a third stage of the second stage's size drops a size
+      # first
+      if {$need > 0 && [dict get $trim_slope $master] <= [dict get $trim_slope $stage_master] && $position < [llength $trim_sizes] - 1} {
+        set smaller [lindex $trim_sizes [expr {$position + 1}]]
+        set need [expr {$need - ([dict get $trim_slope $smaller] - [dict get $trim_slope $master]) * $length}]
+        set master $smaller
+        replace_cell [$drive getName] $master
+        set position [expr {$position + 1}]
+      }
+      set rate [expr {[dict get $trim_slope $master] - [dict get $trim_slope $stage_master]}]
+      set wanted $length
+      if {$rate > 0.0} {
+        set wanted [expr {$length + 0.7 * $need / $rate}]
+      }
+      if {$wanted > min($reach, [dict get $trim_longest $master]) && $need > 0 && $position < [llength $trim_sizes] - 1} {
         set master [lindex $trim_sizes [expr {$position + 1}]]
         replace_cell [$drive getName] $master
-        set wanted [expr {0.5 * $wanted}]
-      } elseif {$wanted < 15.0 && $position > 0} {
+        set wanted [expr {min($length, [dict get $trim_longest $master])}]
+      } elseif {$wanted < 15.0 && $need < 0 && $position > 0} {
         set master [lindex $trim_sizes [expr {$position - 1}]]
         replace_cell [$drive getName] $master
-        set wanted [expr {2.0 * $wanted}]
+        set wanted $length
       }
       set wanted [expr {max(15.0, min($wanted, $reach, [dict get $trim_longest $master]))}]
-      set share [expr {$reach > 0 ? $wanted / $reach : 0.0}]
-      set x [expr {round($tap_x + ($stage_x - $tap_x) * $share)}]
-      set y [expr {round($tap_y + ($stage_y - $tap_y) * $share)}]
+      # Straight towards the second stage, short of any macro on the way
+      set x $drive_x
+      set y $drive_y
+      for {set step 0} {$step < 10} {incr step} {
+        set share [expr {$reach > 0 ? $wanted / $reach : 0.0}]
+        set try_x [expr {round($tap_x + ($stage_x - $tap_x) * $share)}]
+        set try_y [expr {round($tap_y + ($stage_y - $tap_y) * $share)}]
+        set blocked 0
+        foreach box $trim_macros {
+          lassign $box x0 y0 x1 y1
+          if {$try_x > $x0 && $try_x < $x1 && $try_y > $y0 && $try_y < $y1} {
+            set blocked 1
+          }
+        }
+        if {!$blocked} {
+          set x $try_x
+          set y $try_y
+          break
+        }
+        set wanted [expr {0.8 * $wanted}]
+      }
       $drive setLocation $x $y
       $drive setPlacementStatus PLACED
       $drive setDoNotTouch 1
@@ -192,13 +243,14 @@ if {$step eq "repair"} {
   # Global routing stays open across the repair, so that the router replans only what changed.
   # New and changed nets are timed on estimated wires, which read slew on long nets into the
   # SRAMs up to 7% low against the extraction. Slew and load limits therefore keep 10% in hand,
-  # and setup and hold 30 ps.
+  # and hold 30 ps. Setup is repaired up to the +1.088 ns of release 1.0 with the same 30 ps in hand,
+  # which the 1.1 targets ask the block to keep.
   set_dont_use $::env(ECO_DONT_USE)
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
   source $flow_dir/pre_global_route.tcl
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.03 -skip_cell_moves -skip_placing_again -skip_last_gasp
+  repair_timing -setup -setup_margin 1.12 -skip_cell_moves -skip_placing_again -skip_last_gasp
   repair_timing -hold -hold_margin 0.03 -hold_missed_only -skip_cell_moves -skip_placing_again
 
   # Hold buffers of the flow and of this repair
