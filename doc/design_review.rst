@@ -28,9 +28,11 @@ and the final netlist (signoff-04). Every run compares each record with the
 reference model and checks the stream rules of the interface specification.
 A second bench of the same top, the clock gate bench, binds a probe into both
 clock gate cells and checks the gated clocks against core_clk and the search
-window (bench-02). The whole sign-off run from a clean checkout gives PASS on
-every check (signoff-04). R7, the one row that had kept the electrical check
-open, is closed by a listed exception with its reason.
+window (bench-02). The whole sign-off run of release 1.0 from a clean
+checkout gives PASS on every check (signoff-04). R7, the one row that had kept
+the electrical check open, is closed by a listed exception with its reason.
+On the designed clock tree of release 1.1 every check passes but the clock
+power goal, which C4 covers and signoff/pending lists (signoff-06).
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +300,7 @@ open, is closed by a listed exception with its reason.
        the plan, with regions sized for two builder levels. The 1.0 placement
        was kept, because the budget fits it.
      - The clock check under ``make signoff`` (mean insertion at ss) and
-       sign-off's clock_latency_ns goal: 3.17 ns (clock-03, signoff-06)
+       sign-off's clock_latency_ns goal: 3.23 ns (clock-03, signoff-06)
    * - C2
      - A free tap skips the sdlclkp_4, so the 687 free registers, the
        sample-bus port registers among them, would arrive about 0.38 ns early
@@ -314,19 +316,20 @@ open, is closed by a listed exception with its reason.
        wire pushes a clkinv_8 towards the 1.0 ns transition limit.
      - serious
      - Regions by band and gap of at most 800 sinks and 700 um, small ones
-       joined to a neighbour, and each tap's arrival trimmed after the
-       builder runs, at its third stage, within a stated wire range for each
-       size.
-     - The per-tap table of the clock check (clock-03). Skew is still
-       0.38 ns against 0.35 ns, which signoff/pending lists
+       joined to a neighbour, and each tap trimmed after the builder runs:
+       a group's second stage moved for the coarse trim, each tap's third
+       stage sized and moved within a stated wire range for each size.
+     - The per-tap table of the clock check and sign-off's clock_skew_ns
+       goal: 0.332 ns (clock-03, signoff-06)
    * - C4
      - The scripted trunk measured 15.40 mW against 15.0 mW, and matched
        trunk lengths to near taps add about 7 mm of wire.
      - serious
      - A clock power budget by part of the tree in the plan, and a target of
        15.5 mW.
-     - Sign-off's clock_power_mw goal on the workload run (signoff-06) and
-       the split by part of the tree in clock-03
+     - Sign-off's clock_power_mw goal on the workload run and the split by
+       part of the tree (clock-03, signoff-06). The tree takes 15.76 mW,
+       which signoff/pending lists with its cause
    * - C5
      - Insertion and skew were not defined. The old clock report spans early
        to late arrival, and the 5% derates alone span 0.35 ns at 3.5 ns.
@@ -343,5 +346,5 @@ open, is closed by a listed exception with its reason.
      - minor
      - Setup at least +1.088 ns as a sign-off goal, and hold buffers at most
        1% of the standard-cell area in the hold-buffer check and the ECO.
-     - The whole sign-off and the hold-buffer check (signoff-06). Setup is
-       +1.048 ns, which signoff/pending lists
+     - Sign-off's setup_slack_ns goal (+1.170 ns) and the hold-buffer check
+       (0.57%), clock-03 and signoff-06

@@ -63,12 +63,38 @@ uncertainty of 0.05 ns on both, and the chip's clocks must stay within those
 figures at the block's pins.
 
 The block's clock insertion delay to its port registers is part of its
-Liberty views. At the slow corner the clock reaches the registers 4.69 ns after
-the core_clk pin on average and 1.97 ns after the host_clk pin, and the port
-registers lie within 0.07 ns of those means in functional mode (signoff-04).
+Liberty views, and the chip's tree must balance the packer's and the host's
+registers against it. The mean arrival at the block's registers, measured as
+sign-off measures it (midway between early and late, SRAMs and gates left
+out), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss 1.60 V 100 C
+     - tt 1.80 V 25 C
+     - ff 1.95 V -40 C
+   * - core_clk, release 1.1
+     - 3.23 ns
+     - 1.79 ns
+     - 1.19 ns
+   * - core_clk, release 1.0
+     - 4.69 ns
+     - 2.58 ns
+     - 1.70 ns
+   * - host_clk (both releases)
+     - 1.97 ns
+     - 1.09 ns
+     - 0.72 ns
+
+The core_clk registers lie within 0.33 ns of each other at ss (0.12 ns at ff),
+and the port registers within 0.17 ns of the mean at every corner (signoff-06).
 Two clock gates inside idle the FFT and the accumulator between searches, so
-the core_clk load drops when no search runs. The interface specification
-(Clock gating) gives when they open and close.
+the core_clk load drops when no search runs, and a third gate, always
+enabled, heads the free registers so that all three branches track each other
+across the corners. The interface specification (Clock gating) gives when the
+two gates open and close.
 
 Resets
 ------
@@ -307,6 +333,10 @@ tt_025C_1v80 with the nominal RC and ff_n40C_1v95 with the minimum RC.
      - valga_acq_ss_100C_1v60.lib, valga_acq_tt_025C_1v80.lib,
        valga_acq_ff_n40C_1v95.lib
      - every port's slack within 20 ps of the netlist with parasitics
+   * - timing, scan shift
+     - valga_acq_scan_ss_100C_1v60.lib, valga_acq_scan_tt_025C_1v80.lib,
+       valga_acq_scan_ff_n40C_1v95.lib
+     - every port's slack within 20 ps of the netlist in scan mode
    * - netlist
      - valga_acq.v
      - no supply pins
@@ -334,6 +364,15 @@ a timing view cannot express, so the views are optimistic there (views-01
 gives the figures). Arcs through the SRAMs rest on their typical view and are
 estimates.
 
+The scan-shift views are written the same way from the scan constraints,
+which hold scan_en and test_mode high. They carry the arcs of scan_in[7:0]
+and scan_out[7:0] and none on scan_en and test_mode, so a chip cannot time
+those pins' edges against the block from them. In shift the resets reach the
+flops directly, so the scan views are optimistic on the resets by about the
+clock insertion. Each library is named after its file, so the functional and
+scan views of one corner can be read together, though both hold a cell named
+valga_acq.
+
 Approved cells
 --------------
 
@@ -344,3 +383,20 @@ Liberty, synthesis and every layout step use that list, and
 netlist and the final DEF against it again. The same check runs under
 ``make signoff`` with the other own scripts, its log in
 build/checks/approved_cells.log.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes only the clock tree of core_clk and what follows from it.
+The RTL, the pins, the outline, the supply grid and the port budgets are those
+of release 1.0.
+
+- The tree is laid out by script from the data flow, and the mean core_clk
+  insertion falls from 4.69 to 3.23 ns at ss (2.58 to 1.79 ns at tt, 1.70 to
+  1.19 ns at ff). A chip balanced to release 1.0 must take out the
+  difference, and its hold at the sample bus and the result stream must be
+  checked again with the new views.
+- A third clock gate cell (core_clk_free_gate, sdlclkp_4 with its enable
+  tied on by a conb_1) heads the ungated registers. It is in the netlist and
+  the layout, not in the RTL, and sign-off's equivalence check proves it.
+- Timing views of scan shift join the functional ones.

@@ -431,7 +431,9 @@ accepted. The FFT keeps running after its input stops so that the last
 segment flushes. The enables come from u_seq registers on core_clk and meet
 the gate's setup to the rising edge (0.29 to 0.44 ns at the slow corner).
 Each gate's test enable is test_mode, so scan shift sees every flop clocked.
-The capture side, the wipeoff and the register file are not gated.
+The capture side, the wipeoff and the register file are not gated. The
+layout adds a third sdlclkp_4 ahead of the free registers with its enable tied
+on, so that every branch of the tree passes one gate (Clock tree, below).
 
 Clock tree
 ~~~~~~~~~~
@@ -439,8 +441,8 @@ Clock tree
 Both clocks enter on the south edge with their interfaces, core_clk at
 x = 557 um between the sample bus and the result stream, and host_clk at
 x = 2,649 um between the register port and the test pins. host_clk serves the
-432 registers of the register file in the south-east corner, so its tree is
-small and shallow (1.97 ns of insertion at ss).
+432 registers of the register file in the south-east corner, so the tree
+builder's own tree serves it well (1.97 ns of insertion at ss).
 
 core_clk has three branches, which follow the data flow:
 
@@ -450,96 +452,344 @@ core_clk has three branches, which follow the data flow:
    * - Branch
      - Sinks
      - Where they lie
-   * - free core_clk
+   * - free, behind core_clk_free_gate
      - 687 registers, clk0 of the two capture RAMs
-     - capture, wipeoff and sequencer along the west half and the north row
+     - capture, wipeoff and sequencer along the west half and the north row,
+       sample-bus registers in the south band
    * - fft_clk, behind u_fft_gate
      - 3,909 registers, both ports of the four delay RAMs
-     - the FFT pipeline along the middle macro row and the south band
+     - the FFT pipeline in the channel below the capture RAMs, the
+       channels of the middle macro row and the south band
    * - accum_clk, behind u_accum_gate
      - 2,975 registers, both ports of the accumulator RAM
-     - window sums, slot match and peak detector in the south-east
+     - window sums, slot match and peak detector in the south band,
+       result-stream registers among them
 
-Each clock gate heads its branch, so that a closed gate also stops the
-branch's buffers. The trunk from the core_clk pin is three buffers of the
-builder that run north-east to the middle of the die: clkbuf_8 at (612, 119)
-and (925, 519) um, then a clkbuf_4 at (1,307, 832) um. There it splits three
-ways. u_fft_gate stands right beside it at (1,285, 862) um, between the
-FFT's two halves on either side of the middle macro row. A clkbuf_8 takes
-the clock down to u_accum_gate at (1,404, 212) um in the south band, at the
-west end of the accumulator's logic. The free branch starts there too and
-runs back west to the capture side, and the builder pads it with eight levels
-of clkbuf_4 and clkbuf_8 to match the gated branches (signoff-04). The
-builder places and sizes the gates itself, which left an sdlclkp_4 for the
-FFT and an sdlclkp_2 for the accumulator. Below the gates it clusters the
-sinks into leaves of at most 28 registers within 70 um, each driven by a
-clkbuf_8. The SRAM clock pins are sinks of their branch like the registers,
-and their leaves end at the macros' clk0 pins on the west edges and the clk1
-pins on the north edges (south edges for the mirrored delay and accumulator
-RAMs), which face the channels.
+The port budgets count from the mean clock arrival at the port registers, so
+the chip must bring the packer's and the fabric's clocks to their registers
+as late as the block's tree brings core_clk to its own. Every nanosecond of
+insertion in the block is balancing delay in the chip's tree, and the spread
+of that delay between the corners comes out of the interfaces' margins. The
+tree is therefore built for short insertion, and release 1.1 replaces the
+builder's tree of release 1.0 (4.69 ns) with one laid out by
+flow/clock_tree.tcl.
 
-With the builder's default clusters every branch split in two at each level,
-about 0.4 ns a level at the slow corner, and the free branch was padded with
-chains of clkbuf_4 to match the deeper FFT branch. The larger clusters give
-fewer leaves and fewer levels, and the mean insertion fell from 5.40 ns
-(signoff-02) to 4.56 ns (signoff-03). Clusters of 24 within 100 um also
-worked but took the clock-pin slew to 145 ps against the 150 ps limit, which
-is why the diameter stays at 70 um (clock-01). Placing each gate by script at
-the centre of its sinks gave no shorter insertion and 1,144 to 1,183 tree
-buffers instead of 700, because a fixed gate takes away the placement and
-sizing that the builder does itself (clock-01).
+Insertion and skew are measured as sign-off measures them: the rising edge's
+arrival midway between early and late at the clock pins of the registers,
+with the SRAMs and the clock gates left out, at ss in functional mode on the
+extracted layout. Mean insertion is the mean of those arrivals and skew is
+the latest less the earliest. The clock check under ``make signoff``
+reports them by branch and tap at ss and ff, the SRAM clock pins on their
+own line, the port registers' spread and the pulse widths at the SRAM and
+gate clock pins. It fails above 3.7 ns of insertion or 0.35 ns of skew, or
+where skew is a larger share of insertion at ff than at ss.
 
-The signed-off tree reaches the core_clk registers 4.69 ns after the pin on
-average at the slow corner. The clock skew is 0.42 ns over the whole block,
-the port registers lie within 0.07 ns (core_clk) and 0.07 ns (host_clk) of
-their mean arrival in functional mode, the worst clock-pin slew is 117.5 ps
-at the typical corner against the sign-off's 150 ps, and the tree takes
-14.4 mW of the block's 108.2 mW (signoff-04).
+Structure
+^^^^^^^^^
 
-Scripted trunk
-^^^^^^^^^^^^^^
+The script finds every object by query and builds the tree ahead of the
+builder.
 
-We also built the tree by script from the data flow (flow/clock_tree.tcl,
-selected with ``CLOCK_TREE=trunk``). It puts a clkbuf_8 at each clock pin and
-both clock gates beside it, so that a closed gate stops its whole trunk, and a
-clkinv_8 head behind each gate and for the free registers. The script finds
-the sinks of each branch by query, splits them at their widest gaps (most
-often a macro row) into regions of at most 1,200 um, and gives each region one
-tap at the centre of its sinks. Trunks of clkinv_8, each driving at most
-1,200 um of wire, join the taps to their head. An inverter passes an edge at
-the slow corner in about half the time of a clkbuf_8 on the same wire, so the
-trunk is fast. The FFT's trunk runs up the channel between u_delay1024 and
-u_delay512 and east below the capture RAMs, and the accumulator's and the
-free registers' trunks run east along the south band. The builder then makes
-the leaves below each tap, and clkbuf_4 pads bring every tap to the latest
-one, judged on global routes at the slow corner.
+- Root. One clkbuf_8 sits 10 um above the core_clk pin, found from the
+  port's position, and drives nothing but the three clock gates beside it.
+- Gates. u_fft_gate and u_accum_gate move next to the root, so that a
+  closed gate stops its whole trunk as well as its leaves. The free
+  registers get a third sdlclkp_4, core_clk_free_gate, whose GATE is tied
+  high and SCE low by a conb_1 beside it. Without it every free tap would
+  skip a gate stage, 0.38 ns at ss and 0.12 ns at ff, so no single trim would
+  hold at both corners. Sign-off's equivalence check proves it as an enable
+  that is always on, and it is on the approved list.
+- Regions. Each gate's sinks are parted by the floorplan's bands, which the
+  macro rows bound (south band, middle-row channels, the channel below the
+  capture RAMs, north row), and within a band split at their widest gap
+  until a region holds at most 800 sinks within 700 um. That is what two
+  builder levels below a tap serve with our leaf clusters. A region of fewer
+  than 150 sinks joins the nearest larger one of its branch, because one
+  with a single builder level would arrive 0.2 ns early. The registers that
+  exchange data every cycle, an FFT stage and its delay RAM or the
+  read-add-write and the accumulator RAM, lie in one placement cluster and
+  so in one region.
+- Taps. Each region gets a clkinv_8 tap at the centre of its sinks, moved to
+  the nearest macro edge where that centre falls on a macro.
+- Trunk. Every tap is three inverter stages from its gate: a head beside
+  the gate, a second stage for each group of taps within 600 um, and a third
+  stage for each tap. Each group has a head of its own, so that trimming one
+  group leaves the others alone. All stages start as clkinv_8, the
+  strongest approved inverter, which passes an edge at ss in about half the
+  time of a clkbuf_8 on the same wire. Four inversions from the gate to the
+  tap's output give the sinks the clock of the pin.
+- Leaves. The builder then makes only the leaves below the taps
+  (clock_tree_synthesis -clk_nets with the tap nets), with clusters of up to
+  28 registers within 70 um, each driven by a clkbuf_8.
+- host_clk keeps the builder's tree. The builder's tree for both clocks, as
+  in release 1.0, is built with ``make CLOCK_TREE=builder``.
+
+.. list-table:: Regions and taps, clock-03
+   :header-rows: 1
+
+   * - Tap
+     - Sinks
+     - Position (um)
+     - Region
+     - Builder levels
+     - Arrival at ss, mean (ns)
+   * - u_fft_gate_tap_0
+     - 388
+     - (1,131, 966)
+     - FFT registers in the west of the channel below the capture RAMs and
+       in the middle-row channels
+     - 3
+     - 3.250
+   * - u_fft_gate_tap_1
+     - 368
+     - (1,811, 1,001)
+     - FFT registers in the east of the channel below the capture RAMs
+     - 2
+     - 3.140
+   * - u_fft_gate_tap_2, _3
+     - 462, 461
+     - (1,639, 432), (1,892, 424)
+     - FFT registers in the south band, east of x = 1,500 um
+     - 2
+     - 3.180, 3.225
+   * - u_fft_gate_tap_4 to _7
+     - 557 or 558 each
+     - (1,674 to 2,075, 1,156 to 1,306)
+     - FFT registers in the north row, east of the capture RAMs
+     - 2
+     - 3.199 to 3.280
+   * - u_accum_gate_tap_0 to _2
+     - 724 or 725 each
+     - (1,074 to 1,308, 103 to 316)
+     - accumulator registers in the south band, x = 750 to 1,500 um
+     - 2
+     - 3.241 to 3.294
+   * - u_accum_gate_tap_3
+     - 621
+     - (1,742, 288)
+     - accumulator registers east of x = 1,500 um, with the accumulator
+       RAM's clock pins
+     - 3
+     - 3.222
+   * - u_accum_gate_tap_4
+     - 181
+     - (1,506, 90)
+     - accumulator registers along the south edge
+     - 1
+     - 3.147
+   * - core_clk_free_gate_tap_0
+     - 253
+     - (574, 838)
+     - free registers in the west half, the middle-row channels and the
+       channel below the capture RAMs, with the capture RAMs' clk0
+     - 3
+     - 3.357
+   * - core_clk_free_gate_tap_1
+     - 434
+     - (1,934, 139)
+     - free registers in the south band, east of x = 1,500 um
+     - 2
+     - 3.098
+
+Stage budget
+^^^^^^^^^^^^
+
+The farthest sinks are the FFT's north-east stages, about 2,800 um of wire
+from the root. The budget to them at ss, from the cells' tables with the
+clkinv_8 stages driving about 1,000 um each, against the extracted arrival
+on that path (u_fft_gate_tap_4, clock-03):
 
 .. list-table::
    :header-rows: 1
 
-   * - Tree, on the signed-off layout
-     - Insertion (ns)
-     - Skew / port skew (ns)
-     - Clock power (mW)
-     - Setup / hold (ns)
-   * - builder's tree (signoff-04)
-     - 4.69
-     - 0.42 / 0.11
-     - 14.40
-     - +1.088 / +0.084
-   * - scripted trunk (clock-02)
-     - 3.99
-     - 0.63 / 0.22
-     - 15.40
-     - +0.924 / +0.079
+   * - Stage
+     - Cell
+     - Budget (ns)
+     - Measured (ns)
+   * - root at the pin
+     - clkbuf_8
+     - 0.28
+     - 0.23
+   * - gate
+     - sdlclkp_4
+     - 0.38
+     - 0.52
+   * - head, second and third stage
+     - clkinv_8, clkinv_8, clkinv_4
+     - 1.25 to 1.65
+     - 1.45
+   * - tap
+     - clkinv_8
+     - 0.40
+     - 0.37
+   * - two builder levels
+     - clkbuf_8
+     - 0.80
+     - 0.69
+   * - total
+     -
+     - 3.1 to 3.5
+     - 3.28
 
-On the placement of signoff-03 the trunk had cut insertion by 1.1 ns and skew
-by 0.1 ns, at 0.34 mW more clock power and 18 ps less hold slack. On the
-signed-off layout it keeps only the shorter insertion and loses on skew,
-clock power and both slacks, because registers that talk to each other across
-a region boundary share only the root and head, and the pads do not scale
-between the corners as the trunk does. The builder's tree therefore stands
-(clock-02).
+The FFT gate drives three heads and so takes 0.14 ns more than budgeted.
+The budget leaves the 1.0 placement standing: its farthest region fits in
+3.7 ns with room, so global placement was not redone. A third builder level
+anywhere adds about 0.4 ns, which is why the regions are sized for two.
+
+Trim
+^^^^
+
+The taps as built differ by up to 1.4 ns at ss, because the accumulator's
+and the free registers' regions lie 500 to 1,500 um from the root and the
+FFT's 2,800 um. After the builder has made the leaves, the script brings
+every tap to one target, 50 ps before the latest tap as built, on global
+routes at ss. A tap's arrival is the middle of the range over its sinks, so
+that aligned taps leave only the widest range as skew.
+
+- A group that is early as a whole moves its second stage on beyond its
+  centre, away from the gate, so that its head and second stage drive more
+  wire. This is the coarse trim, up to about 1 ns.
+- Within a group a tap is trimmed at its third stage. Moving that stage
+  along its way only hands wire from one clkinv_8 to the other and changes
+  little, so an early tap's third stage first drops to clkinv_4 and then
+  moves back towards the second stage to take on more of the wire, at
+  about 0.45 ps per um. It drops to clkinv_2 where that is not enough. The
+  wire that a size may drive is bounded by the transition limit: 1,000 um
+  for clkinv_8, 500 um for clkinv_4 and 250 um for clkinv_2.
+- Sixteen rounds run, each routing only the moved cells' nets again, and the
+  round with the least spread between taps is kept.
+
+On the layout of clock-03 the kept round left the taps within 0.17 ns of each
+other on global routes, and 0.33 ns of skew once extracted. A trim in the
+ECO stage on extracted wires was tried and dropped (clock-03): the moved
+stages' new nets are timed on estimates until routed, and one round took the
+skew from 0.36 to 0.42 ns and from 0.53 to 0.58 ns on two trial layouts.
+
+SRAM clock pins
+^^^^^^^^^^^^^^^
+
+The SRAM clock pins are sinks of their region like the registers, so the
+builder's leaves end at the macros' clk0 pins on their west edges and the
+clk1 pins on their north edges (south edges for the mirrored delay and
+accumulator RAMs), which face the channels. The delay RAMs' pins fall in the
+FFT's channel and middle-row regions, the accumulator RAM's in
+u_accum_gate_tap_3's and the capture RAMs' clk0 in the free branch's west
+region. The clk1 pins of the capture RAMs are tied low. At ss the twelve
+clocked pins see 3.09 to 3.35 ns, within the registers' range (clock-03).
+
+Clock power
+^^^^^^^^^^^
+
+The budget is the 1.0 tree's 14.4 mW plus about 1% of the block's 108 mW,
+15.5 mW, on sign-off's workload run at the typical corner. The leaves and
+the register clock pins they drive cannot change much, so the budget is set
+by what the designed tree adds and saves above them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the tree
+     - 1.0 (signoff-04)
+     - Budget
+     - 1.1 (clock-03)
+   * - builder's leaves (clkbuf_8)
+     - 10.09 mW, 566 cells
+     - 10.7 mW
+     - 10.65 mW, 650 cells
+   * - builder's levels above the leaves
+     - 3.68 mW, 203 cells
+     - 2.7 mW
+     - 2.69 mW, 142 cells
+   * - taps
+     - -
+     - 0.7 mW
+     - 0.66 mW, 15 cells
+   * - trunk (heads, second and third stages)
+     - -
+     - 0.8 mW
+     - 1.11 mW, 29 cells
+   * - root and gates
+     - 0.02 mW
+     - 0.1 mW
+     - 0.07 mW
+   * - host_clk's tree
+     - 0.61 mW
+     - 0.6 mW
+     - 0.57 mW
+   * - total
+     - 14.40 mW
+     - 15.5 mW
+     - 15.76 mW
+
+Two parts overrun. Each region is clustered on its own, and the clusters cut
+at region edges add 84 leaves against 1.0. The near groups are trimmed with
+wire that runs out and back, about 6 mm in all. signoff/pending lists the
+miss.
+
+Hazards
+^^^^^^^
+
+- Hold across region boundaries. Registers in neighbouring regions share
+  only the gate, so their paths see the whole trunk's variation at ff. Hold
+  is repaired at both corners with a 0.12 ns margin, and the hold buffers
+  take 0.57% of the standard-cell area against 1% (clock-03).
+- Gate enables. The enables come from u_seq on the free branch and meet the
+  gates' setup and hold with the gates at the root, where their clock
+  arrives 0.27 ns after the pin at ss. Sign-off's gating check covers them.
+- Port registers. The sample-bus and result-stream registers lie within
+  0.17 ns of the mean arrival at ss against sign-off's band of 0.5 ns, with
+  the free branch's third gate in place.
+- Duty cycle. An inverting trunk can narrow one phase. The SRAMs read in the
+  low phase and the gates' latches are open in it, so the clock check reports
+  the pulse widths at those pins. At ss the narrowest high phase at an SRAM
+  clock pin is 45.6% of the period and the narrowest low phase 48.2%, with
+  the 5% derates over the whole path counted against them; at the gates'
+  outputs 48.6% and 49.9%.
+- Scan shift. test_mode opens all three gates and shift uses the same tree;
+  scan-mode setup keeps +5.4 ns at ss.
+- Channel room. The trunk runs on met3 and met4 through the 60 um channels
+  beside the buses; the router reports no violation.
+
+Release 1.0's tree
+^^^^^^^^^^^^^^^^^^
+
+``CLOCK_TREE=builder`` gives the builder's tree of release 1.0: eleven
+levels of clkbuf_8 and clkbuf_4 under core_clk, the builder placing and
+sizing both gates, and the free branch padded with eight levels to match the
+deep FFT branch. An earlier scripted trunk with one head for each branch and
+clkbuf_4 pads (clock-02) cut insertion to 3.99 ns but lost on skew, clock
+power and slack. Measured with the same clock check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0, builder's tree (signoff-05)
+     - 1.1, scripted tree (clock-03)
+   * - core_clk mean insertion, ss
+     - 4.695 ns
+     - 3.233 ns
+   * - core_clk skew, ss
+     - 0.418 ns (8.9%)
+     - 0.332 ns (10.3%)
+   * - core_clk insertion and skew, ff
+     - 1.704 ns, 0.149 ns (8.7%)
+     - 1.193 ns, 0.116 ns (9.7%)
+   * - host_clk insertion, ss
+     - 1.967 ns
+     - 1.965 ns
+   * - clock-pin slew, typical
+     - 117.5 ps
+     - 108.2 ps
+   * - clock power, typical
+     - 14.40 mW
+     - 15.76 mW
+   * - setup slack, ss, func
+     - +1.088 ns
+     - +1.170 ns
+   * - hold slack, ff; hold buffers
+     - +0.084 ns; 0.44%
+     - +0.091 ns; 0.57%
 
 Crossings
 ~~~~~~~~~
@@ -1177,10 +1427,10 @@ Hold
 Hold is checked at the fast corner with 50 ps uncertainty and is fixed with
 buffers alone, because delay cells are not allowed. At the fast corner a
 buf_1 gives 61 ps for 3.75 um\ :sup:`2`, the most delay per area of the
-allowed cells. The limit is 8% of the standard-cell area, which on the
-estimated 0.46 mm\ :sup:`2` of synthesized and scan cells is
-36,950 um\ :sup:`2`, room for about 9,800 buf_1 (or 7,400 buf_2) and about
-600 ns of added delay in all.
+allowed cells. The limit was 8% of the standard-cell area up to release
+1.0 and is 1% from release 1.1 on, which on the routed block's
+0.38 mm\ :sup:`2` of standard cells is about 3,840 um\ :sup:`2`, room for
+about 1,000 buf_1 and about 60 ns of added delay in all.
 
 We expect far less. A scan flop gives 0.21 ns from clock to Q at the fast
 corner, against a hold requirement of -0.06 to -0.13 ns on its scan input, so
