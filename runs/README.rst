@@ -128,3 +128,21 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck)
      - 383,630 um2 of cells, 25,918 cells, 46.8%
+   * - `clock-03 <clock-03.rst>`_
+     - scripted clock tree of release 1.1, ECO, clock check and quick
+       sign-off
+     - +1.170 (ss)
+     - 0
+     - +0.091 (ff)
+     - 0
+     - 0 router violations (decks not run)
+     - insertion 3.233 ns, skew 0.332 ns, clock power 15.76 mW
+   * - `signoff-06 <signoff-06.rst>`_
+     - whole sign-off of release 1.1 from a clean checkout, OPEN on clock
+       power
+     - +1.170 (ss)
+     - 0
+     - +0.091 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 387,365 um2 of cells, 26,592 cells, 46.9%
