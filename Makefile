@@ -441,8 +441,9 @@ $(VIEW_SPEFS): $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/stamps/spef_%.sum
 # and written out with every port budget set against a named register's clock pin. At each corner
 # the written file must read without a message and give every port the slack that the constraints
 # give with sign-off's helper. They differ by at most the spread between that corner's own nearest
-# register and the one shared by all three, about a picosecond.
-SDC_TOLERANCE := 0.002
+# register and the one shared by all three. That was about a picosecond on the builder's tree and is
+# up to 3 ps on the scripted one, whose taps scale a little differently between the corners.
+SDC_TOLERANCE := 0.004
 VIEW_SDC_STAMPS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/stamps/sdc_$(mode).sum)
 
 $(VIEW_SDC_STAMPS): $(VIEWS_DIR)/stamps/sdc_%.sum: $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) FORCE

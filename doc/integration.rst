@@ -347,17 +347,17 @@ tt_025C_1v80 with the nominal RC and ff_n40C_1v95 with the minimum RC.
    * - constraints
      - valga_acq.func.sdc, valga_acq.scan.sdc
      - self-contained, read in a plain SDC timer without a message, and every
-       port's slack within 2 ps of the project's own constraints
+       port's slack within 4 ps of the project's own constraints
 
 The parasitics are extracted with the kit's rules of each corner exactly as
-sign-off extracts them, and equal sign-off's own files (views-01). The
+sign-off extracts them, and equal sign-off's own files (views-01, views-02). The
 constraints resolve every port budget to a reference pin, the clock pin of the
 register nearest the mean clock arrival at the port registers, so each
 -max and -min is the specification's budget as it stands in the table above.
 The timing views are written one corner to a session, from the functional
 constraints without the input driving cell, so the chip's own drivers count
-once. Their port figures agree with the netlist within 15 ps at ss, 10 ps at
-tt and 7 ps at ff (views-01). They have no arcs on the test pins, because the
+once. Their port figures agree with the netlist within 12 ps at ss, 8 ps at
+tt and 5 ps at ff (views-02). They have no arcs on the test pins, because the
 functional mode holds them, and none on reg_wdata[31:11], which nothing reads.
 The two reset inputs are bounded by a delay that ignores clock latency, which
 a timing view cannot express, so the views are optimistic there (views-01
@@ -371,7 +371,8 @@ those pins' edges against the block from them. In shift the resets reach the
 flops directly, so the scan views are optimistic on the resets by about the
 clock insertion. Each library is named after its file, so the functional and
 scan views of one corner can be read together, though both hold a cell named
-valga_acq.
+valga_acq. The scan views agree with sign-off's scan-mode port timing within
+12 ps at ss, 10 ps at tt and 6 ps at ff (views-02).
 
 Approved cells
 --------------

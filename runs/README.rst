@@ -146,3 +146,11 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck)
      - 387,365 um2 of cells, 26,592 cells, 46.9%
+   * - `views-02 <views-02.rst>`_
+     - hand-off views of release 1.1 with scan-shift timing models
+     - not timed
+     - not timed
+     - not timed
+     - 0 (trial top-level route to every pin)
+     - 0 router violations in the trial top
+     - SPEF equal to signoff-06's at every corner
