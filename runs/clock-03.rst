@@ -68,6 +68,80 @@ ns, registers only:
    ff_n40C_1v95   core_clk 7571 registers  mean 1.193  1.134 to 1.250  skew 0.116   9.7 %
    CLOCK PASS
 
+By tap, at both corners (the SRAM clock pins on their own line):
+
+.. list-table:: Arrival by tap, midway, ns (signoff-06 layout)
+   :header-rows: 1
+
+   * - Tap
+     - Sinks
+     - ss, mean (range)
+     - ff, mean (range)
+   * - core_clk_free_gate_tap_0
+     - 253
+     - 3.357 (3.250 to 3.409)
+     - 1.233 (1.198 to 1.250)
+   * - core_clk_free_gate_tap_1
+     - 434
+     - 3.098 (3.077 to 3.114)
+     - 1.144 (1.134 to 1.151)
+   * - u_accum_gate_tap_0
+     - 724
+     - 3.241 (3.225 to 3.253)
+     - 1.192 (1.185 to 1.196)
+   * - u_accum_gate_tap_1
+     - 725
+     - 3.294 (3.279 to 3.310)
+     - 1.214 (1.209 to 1.218)
+   * - u_accum_gate_tap_2
+     - 724
+     - 3.281 (3.268 to 3.289)
+     - 1.212 (1.207 to 1.216)
+   * - u_accum_gate_tap_3
+     - 621
+     - 3.222 (3.150 to 3.248)
+     - 1.185 (1.158 to 1.194)
+   * - u_accum_gate_tap_4
+     - 181
+     - 3.147 (3.112 to 3.152)
+     - 1.164 (1.149 to 1.167)
+   * - u_fft_gate_tap_0
+     - 388
+     - 3.250 (3.212 to 3.282)
+     - 1.194 (1.181 to 1.210)
+   * - u_fft_gate_tap_1
+     - 368
+     - 3.140 (3.114 to 3.152)
+     - 1.158 (1.147 to 1.164)
+   * - u_fft_gate_tap_2
+     - 462
+     - 3.180 (3.150 to 3.202)
+     - 1.186 (1.174 to 1.192)
+   * - u_fft_gate_tap_3
+     - 461
+     - 3.225 (3.186 to 3.242)
+     - 1.201 (1.183 to 1.207)
+   * - u_fft_gate_tap_4
+     - 557
+     - 3.280 (3.265 to 3.301)
+     - 1.214 (1.207 to 1.219)
+   * - u_fft_gate_tap_5
+     - 558
+     - 3.206 (3.190 to 3.237)
+     - 1.179 (1.173 to 1.185)
+   * - u_fft_gate_tap_6
+     - 557
+     - 3.276 (3.260 to 3.288)
+     - 1.210 (1.199 to 1.214)
+   * - u_fft_gate_tap_7
+     - 558
+     - 3.199 (3.190 to 3.212)
+     - 1.177 (1.173 to 1.183)
+   * - SRAM clock pins (core_clk)
+     - 12
+     - 3.199 (3.090 to 3.346)
+     - 1.179 (1.134 to 1.225)
+
 Clock power on sign-off's workload run at the typical corner, split by part
 of the tree from its instance table:
 
