@@ -154,3 +154,12 @@ sign-off run and is written by that run (signoff run with --record).
      - 0 (trial top-level route to every pin)
      - 0 router violations in the trial top
      - SPEF equal to signoff-06's at every corner
+   * - `signoff-07 <signoff-07.rst>`_
+     - release 1.1, whole sign-off with the release bars, FAIL on the open
+       clock power item alone
+     - +1.170 (ss)
+     - 0
+     - +0.091 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 387,365 um2 of cells, 26,592 cells, 46.9%
