@@ -101,6 +101,154 @@ if {$step eq "repair"} {
     }
   }
 
+  # Clock trim
+  # The taps of the scripted tree are trimmed once more on the extracted wires at the slow corner,
+  # by size alone, so that every net keeps its extracted parasitics while the trim is judged. In
+  # each step one inverter on the way from the earliest tap back to its gate (third stage, tap,
+  # second stage or head) takes the next smaller size, or one on the latest tap's way the next
+  # larger, at either corner, whichever lowers the cost most, and the trim stops when none does.
+  # The cost is the skew at the slow corner, or the fast corner's skew scaled by the ratio of the
+  # mean insertions where that is larger, since the fast corner's skew must not be a larger share.
+  # A step that takes a net over 0.9 ns of transition is not taken.
+  set trim_sizes {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1}
+  set trim_sinks [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {_tap_[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set nets [list [[$inst findITerm Y] getNet]]
+    set pins {}
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set output [$load findITerm X]
+        if {[string match *clkbuf* [[$load getMaster] getName]] && $output ne "NULL"} {
+          lappend nets [$output getNet]
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[$load getMaster] isBlock]} {
+          lappend pins [$iterm getName]
+        }
+      }
+    }
+    dict set trim_sinks [$inst getName] $pins
+  }
+
+  # A tap's arrivals at both corners: least, largest, sum and count over its registers
+  proc tap_range {pins} {
+    set range {}
+    foreach scene {ss_100C_1v60 ff_n40C_1v95} {
+      set values {}
+      foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $scene $pin]
+        if {[regexp {\(\S+ \^\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> early late]} {
+          lappend values [expr {($early + $late) / 2.0}]
+        }
+      }
+      if {![llength $values]} {
+        utl::error FLW 976 "No register arrival below a tap."
+      }
+      lappend range [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr [join $values +]] [llength $values]
+    }
+    return $range
+  }
+
+  # Skew at the slow corner, and the fast corner's skew scaled by the ratio of the mean insertions,
+  # which must not exceed it
+  proc trim_figures {ranges} {
+    set figures {}
+    foreach offset {0 4} {
+      set low 1e9
+      set high -1e9
+      set sum 0.0
+      set count 0
+      dict for {tap range} $ranges {
+        set low [expr {min($low, [lindex $range $offset])}]
+        set high [expr {max($high, [lindex $range [expr {$offset + 1}]])}]
+        set sum [expr {$sum + [lindex $range [expr {$offset + 2}]]}]
+        incr count [lindex $range [expr {$offset + 3}]]
+      }
+      lappend figures [expr {$high - $low}] [expr {$sum / $count}]
+    }
+    lassign $figures slow_skew slow_mean fast_skew fast_mean
+    set scaled [expr {$fast_skew * $slow_mean / $fast_mean}]
+    return [list $slow_skew $scaled [expr {max($slow_skew, $scaled + 0.005)}]]
+  }
+
+  proc extreme {ranges offset sense} {
+    set found {}
+    dict for {tap range} $ranges {
+      set value [lindex $range $offset]
+      if {$found eq {} || $sense * $value > $sense * [lindex $found 1]} {
+        set found [list $tap $value]
+      }
+    }
+    return [lindex $found 0]
+  }
+
+  if {[dict size $trim_sinks]} {
+    set ranges [dict create]
+    set ways [dict create]
+    dict for {tap pins} $trim_sinks {
+      dict set ranges $tap [tap_range $pins]
+      set drive [[[[[$block findInst $tap] findITerm A] getNet] getFirstOutput] getInst]
+      set stage [[[[$drive findITerm A] getNet] getFirstOutput] getInst]
+      set head [[[[$stage findITerm A] getNet] getFirstOutput] getInst]
+      dict set ways $tap [list $drive [$block findInst $tap] $stage $head]
+    }
+    lassign [trim_figures $ranges] skew scaled cost
+    utl::info FLW 977 [format "Clock trim: %d taps, register skew %.3f ns at the slow corner, %.3f ns scaled from the fast." \
+      [dict size $ranges] $skew $scaled]
+    for {set step 0} {$step < 40} {incr step} {
+      set candidates [list [extreme $ranges 0 -1] 1 [extreme $ranges 1 1] -1 [extreme $ranges 4 -1] 1 [extreme $ranges 5 1] -1]
+      set best {}
+      foreach {tap direction} $candidates {
+        # The cells on the tap's way back to its gate: third stage, tap, second stage and head
+        foreach cell [dict get $ways $tap] {
+          set master [[$cell getMaster] getName]
+          set position [lsearch $trim_sizes $master]
+          set next [expr {$position + $direction}]
+          if {$position < 0 || $next < 0 || $next >= [llength $trim_sizes]} {
+            continue
+          }
+          $cell setDoNotTouch 0
+          replace_cell [$cell getName] [lindex $trim_sizes $next]
+          set slew_ok 1
+          foreach pin [concat [get_pins [$cell getName]/Y] \
+              [get_pins -of_objects [get_nets -of_objects [get_pins [$cell getName]/Y]] -filter "direction == input"]] {
+            if {[get_property $pin slew_max] > 0.9} {
+              set slew_ok 0
+            }
+          }
+          set trial $ranges
+          dict for {other way} $ways {
+            if {$cell in $way} {
+              dict set trial $other [tap_range [dict get $trim_sinks $other]]
+            }
+          }
+          lassign [trim_figures $trial] trial_skew trial_scaled trial_cost
+          replace_cell [$cell getName] $master
+          $cell setDoNotTouch 1
+          if {$slew_ok && $trial_cost < $cost - 0.002 && ($best eq {} || $trial_cost < [lindex $best 2])} {
+            set best [list $cell [lindex $trim_sizes $next] $trial_cost $trial $trial_skew $trial_scaled]
+          }
+        }
+      }
+      if {$best eq {}} {
+        break
+      }
+      lassign $best cell master cost ranges skew scaled
+      $cell setDoNotTouch 0
+      replace_cell [$cell getName] $master
+      $cell setDoNotTouch 1
+      utl::info FLW 978 [format "Clock trim: %s to %s, register skew %.3f ns at the slow corner, %.3f ns scaled from the fast." \
+        [$cell getName] $master $skew $scaled]
+    }
+  }
+
   # Repair
   # Global routing stays open across the repair, so that the router replans only what changed.
   # New and changed nets are timed on estimated wires, which read slew on long nets into the
