@@ -163,3 +163,11 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck)
      - 387,365 um2 of cells, 26,592 cells, 46.9%
+   * - `signoff-08 <signoff-08.rst>`_
+     - whole sign-off with the ECO's size trim, OPEN on clock power
+     - +1.171 (ss)
+     - 0
+     - +0.093 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 387,358 um2 of cells, 26,592 cells, 46.9%
