@@ -32,7 +32,7 @@ window (bench-02). The whole sign-off run of release 1.0 from a clean
 checkout gives PASS on every check (signoff-04). R7, the one row that had kept
 the electrical check open, is closed by a listed exception with its reason.
 On the designed clock tree of release 1.1 every check passes but the clock
-power goal, which C4 covers and signoff/pending lists (signoff-06).
+power goal, which C4 covers and signoff/pending lists (signoff-08).
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +300,7 @@ power goal, which C4 covers and signoff/pending lists (signoff-06).
        the plan, with regions sized for two builder levels. The 1.0 placement
        was kept, because the budget fits it.
      - The clock check under ``make signoff`` (mean insertion at ss) and
-       sign-off's clock_latency_ns goal: 3.23 ns (clock-03, signoff-06)
+       sign-off's clock_latency_ns goal: 3.24 ns (clock-03, signoff-08)
    * - C2
      - A free tap skips the sdlclkp_4, so the 687 free registers, the
        sample-bus port registers among them, would arrive about 0.38 ns early
@@ -309,7 +309,7 @@ power goal, which C4 covers and signoff/pending lists (signoff-06).
      - A third sdlclkp_4 with its enable tied on heads the free branch,
        inserted by the clock script.
      - Per-branch arrivals at ss and ff in the clock check (clock-03) and
-       sign-off's clocks and equiv checks (signoff-06)
+       sign-off's clocks and equiv checks (signoff-08)
    * - C3
      - Regions of 34 to about 3,000 registers get different numbers of
        builder levels, one level is 0.4 ns at ss, and trimming it with trunk
@@ -320,7 +320,7 @@ power goal, which C4 covers and signoff/pending lists (signoff-06).
        a group's second stage moved for the coarse trim, each tap's third
        stage sized and moved within a stated wire range for each size.
      - The per-tap table of the clock check and sign-off's clock_skew_ns
-       goal: 0.332 ns (clock-03, signoff-06)
+       goal: 0.296 ns after the ECO stage's size trim (clock-03, signoff-08)
    * - C4
      - The scripted trunk measured 15.40 mW against 15.0 mW, and matched
        trunk lengths to near taps add about 7 mm of wire.
@@ -328,7 +328,7 @@ power goal, which C4 covers and signoff/pending lists (signoff-06).
      - A clock power budget by part of the tree in the plan, and a target of
        15.5 mW.
      - Sign-off's clock_power_mw goal on the workload run and the split by
-       part of the tree (clock-03, signoff-06). The tree takes 15.76 mW,
+       part of the tree (clock-03, signoff-08). The tree takes 15.76 mW,
        which signoff/pending lists with its cause
    * - C5
      - Insertion and skew were not defined. The old clock report spans early
@@ -346,5 +346,5 @@ power goal, which C4 covers and signoff/pending lists (signoff-06).
      - minor
      - Setup at least +1.088 ns as a sign-off goal, and hold buffers at most
        1% of the standard-cell area in the hold-buffer check and the ECO.
-     - Sign-off's setup_slack_ns goal (+1.170 ns) and the hold-buffer check
-       (0.57%), clock-03 and signoff-06
+     - Sign-off's setup_slack_ns goal (+1.171 ns) and the hold-buffer check
+       (0.57%), clock-03 and signoff-08

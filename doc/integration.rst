@@ -76,9 +76,9 @@ out), is:
      - tt 1.80 V 25 C
      - ff 1.95 V -40 C
    * - core_clk, release 1.1
-     - 3.23 ns
+     - 3.24 ns
      - 1.79 ns
-     - 1.19 ns
+     - 1.20 ns
    * - core_clk, release 1.0
      - 4.69 ns
      - 2.58 ns
@@ -88,8 +88,8 @@ out), is:
      - 1.09 ns
      - 0.72 ns
 
-The core_clk registers lie within 0.33 ns of each other at ss (0.12 ns at ff),
-and the port registers within 0.17 ns of the mean at every corner (signoff-06).
+The core_clk registers lie within 0.30 ns of each other at ss (0.10 ns at ff),
+and the port registers within 0.16 ns of the mean at every corner (signoff-08).
 Two clock gates inside idle the FFT and the accumulator between searches, so
 the core_clk load drops when no search runs, and a third gate, always
 enabled, heads the free registers so that all three branches track each other
@@ -393,8 +393,8 @@ The RTL, the pins, the outline, the supply grid and the port budgets are those
 of release 1.0.
 
 - The tree is laid out by script from the data flow, and the mean core_clk
-  insertion falls from 4.69 to 3.23 ns at ss (2.58 to 1.79 ns at tt, 1.70 to
-  1.19 ns at ff). A chip balanced to release 1.0 must take out the
+  insertion falls from 4.69 to 3.24 ns at ss (2.58 to 1.79 ns at tt, 1.70 to
+  1.20 ns at ff). A chip balanced to release 1.0 must take out the
   difference, and its hold at the sample bus and the result stream must be
   checked again with the new views.
 - A third clock gate cell (core_clk_free_gate, sdlclkp_4 with its enable

@@ -524,7 +524,7 @@ builder.
 - host_clk keeps the builder's tree. The builder's tree for both clocks, as
   in release 1.0, is built with ``make CLOCK_TREE=builder``.
 
-.. list-table:: Regions and taps, clock-03
+.. list-table:: Regions and taps, after the ECO stage's trim (clock-03)
    :header-rows: 1
 
    * - Tap
@@ -589,7 +589,7 @@ builder.
      - (1,934, 139)
      - free registers in the south band, east of x = 1,500 um
      - 2
-     - 3.098
+     - 3.228
 
 Stage budget
 ^^^^^^^^^^^^
@@ -660,10 +660,22 @@ that aligned taps leave only the widest range as skew.
   round with the least spread between taps is kept.
 
 On the layout of clock-03 the kept round left the taps within 0.17 ns of each
-other on global routes, and 0.33 ns of skew once extracted. A trim in the
-ECO stage on extracted wires was tried and dropped (clock-03): the moved
-stages' new nets are timed on estimates until routed, and one round took the
-skew from 0.36 to 0.42 ns and from 0.53 to 0.58 ns on two trial layouts.
+other on global routes, and 0.332 ns of skew once extracted, because the
+estimate and the extraction differ by up to 0.1 ns from tap to tap. The ECO
+stage therefore trims once more on the extracted wires, by size alone, so
+that every net keeps its extracted parasitics while each step is judged. In
+each step one inverter on the way from the earliest or the latest tap, at
+either corner, back to its gate (third stage, tap, second stage or head)
+takes the next size, and the step that lowers the cost most is kept. The cost
+is the skew at ss, or the skew at ff scaled by the ratio of the mean
+insertions where that is larger, so that the fast corner's share of skew
+stays below the slow corner's. On the layout of clock-03 one step, the free
+branch's third stage core_clk_free_gate_drive_1 to clkinv_4, took the skew
+to 0.296 ns at ss and the fast corner's share from 9.7 to 8.7%, as predicted
+to 4 ps. An earlier ECO trim that moved the third stages was dropped,
+because the moved stages' new nets are timed on estimates until routed, and
+one round took the skew from 0.36 to 0.42 ns and from 0.53 to 0.58 ns on two
+trial layouts (clock-03).
 
 SRAM clock pins
 ^^^^^^^^^^^^^^^
@@ -707,7 +719,7 @@ by what the designed tree adds and saves above them:
    * - trunk (heads, second and third stages)
      - -
      - 0.8 mW
-     - 1.11 mW, 29 cells
+     - 1.10 mW, 29 cells
    * - root and gates
      - 0.02 mW
      - 0.1 mW
@@ -737,8 +749,8 @@ Hazards
   gates' setup and hold with the gates at the root, where their clock
   arrives 0.27 ns after the pin at ss. Sign-off's gating check covers them.
 - Port registers. The sample-bus and result-stream registers lie within
-  0.17 ns of the mean arrival at ss against sign-off's band of 0.5 ns, with
-  the free branch's third gate in place.
+  0.16 ns of the mean arrival at ss against sign-off's band of 0.5 ns, with
+  the free branch's third gate in place (signoff-08).
 - Duty cycle. An inverting trunk can narrow one phase. The SRAMs read in the
   low phase and the gates' latches are open in it, so the clock check reports
   the pulse widths at those pins. At ss the narrowest high phase at an SRAM
@@ -765,19 +777,19 @@ power and slack. Measured with the same clock check:
 
    * - Figure
      - 1.0, builder's tree (signoff-05)
-     - 1.1, scripted tree (clock-03)
+     - 1.1, scripted tree (signoff-08)
    * - core_clk mean insertion, ss
      - 4.695 ns
-     - 3.233 ns
+     - 3.240 ns
    * - core_clk skew, ss
      - 0.418 ns (8.9%)
-     - 0.332 ns (10.3%)
+     - 0.296 ns (9.1%)
    * - core_clk insertion and skew, ff
      - 1.704 ns, 0.149 ns (8.7%)
-     - 1.193 ns, 0.116 ns (9.7%)
+     - 1.195 ns, 0.104 ns (8.7%)
    * - host_clk insertion, ss
      - 1.967 ns
-     - 1.965 ns
+     - 1.960 ns
    * - clock-pin slew, typical
      - 117.5 ps
      - 108.2 ps
@@ -786,10 +798,10 @@ power and slack. Measured with the same clock check:
      - 15.76 mW
    * - setup slack, ss, func
      - +1.088 ns
-     - +1.170 ns
+     - +1.171 ns
    * - hold slack, ff; hold buffers
      - +0.084 ns; 0.44%
-     - +0.091 ns; 0.57%
+     - +0.093 ns; 0.57%
 
 Crossings
 ~~~~~~~~~

@@ -44,33 +44,51 @@ The trim that closes that gap went through three versions.
    0.17 ns of each other on global routes, and the extracted layout met
    the skew target with 0.332 ns.
 
-The ECO's own trim was then dropped. It times its moved stages' new nets on
-estimates until they are routed, so on two trial layouts it took the skew
-from 0.36 to 0.42 ns and from 0.53 to 0.58 ns, and on a third it brought 478
-hold buffers (1.16% of the cell area). The ECO instead repairs setup up to
-+1.12 ns on extracted wires, which took the worst slack from +1.082 to
-+1.170 ns with 403 small buffers and inverters and 104 resized cells.
+The ECO's first trim, which moved third stages on extracted wires, was then
+dropped. It times its moved stages' new nets on estimates until they are
+routed, so on two trial layouts it took the skew from 0.36 to 0.42 ns and from
+0.53 to 0.58 ns, and on a third it brought 478 hold buffers (1.16% of the cell
+area). The ECO repairs setup up to +1.12 ns on extracted wires instead, which
+took the worst slack from +1.082 to +1.170 ns with 403 small buffers and
+inverters and 104 resized cells.
+
+4. The ECO then trims by size alone, so that every net keeps its extracted
+   parasitics while a step is judged. Each step tries the next size for each
+   inverter on the way from the earliest and the latest tap, at either
+   corner, back to its gate, and keeps the one that lowers the cost most: the
+   skew at ss, or the skew at ff scaled by the ratio of the mean insertions
+   where that is larger. On the layout of version 3 it took one step:
+
+   .. code-block:: text
+
+      Clock trim: 15 taps, register skew 0.330 ns at the slow corner, 0.312 ns scaled from the fast.
+      Clock trim: core_clk_free_gate_drive_1 to sky130_fd_sc_hd__clkinv_4, register skew 0.295 ns
+                  at the slow corner, 0.285 ns scaled from the fast.
+
+   After routing and extraction the clock check read 0.296 ns, so the
+   prediction held to 1 ps. On the clkbuf_4 trial of the table below it
+   predicted 0.315 ns and the extraction gave 0.316 ns.
 
 Results
 -------
 
-From the clock check of the chosen layout (version 3), midway arrivals in
+From the clock check of the chosen layout (version 4), midway arrivals in
 ns, registers only:
 
 .. code-block:: text
 
-   ss_100C_1v60   core_clk 7571 registers  mean 3.233  3.077 to 3.409  skew 0.332  10.3 %
-                  free  687  3.194   fft 3909  3.223   accum 2975  3.254
-                  taps from 3.098 (core_clk_free_gate_tap_1) to 3.357 (core_clk_free_gate_tap_0)
-                  SRAM clock pins 12  3.090 to 3.346
-                  port registers -0.087 to +0.171 round the mean, against 0.500
+   ss_100C_1v60   core_clk 7571 registers  mean 3.240  3.113 to 3.409  skew 0.296   9.1 %
+                  free  687  3.276   fft 3909  3.222   accum 2975  3.256
+                  taps from 3.139 (u_fft_gate_tap_1) to 3.357 (core_clk_free_gate_tap_0)
+                  SRAM clock pins 12  3.089 to 3.346
+                  port registers -0.092 to +0.164 round the mean, against 0.500
                   narrowest high phase 45.6 % at u_fft.u_delay1024.u_macro/clk1
-   ff_n40C_1v95   core_clk 7571 registers  mean 1.193  1.134 to 1.250  skew 0.116   9.7 %
+   ff_n40C_1v95   core_clk 7571 registers  mean 1.195  1.147 to 1.250  skew 0.104   8.7 %
    CLOCK PASS
 
 By tap, at both corners (the SRAM clock pins on their own line):
 
-.. list-table:: Arrival by tap, midway, ns (signoff-06 layout)
+.. list-table:: Arrival by tap, midway, ns (signoff-08 layout)
    :header-rows: 1
 
    * - Tap
@@ -83,64 +101,64 @@ By tap, at both corners (the SRAM clock pins on their own line):
      - 1.233 (1.198 to 1.250)
    * - core_clk_free_gate_tap_1
      - 434
-     - 3.098 (3.077 to 3.114)
-     - 1.144 (1.134 to 1.151)
+     - 3.228 (3.207 to 3.244)
+     - 1.187 (1.177 to 1.194)
    * - u_accum_gate_tap_0
      - 724
-     - 3.241 (3.225 to 3.253)
-     - 1.192 (1.185 to 1.196)
+     - 3.244 (3.228 to 3.255)
+     - 1.193 (1.186 to 1.197)
    * - u_accum_gate_tap_1
      - 725
-     - 3.294 (3.279 to 3.310)
-     - 1.214 (1.209 to 1.218)
+     - 3.296 (3.282 to 3.312)
+     - 1.215 (1.210 to 1.219)
    * - u_accum_gate_tap_2
      - 724
-     - 3.281 (3.268 to 3.289)
-     - 1.212 (1.207 to 1.216)
+     - 3.283 (3.270 to 3.292)
+     - 1.213 (1.208 to 1.217)
    * - u_accum_gate_tap_3
      - 621
      - 3.222 (3.150 to 3.248)
      - 1.185 (1.158 to 1.194)
    * - u_accum_gate_tap_4
      - 181
-     - 3.147 (3.112 to 3.152)
-     - 1.164 (1.149 to 1.167)
+     - 3.150 (3.114 to 3.155)
+     - 1.166 (1.150 to 1.169)
    * - u_fft_gate_tap_0
      - 388
      - 3.250 (3.212 to 3.282)
      - 1.194 (1.181 to 1.210)
    * - u_fft_gate_tap_1
      - 368
-     - 3.140 (3.114 to 3.152)
-     - 1.158 (1.147 to 1.164)
+     - 3.139 (3.113 to 3.151)
+     - 1.158 (1.147 to 1.163)
    * - u_fft_gate_tap_2
      - 462
      - 3.180 (3.150 to 3.202)
      - 1.186 (1.174 to 1.192)
    * - u_fft_gate_tap_3
      - 461
-     - 3.225 (3.186 to 3.242)
-     - 1.201 (1.183 to 1.207)
+     - 3.223 (3.184 to 3.240)
+     - 1.200 (1.182 to 1.206)
    * - u_fft_gate_tap_4
      - 557
-     - 3.280 (3.265 to 3.301)
-     - 1.214 (1.207 to 1.219)
+     - 3.279 (3.264 to 3.300)
+     - 1.213 (1.206 to 1.219)
    * - u_fft_gate_tap_5
      - 558
-     - 3.206 (3.190 to 3.237)
-     - 1.179 (1.173 to 1.185)
+     - 3.205 (3.189 to 3.236)
+     - 1.178 (1.172 to 1.184)
    * - u_fft_gate_tap_6
      - 557
-     - 3.276 (3.260 to 3.288)
-     - 1.210 (1.199 to 1.214)
+     - 3.275 (3.259 to 3.287)
+     - 1.210 (1.199 to 1.213)
    * - u_fft_gate_tap_7
      - 558
-     - 3.199 (3.190 to 3.212)
-     - 1.177 (1.173 to 1.183)
+     - 3.198 (3.189 to 3.211)
+     - 1.177 (1.172 to 1.183)
    * - SRAM clock pins (core_clk)
      - 12
-     - 3.199 (3.090 to 3.346)
-     - 1.179 (1.134 to 1.225)
+     - 3.198 (3.089 to 3.346)
+     - 1.178 (1.134 to 1.225)
 
 Clock power on sign-off's workload run at the typical corner, split by part
 of the tree from its instance table:
@@ -152,42 +170,49 @@ of the tree from its instance table:
      - 1.0 (signoff-05)
      - version 2
      - version 3
+     - version 4 (signoff-08)
    * - root and gates
      - 0.02 mW
+     - 0.07 mW
      - 0.07 mW
      - 0.07 mW
    * - heads, second and third stages
      - -
      - 1.11 mW
      - 1.11 mW
+     - 1.10 mW
    * - taps
      - -
+     - 0.66 mW
      - 0.66 mW
      - 0.66 mW
    * - builder's upper levels
      - 3.68 mW (203 cells)
      - 2.70 mW (142)
      - 2.69 mW (142)
+     - 2.69 mW (142)
    * - builder's leaves
      - 10.09 mW (566 cells)
+     - 10.65 mW (650)
      - 10.65 mW (650)
      - 10.65 mW (650)
    * - host_clk's tree
      - 0.61 mW
      - 0.57 mW
      - 0.57 mW
+     - 0.57 mW
    * - total
      - 14.40 mW
      - 15.76 mW
      - 15.76 mW
+     - 15.76 mW
 
-The worst paths at sign-off's corners (version 3, quick sign-off of slack,
-clocks, power, electrical and routing, all passed but the power goal):
+The worst paths at sign-off's corners (version 4, signoff-08):
 
 .. code-block:: text
 
-   setup, ss, func   +1.170  u_fft.u_p5.carry_im[1] to u_fft.u_p5.out_im[9], both below u_fft_gate_tap_3
-   hold,  ff, func   +0.091  smp_data[14] to u_capture.word_q[14], below core_clk_free_gate_tap_0
+   setup, ss, func   +1.171  u_fft.u_p5.carry_im[1] to u_fft.u_p5.out_im[9], both below u_fft_gate_tap_3
+   hold,  ff, func   +0.093  smp_data[14] to u_capture.word_q[14], below core_clk_free_gate_tap_0
 
 Against release 1.0, each figure measured the same way:
 
@@ -197,25 +222,30 @@ Against release 1.0, each figure measured the same way:
    * - Figure
      - 1.0 (signoff-05)
      - version 2 with ECO trim
-     - version 3 (chosen)
+     - version 3 (signoff-06)
+     - version 4 (signoff-08, chosen)
      - 1.1 target
    * - core_clk mean insertion, ss
      - 4.695 ns
      - 3.168 ns
      - 3.233 ns
+     - 3.240 ns
      - at most 3.7 ns
    * - core_clk skew, ss
      - 0.418 ns (8.9%)
      - 0.381 ns (12.0%)
      - 0.332 ns (10.3%)
+     - 0.296 ns (9.1%)
      - at most 0.35 ns
    * - core_clk skew, ff
      - 0.149 ns (8.7%)
      - 0.155 ns (13.3%)
      - 0.116 ns (9.7%)
+     - 0.104 ns (8.7%)
      - share not above ss
    * - clock power, typical
      - 14.40 mW
+     - 15.76 mW
      - 15.76 mW
      - 15.76 mW
      - at most 15.5 mW
@@ -223,31 +253,35 @@ Against release 1.0, each figure measured the same way:
      - 117.5 ps
      - 108.2 ps
      - 108.2 ps
+     - 108.2 ps
      - under 150 ps
    * - setup slack, ss, func
      - +1.088 ns
      - +1.050 ns
      - +1.170 ns
+     - +1.171 ns
      - at least +1.088 ns
    * - hold at ff; hold buffers
      - +0.084 ns; 0.44%
      - +0.107 ns; 0.73%
      - +0.091 ns; 0.57%
+     - +0.093 ns; 0.57%
      - met; at most 1%
 
 Clock power
 -----------
 
-Clock power stays 0.26 mW over its target. The trunk, the taps and the gates
-add 1.84 mW, and the builder's upper levels save 0.99 mW against 1.0, but the
-leaves grow by 84 buffers, because each region is clustered on its own and
-clusters are cut at region edges. Three changes aimed at it each broke
-another target, judged with the clock check on the extracted layout:
+Clock power stays 0.26 mW over its target in every version. The trunk, the
+taps and the gates add 1.84 mW, and the builder's upper levels save 0.99 mW
+against 1.0, but the leaves grow by 84 buffers, because each region is
+clustered on its own and clusters are cut at region edges. Four changes aimed
+at it each broke another target, judged with the clock check on the extracted
+layout. The first three ran before the ECO's size trim existed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Change on version 3
+   * - Change
      - Skew, ss
      - Other
    * - clkbuf_4 leaf buffers, half the clkbuf_8's internal power
@@ -260,17 +294,28 @@ another target, judged with the clock check on the extracted layout:
    * - larger regions (1,200 sinks within 900 um; 1,000 within 800 um)
      - 0.384 ns; 0.385 ns
      - fast corner's share above the slow corner's in the first
+   * - clkbuf_4 in the builder's levels above the leaves, with the ECO's
+       size trim
+     - 0.375 ns before the trim, 0.316 ns after a trim on the slow corner
+       alone, 0.356 ns after the trim of version 4
+     - clock power 14.80 mW, under the target, but the fast corner's skew
+       share rose to 10.7% against 9.8% at ss after the first trim, and the
+       trim that weighs the fast corner stopped above 0.35 ns
 
 The miss stands in signoff/pending with this cause, and the release goes on
-from version 3.
+from version 4.
 
 Failed and unchecked
 --------------------
 
-All runs of the table were built at 8 threads. Two earlier clkbuf_4 trials
-with the trim of version 2, at 6 threads, gave 0.61 and 0.63 ns. Their clock power was
-not measured, since each failed on skew or hold buffers first. The trim runs
-at the slow corner only, and the fast corner is judged only by the clock
-check. The trial of head resizing in place of the out-and-back wire stuck in
-its loop (its rounds resized nothing and held the taps back), and was not
-repaired. Whole sign-off of the chosen layout is signoff-06.
+All runs of the table were built at 8 threads. Two earlier clkbuf_4 leaf
+trials with the trim of version 2, at 6 threads, gave 0.61 and 0.63 ns. The
+clock power of the first three changes of the table was not measured, since
+each failed on skew or hold buffers first. The trim in the clock tree step
+runs at the slow corner only, and the fast corner is judged by the ECO's size
+trim and the clock check. A trial of head resizing in place of the
+out-and-back wire stuck in its loop (its rounds resized nothing and held the
+taps back) and was not repaired. A trial that gave the clock tree step's
+estimates the extraction rules of the slow corner reached 0.324 ns of skew
+but a fast corner's share of 10.6% against 10.4%, and was not taken further.
+The whole sign-off of version 3 is signoff-06 and of version 4 signoff-08.

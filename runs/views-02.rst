@@ -61,3 +61,15 @@ each port the least slack of the paths that start or end at it.
 
 Not run: a chip top that reads both modes' models in one session, and any
 commercial reader of the views.
+
+On the layout of signoff-08
+---------------------------
+
+After the ECO's size trim the views were built again with ``make views`` in
+the clone of signoff-08 (commit 763a3d9), 5 min 37 s with the pictures, and
+every check passed: ``LEF PINS PASS``, ``ROUTE PASS``, twelve times
+``PORT SLACKS PASS`` with the hand-off SDC within 2.8 ps of the helper, and
+``SPEF CAPS PASS`` at every corner (207.093, 192.465 and 174.546 pF, +0.00%
+against signoff-08). The models lie within 11.9, 8.4 and 4.9 ps of the netlist
+at ss, tt and ff, as before, and the scan models within 12.9, 8.6 and 5.7 ps of
+sign-off's scan-mode port timing.
