@@ -671,8 +671,8 @@ is the skew at ss, or the skew at ff scaled by the ratio of the mean
 insertions where that is larger, so that the fast corner's share of skew
 stays below the slow corner's. On the layout of clock-03 one step, the free
 branch's third stage core_clk_free_gate_drive_1 to clkinv_4, took the skew
-to 0.296 ns at ss against 0.295 ns predicted, and the fast corner's share from
-to 4 ps. An earlier ECO trim that moved the third stages was dropped,
+to 0.296 ns at ss against 0.295 ns predicted, and the fast corner's share
+from 9.7 to 8.7% (signoff-08). An earlier ECO trim that moved the third stages was dropped,
 because the moved stages' new nets are timed on estimates until routed, and
 one round took the skew from 0.36 to 0.42 ns and from 0.53 to 0.58 ns on two
 trial layouts (clock-03).
