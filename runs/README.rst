@@ -171,3 +171,12 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck)
      - 387,358 um2 of cells, 26,592 cells, 46.9%
+   * - `signoff-09 <signoff-09.rst>`_
+     - release 1.1, whole sign-off with the release bars, FAIL on the open
+       clock power item alone
+     - +1.171 (ss)
+     - 0
+     - +0.093 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 387,358 um2 of cells, 26,592 cells, 46.9%
