@@ -180,3 +180,12 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck)
      - 387,358 um2 of cells, 26,592 cells, 46.9%
+   * - `power-01 <power-01.rst>`_
+     - power of signoff-08 by unit and register bank, with the banks'
+       enable duty in the workload
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not checked
+     - slot ring 2,590 flops, 10.37 mW, loads in 0.174% of cycles
