@@ -372,7 +372,13 @@ flops directly, so the scan views are optimistic on the resets by about the
 clock insertion. Each library is named after its file, so the functional and
 scan views of one corner can be read together, though both hold a cell named
 valga_acq. The scan views agree with sign-off's scan-mode port timing within
-12 ps at ss, 10 ps at tt and 6 ps at ff (views-02).
+13 ps at ss, 9 ps at tt and 6 ps at ff (views-02, signoff-08 layout).
+
+``make views-signoff`` compares the views with the output of a sign-off run,
+build/signoff/valga_acq unless SIGNOFF_OUTPUT names another. The parasitics
+must equal sign-off's within 0.1%, and every port slack of a scan view must lie
+within 24 ps of the least slack of the paths that start or end at that port in
+sign-off's scan-mode endpoint table. The resets are left out, as above.
 
 Approved cells
 --------------

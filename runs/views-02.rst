@@ -73,3 +73,16 @@ every check passed: ``LEF PINS PASS``, ``ROUTE PASS``, twelve times
 against signoff-08). The models lie within 11.9, 8.4 and 4.9 ps of the netlist
 at ss, tt and ff, as before, and the scan models within 12.9, 8.6 and 5.7 ps of
 sign-off's scan-mode port timing.
+
+The comparison with sign-off's scan-mode port timing is now part of
+``make views-signoff``. It reads the scan-mode endpoint table of each corner
+from a sign-off output folder (SIGNOFF_OUTPUT, build/signoff/valga_acq by
+default), takes each port's least slack as above, and allows 24 ps, the sum
+of the model and constraint tolerances. Run in a copy of the views above
+against the sign-off output of signoff-08, it gave ``PORT SLACKS PASS`` at
+every corner with the same 12.9, 8.6 and 5.7 ps (scan_out[2], smp_data[15],
+scan_out[0]). The table's port slacks lie within 0.4 ps of the netlist's own
+under the scan constraints, so taking only each endpoint's worst path loses
+nothing here. The target failed on a copy of the ss table with the setup
+slack of scan_out[2] lowered by 41 ps (+28.3 ps), on a slack it could not
+read and on a missing table.
