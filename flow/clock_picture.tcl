@@ -31,7 +31,6 @@ set queue [list [list [$port getNet] "" "" -1]]
 array set parent {}
 array set branch {}
 array set level {}
-set gates {}
 set taps {}
 while {[llength $queue]} {
   set queue [lassign $queue item]
@@ -62,9 +61,6 @@ while {[llength $queue]} {
     set parent($name) $driver
     set branch($name) $cell_branch
     set level($name) $depth_below
-    if {$output eq "GCLK"} {
-      lappend gates $name
-    }
     if {[string match "*_tap_*" $name]} {
       lappend taps $name
       continue
@@ -74,6 +70,101 @@ while {[llength $queue]} {
 }
 if {![array size parent]} {
   utl::error FLW 2 "No buffer, inverter or clock gate is driven from port $clock."
+}
+set roots {}
+foreach name [array names parent] {
+  if {$parent($name) eq ""} {
+    lappend roots $name
+  }
+}
+
+# Gates and their ties by query
+# Every sdlclkp cell is a gate, wherever it stands and whether or not the trace reached it, and a
+# conb cell counts as a gate's tie when it drives one of the gate's pins.
+set gates {}
+set ties {}
+array set tied {}
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    lappend gates [$inst getName]
+  }
+}
+set gates [lsort $gates]
+foreach gate $gates {
+  set inst [$block findInst $gate]
+  if {![info exists branch($gate)]} {
+    set branch($gate) $gate
+    set parent($gate) ""
+    set level($gate) 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set tie [[$driver getInst] getName]
+      if {[$driver getIoType] eq "OUTPUT" && [string match sky130_fd_sc_hd__conb_* [[[$driver getInst] getMaster] getName]]} {
+        if {$tie ni $ties} {
+          lappend ties $tie
+        }
+        if {![info exists tied($tie)] || $gate ni $tied($tie)} {
+          lappend tied($tie) $gate
+        }
+      }
+    }
+  }
+}
+
+# Registers below each gate
+# Every sink below GCLK through buffers and inverters, the builder's leaves included.
+proc sinks_below {net} {
+  set found {}
+  set queue [list $net]
+  array set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[info exists seen([$inst getName])]} {
+        continue
+      }
+      set seen([$inst getName]) 1
+      set outputs [signal_pins [$inst getMaster] OUTPUT]
+      if {[llength [signal_pins [$inst getMaster] INPUT]] == 1 && [llength $outputs] == 1} {
+        set output_net [[$inst findITerm [lindex $outputs 0]] getNet]
+        if {$output_net ne "NULL"} {
+          lappend queue $output_net
+        }
+      } else {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+set units [$block getDbUnitsPerMicron]
+foreach gate $gates {
+  set net [[$block findInst $gate] findITerm GCLK]
+  set registers($gate) {}
+  if {[$net getNet] ne "NULL"} {
+    set registers($gate) [sinks_below [$net getNet]]
+  }
+  set box {}
+  foreach inst $registers($gate) {
+    set bounds [$inst getBBox]
+    set corners [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
+    if {![llength $box]} {
+      set box $corners
+    } else {
+      set box [list [expr {min([lindex $box 0], [lindex $corners 0])}] [expr {min([lindex $box 1], [lindex $corners 1])}] \
+          [expr {max([lindex $box 2], [lindex $corners 2])}] [expr {max([lindex $box 3], [lindex $corners 3])}]]
+    }
+  }
+  set region($gate) [lmap value $box {expr {$value / double($units)}}]
 }
 
 # Cells drawn
@@ -98,19 +189,32 @@ foreach name $ends {
     set name $parent($name)
   }
 }
+set root_cells {}
+foreach name [lsort $roots] {
+  if {$name ni $gates} {
+    lappend root_cells $name
+  }
+}
 
-# Branch colours
+# Branch colours and markers
 # The ungated part of the tree takes the first colour and each gate's branch one of the others,
-# in the order of the gates' names. The label colours match the GUI's highlight groups.
+# in the order of the gates' names. The label colours match the GUI's highlight groups. Each gate
+# and tie gets a numbered marker of its own, since colours repeat beyond four gates.
 set colours {cyan magenta yellow green red}
 set groups {cyan 2 magenta 3 yellow 1 green 0 red 4}
+set rgb {cyan 00ffff magenta ff00ff yellow ffff00 green 00ff00 red ff0000 white ffffff}
 set colour() [lindex $colours 0]
 set index 1
-foreach gate [lsort $gates] {
+foreach gate $gates {
   set colour($gate) [lindex $colours $index]
   set index [expr {$index % ([llength $colours] - 1) + 1}]
+  set marker($gate) "G[expr {[lsearch $gates $gate] + 1}]"
 }
-foreach gate [concat [list ""] [lsort $gates]] {
+foreach tie $ties {
+  set marker($tie) "T[expr {[lsearch $ties $tie] + 1}]"
+  set colour($tie) $colour([lindex $tied($tie) 0])
+}
+foreach gate [concat [list ""] $gates] {
   set tap_count($gate) 0
 }
 foreach name $taps {
@@ -124,17 +228,77 @@ proc location {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
-puts "Clock $clock: [array size parent] cells traced, [array size drawn] drawn, [llength $gates] gates, [llength $taps] taps"
-foreach name [lsort [array names drawn]] {
-  if {$parent($name) eq "" || $name in $gates || $name in $taps} {
-    set role [expr {$parent($name) eq "" ? "root" : ($name in $gates ? "gate" : "tap")}]
-    set owner [expr {$branch($name) eq "" ? "ungated" : $branch($name)}]
-    puts [format "  %-4s %-22s %-20s (%7.1f, %7.1f)" $role $name $owner {*}[location $name]]
+puts "Clock $clock: [array size parent] cells traced, [array size drawn] drawn, [llength $gates] gates,\
+    [llength $ties] ties, [llength $taps] taps"
+foreach name [concat $root_cells $gates $ties [lsort $taps]] {
+  if {$name in $root_cells} {
+    set role root
+    set owner ungated
+  } elseif {$name in $gates} {
+    set role $marker($name)
+    set owner "[llength $registers($name)] sinks"
+  } elseif {$name in $ties} {
+    set role $marker($name)
+    set owner "ties [join $tied($name) {, }]"
+  } else {
+    set role tap
+    set owner $branch($name)
   }
+  puts [format "  %-4s %-26s %-24s (%7.1f, %7.1f)" $role $name $owner {*}[location $name]]
+}
+
+# Inset around the root
+# The root, the clock port and every gate or tie within reach of the root are enlarged. Gates placed
+# farther out keep their marker in the main view.
+set reach 250.0
+set inset_width 520
+set inset_height 300
+lassign [location [lindex $root_cells 0]] root_x root_y
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set box [lmap value [list [$port_box xMin] [$port_box yMin] [$port_box xMax] [$port_box yMax]] {expr {$value / double($units)}}]
+set inset_cells {}
+foreach name [concat $root_cells $gates $ties] {
+  lassign [location $name] x y
+  if {hypot($x - $root_x, $y - $root_y) > $reach} {
+    continue
+  }
+  lappend inset_cells $name
+  set bounds [[$block findInst $name] getBBox]
+  set box [list [expr {min([lindex $box 0], [$bounds xMin] / double($units))}] [expr {min([lindex $box 1], [$bounds yMin] / double($units))}] \
+      [expr {max([lindex $box 2], [$bounds xMax] / double($units))}] [expr {max([lindex $box 3], [$bounds yMax] / double($units))}]]
+}
+set content_width [expr {[lindex $box 2] - [lindex $box 0] + 8}]
+set content_height [expr {[lindex $box 3] - [lindex $box 1] + 8}]
+set inset_scale [expr {max($content_width / $inset_width, $content_height / $inset_height)}]
+set inset_height [expr {min($inset_height, max(150, round($content_height / $inset_scale)))}]
+set centre_x [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
+set centre_y [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]
+set inset_area [list [expr {$centre_x - $inset_width * $inset_scale / 2}] [expr {$centre_y - $inset_height * $inset_scale / 2}] \
+    [expr {$centre_x + $inset_width * $inset_scale / 2}] [expr {$centre_y + $inset_height * $inset_scale / 2}]]
+
+# Legend lines, one for the ungated part, each gate and each tie, then the key
+set legend [list [list "" "R  [join $root_cells {, }], root and ungated part"]]
+foreach gate $gates {
+  set text "$marker($gate)  $gate, [string map {sky130_fd_sc_hd__ {}} [[[$block findInst $gate] getMaster] getName]],\
+      [llength $registers($gate)] sinks"
+  if {[llength $taps]} {
+    append text ", $tap_count($gate) taps"
+  }
+  lappend legend [list $gate $text]
+}
+foreach tie $ties {
+  lappend legend [list $tie "$marker($tie)  $tie, ties [join $tied($tie) {, }]"]
+}
+if {[llength $taps]} {
+  lappend legend [list white "x trunk cell, o tap, dashed box: a gate's sinks, framed: the inset"]
+} else {
+  lappend legend [list white "x buffer or inverter up to $levels levels below the root or a gate"]
+  lappend legend [list white "dashed box: a gate's sinks, framed: the inset"]
 }
 
 proc draw_picture {} {
-  global port drawn parent branch colour groups taps gates tap_count levels
+  global port drawn branch colour groups rgb taps gates ties marker root_cells region
+  global inset_cells inset_area inset_scale inset_width inset_height legend
 
   # Macros and rows under the tree
   gui::set_display_controls "*" visible false
@@ -146,15 +310,15 @@ proc draw_picture {} {
   gui::set_display_controls "Rows/*" visible true
   gui::set_display_controls "Rows/*" color "#ffffff10"
 
-  # Tree cells, their output nets and markers
-  # Gates and the root often sit together near the clock port, so their letters are set off to
-  # different sides of the cell.
-  set corners {"bottom left" "bottom right" "top left" "top right"}
+  # Tree cells and their output nets
   gui::highlight_net [[$port getNet] getName] [dict get $groups $colour()]
-  foreach name [array names drawn] {
+  foreach name [concat [array names drawn] $ties] {
     set inst [[ord::get_db_block] findInst $name]
-    set cell_colour $colour($branch($name))
-    set group [dict get $groups $cell_colour]
+    if {$name in $ties} {
+      set group [dict get $groups $colour($name)]
+    } else {
+      set group [dict get $groups $colour($branch($name))]
+    }
     gui::highlight_inst $name $group
     if {$name ni $taps} {
       foreach iterm [$inst getITerms] {
@@ -163,51 +327,128 @@ proc draw_picture {} {
         }
       }
     }
+  }
+
+  # Main view, the die over a panel for the inset and the legend
+  set die [ord::get_die_area]
+  set scale [expr {([lindex $die 2] - [lindex $die 0]) / 1200.0}]
+  set line_height 18
+  set panel [expr {max($inset_height, [llength $legend] * $line_height) + 24}]
+  set legend_x [expr {10 + $inset_width + 24}]
+  set widest 0
+  foreach entry $legend {
+    set widest [expr {max($widest, [string length [lindex $entry 1]])}]
+  }
+  # Text width is estimated at 8 pixels a character for the 12-point labels, so the view is widened
+  # to the right where the legend would reach past the die.
+  set right [expr {max([lindex $die 2] + 10 * $scale, [lindex $die 0] + ($legend_x + $widest * 8 + 10) * $scale)}]
+  set area [list [expr {[lindex $die 0] - 10 * $scale}] [expr {[lindex $die 1] - $panel * $scale}] \
+      $right [expr {[lindex $die 3] + 10 * $scale}]]
+  set ::main_area $area
+  set ::main_scale $scale
+  set left [lindex $area 0]
+
+  foreach name [array names drawn] {
     lassign [location $name] x y
-    if {$name in $taps} {
+    set cell_colour $colour($branch($name))
+    if {$name in $inset_cells} {
+      continue
+    } elseif {$name in $taps} {
       gui::add_label $x $y "o" center $cell_colour 16
     } elseif {$name in $gates} {
-      set corner [lsearch [lsort $gates] $name]
-      gui::add_label $x $y "G" [lindex $corners [expr {$corner % 4}]] $cell_colour 16
-    } elseif {$parent($name) eq ""} {
-      gui::add_label $x $y "R" "bottom center" $cell_colour 16
+      gui::add_label $x $y $marker($name) "bottom center" $cell_colour 14
+    } elseif {$name in $root_cells} {
+      gui::add_label $x $y "R" "bottom center" $cell_colour 14
     } else {
       gui::add_label $x $y "x" center $cell_colour 10
     }
   }
-
-  # Legend below the die
-  set die [ord::get_die_area]
-  set width [expr {[lindex $die 2] - [lindex $die 0]}]
-  set scale [expr {$width / 1200.0}]
-  set x [expr {[lindex $die 0] + 10 * $scale}]
-  set y [expr {[lindex $die 1] - 14 * $scale}]
-  set entries {}
-  foreach key [concat [list ""] [lsort $gates]] {
-    set text [expr {$key eq "" ? "root and ungated part" : $key}]
-    if {[llength $taps]} {
-      append text ", $tap_count($key) taps"
+  foreach name [concat $gates $ties] {
+    if {$name ni $inset_cells && ![info exists drawn($name)]} {
+      lassign [location $name] x y
+      gui::add_label $x $y $marker($name) "bottom center" $colour($name) 14
     }
-    lappend entries $key $text
   }
-  foreach {key text} $entries {
-    gui::add_label $x $y $text "top left" $colour($key) 12
-    set x [expr {$x + ([string length $text] * 8 + 40) * $scale}]
-  }
-  if {[llength $taps]} {
-    set key "R root, G gate, x trunk cell, o tap"
-  } else {
-    set key "R root, G gate, x buffer or inverter up to $levels levels below them"
-  }
-  gui::add_label $x $y $key "top left" white 12
+  gui::add_label [lindex $inset_area 0] [lindex $inset_area 3] "inset" "bottom left" white 10
 
-  set area [list [expr {[lindex $die 0] - 10 * $scale}] [expr {[lindex $die 1] - 44 * $scale}] \
-      [expr {[lindex $die 2] + 10 * $scale}] [expr {[lindex $die 3] + 10 * $scale}]]
+  set y [expr {[lindex $die 1] - 12 * $scale}]
+  foreach entry $legend {
+    lassign $entry key text
+    set text_colour [expr {$key eq "white" ? "white" : $colour($key)}]
+    gui::add_label [expr {$left + $legend_x * $scale}] $y $text "top left" $text_colour 12
+    set y [expr {$y - $line_height * $scale}]
+  }
+
+  # Marks that the compositor draws: where the inset goes, the inset's frame in the main view and
+  # the box round each gate's sinks
+  set inset_top [expr {round(([lindex $area 3] - [lindex $die 1]) / $scale) + 12}]
+  set marks [list "inset 10 $inset_top" "frame [pixels [lindex $inset_area 0] [lindex $inset_area 3]]\
+      [pixels [lindex $inset_area 2] [lindex $inset_area 1]] ffffff"]
+  foreach gate $gates {
+    if {[llength $region($gate)]} {
+      lassign $region($gate) x0 y0 x1 y1
+      lappend marks "box [pixels $x0 $y1] [pixels $x1 $y0] [dict get $rgb $colour($gate)]"
+    }
+  }
+  set file [open $::env(PICTURE_PARTS)/marks.txt w]
+  puts $file [join $marks \n]
+  close $file
+  save_part main.png $area $scale
+
+  # Inset
+  # Only the root, the gates, the ties and their output nets are highlighted, over the plain standard
+  # cells, since the trunk's first stages sit among them. Markers go above and below the cells in
+  # turn from west to east, so that neighbours' markers stay apart.
+  gui::clear_labels
+  gui::clear_highlights -1
+  gui::set_display_controls "Instances/StdCells/*" visible true
+  gui::highlight_net [[$port getNet] getName] [dict get $groups $colour()]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set placed {}
+  foreach name $inset_cells {
+    set inst [[ord::get_db_block] findInst $name]
+    set cell_colour [expr {$name in $root_cells ? $colour() : $colour($name)}]
+    gui::highlight_inst $name [dict get $groups $cell_colour]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        gui::highlight_net [[$iterm getNet] getName] [dict get $groups $cell_colour]
+      }
+    }
+    lappend placed [list [[$inst getBBox] xMin] $name]
+  }
+  set index 0
+  foreach entry [lsort -integer -index 0 $placed] {
+    set name [lindex $entry 1]
+    set bounds [[[ord::get_db_block] findInst $name] getBBox]
+    set x [expr {([$bounds xMin] + [$bounds xMax]) / 2.0 / $units}]
+    set text [expr {$name in $root_cells ? "R" : $marker($name)}]
+    set cell_colour [expr {$name in $root_cells ? $colour() : $colour($name)}]
+    if {$index % 2} {
+      gui::add_label $x [expr {[$bounds yMin] / double($units)}] $text "top center" $cell_colour 14
+    } else {
+      gui::add_label $x [expr {[$bounds yMax] / double($units)}] $text "bottom center" $cell_colour 14
+    }
+    incr index
+  }
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  gui::add_label [expr {[$port_box xMax] / double($units)}] [expr {[$port_box yMax] / double($units)}] [$port getName] \
+      "bottom left" white 10
+  save_part inset.png $inset_area $inset_scale
+}
+
+# Pixel of the main view at a point in microns
+proc pixels {x y} {
+  lassign $::main_area left - - top
+  return [list [expr {round(($x - $left) / $::main_scale)}] [expr {round(($top - $y) / $::main_scale)}]]
+}
+
+proc save_part {name area scale} {
+  set path $::env(PICTURE_PARTS)/$name
   # The GUI only warns when it cannot write the picture
-  file delete $::env(PICTURE)
-  save_image -area $area -resolution $scale $::env(PICTURE)
-  if {![file exists $::env(PICTURE)]} {
-    utl::error FLW 3 "No picture written to $::env(PICTURE)."
+  file delete $path
+  save_image -area $area -resolution $scale $path
+  if {![file exists $path]} {
+    utl::error FLW 3 "No picture written to $path."
   }
 }
 
