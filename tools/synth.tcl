@@ -65,10 +65,18 @@ set_dont_touch $kept
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff $option(sdc)
 
+# Clock gates on the register file's copies
+# The configuration registers and the held command load only on a host write. Synthesis gates them
+# with their own write enables, and leaves each gate's test enable tied low for the flow's scan step
+# to join to test_mode. The slot ring and the core's copies, which the search gates' branches clock,
+# get their gates from the clock script instead.
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2 {u_regs.first_q* u_regs.count_q* u_regs.start_q* u_regs.hold_*}
+
 # Build
 # gatesyn has no setting for the adder form. Sums written with + get a carry network as wide as the
 # period asks for, and the prefix adders written out in the RTL keep their structure.
 synthesize -effort high -stages $out/stages
+write_hints $out/hints
 
 # Results
 report_results > $out/results.txt
