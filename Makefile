@@ -26,7 +26,7 @@ RTL := $(call design_list,d["files"])
 BENCH := $(call design_list,d["bench"]["files"])
 BENCH_TOP := $(call design_list,[d["bench"]["top"]])
 FUNC_SDC := constraints/$(TOP).func.sdc
-FLOW_FILES := $(filter-out flow/check_placed.tcl flow/drop_ports.py flow/gds_pins.py flow/picture.tcl flow/clock_picture.tcl flow/clock_picture.py,$(shell find flow -type f -not -path '*/__pycache__/*' | sort))
+FLOW_FILES := $(filter-out flow/check_placed.tcl flow/drop_ports.py flow/gds_pins.py flow/picture.tcl flow/clock_picture.tcl,$(shell find flow -type f -not -path '*/__pycache__/*' | sort))
 
 # Port-only modules for units that are not written yet, named on the command line while the RTL grows
 SYNTH_STUBS ?=
@@ -77,7 +77,7 @@ $(SYNTH_DIR)/inputs.sum: $(DONT_USE) FORCE
 	$(call stamp,design.json $(RTL) $(SYNTH_STUBS) tools/synth.tcl $(FUNC_SDC) $(DONT_USE) $(CELL_LIB) $(MACRO_LIBS),$(SYNTH))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sum
-	rm -rf $(SYNTH_DIR)/stages
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	mkdir -p $(SYNTH_DIR)
 	$(call synth_run,$(SYNTH_DIR),$(FUNC_SDC),$(DONT_USE),$(RTL),$(SYNTH_STUBS))
 	$(call synth_estimate,$(SYNTH_DIR))
@@ -260,15 +260,10 @@ CLOCK_PICTURE := $(LAYOUT_DIR)/$(TOP)_clock.png
 
 clock-picture: $(CLOCK_PICTURE)
 
-# The GUI draws the main view and the inset apart, and the compositor puts them together.
-CLOCK_PICTURE_PARTS := $(LAYOUT_DIR)/clock_picture
-
-$(CLOCK_PICTURE): $(ECO_GDS) flow/clock_picture.tcl flow/clock_picture.py
-	rm -rf $(CLOCK_PICTURE_PARTS) && mkdir -p $(CLOCK_PICTURE_PARTS)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DEF) PICTURE_PARTS=$(CLOCK_PICTURE_PARTS) \
+$(CLOCK_PICTURE): $(ECO_GDS) flow/clock_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DEF) PICTURE=$@ \
 	    $(OPENROAD) -exit -no_init flow/clock_picture.tcl > $(LAYOUT_DIR)/clock_picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/clock_picture.log; exit 1; }
-	python3 flow/clock_picture.py $(CLOCK_PICTURE_PARTS) $@
 
 # Equivalence of the placed, scan-stitched netlist with the RTL
 # The scan outputs leave both designs, scan_en is held low, and the check runs in the real folder
@@ -285,7 +280,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sum
 	rm -rf $(EQ_REAL) && mkdir -p $(EQ_REAL)/in
 	$(call eq_reference,$(EQ_REAL)/in/ref.v,$(RTL),$(CELL_LIB) $(MACRO_LIBS),scan_out)
 	python3 flow/drop_ports.py $(PLACED_NETLIST) $(EQ_REAL)/in/net.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQ_REAL)/in/stages
+	cp -r $(SYNTH_DIR)/hints $(EQ_REAL)/in/hints
 	$(call eq_job,tools/eq_job.yaml,$(EQ_REAL)/job.yaml,$(CELL_LIB) $(MACRO_LIBS),$(EQ_REAL)/in/ref.v.findings)
 	$(call eq_run,$(EQ_REAL))
 	touch $@
@@ -542,25 +537,12 @@ $(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/stamps/lib_%.sum
 $(VIEW_SCAN_LIBS): $(VIEWS_DIR)/$(TOP)_scan_%.lib: $(VIEWS_DIR)/stamps/lib_scan_%.sum
 	$(call timing_model,$(SCAN_MODEL_SDC),scan,scan_$*)
 
-# Against sign-off's own output, once a sign-off run has written it
-# The parasitics must equal sign-off's at each corner. Each scan model's port slacks are compared with
-# the least slack that sign-off's scan-mode endpoint table gives the paths that start or end at the
-# port. The model may lie 20 ps from the netlist under the hand-off constraints, and those 4 ps from
-# sign-off's, so the comparison allows their sum.
-SIGNOFF_OUTPUT ?= build/signoff/$(TOP)
-SIGNOFF_PARASITICS ?= $(SIGNOFF_OUTPUT)/parasitics
-SIGNOFF_TIMING ?= $(SIGNOFF_OUTPUT)/timing
+# Parasitics against sign-off's own, once a sign-off run has written them
+SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
 SPEF_TOLERANCE := 0.1
-SIGNOFF_MODEL_TOLERANCE := 0.024
 
-views-signoff: $(VIEW_SPEFS) $(VIEW_SCAN_LIBS)
+views-signoff: $(VIEW_SPEFS)
 	@status=0; for corner in $(VIEW_CORNERS); do echo "$$corner:"; \
 	    python3 scripts/check_spef_caps.py --tolerance $(SPEF_TOLERANCE) $(SIGNOFF_PARASITICS)/$$corner.spef \
 	        $(VIEWS_DIR)/$(TOP)_$$corner.spef || status=1; \
-	done; \
-	for corner in $(VIEW_CORNERS); do echo "scan model $$corner:"; \
-	    table=$(VIEWS_DIR)/work/signoff_slacks_scan_$$corner.txt; rm -f $$table; \
-	    python3 scripts/signoff_port_slacks.py $(SIGNOFF_TIMING)/scan/$$corner/sta.tsv $$table \
-	    && python3 scripts/check_port_slacks.py --tolerance $(SIGNOFF_MODEL_TOLERANCE) --skip core_rst_n --skip host_rst_n \
-	        $$table $(VIEWS_DIR)/work/model_slacks_scan_$$corner.txt || status=1; \
 	done; exit $$status

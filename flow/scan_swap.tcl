@@ -54,3 +54,27 @@ utl::info FLW 914 "[llength $flops] flops swapped for scan flops."
 
 # Supplies of the new cells
 global_connect
+
+# Clock gate test enables
+# Synthesis ties the test enable of the gates that it infers low. Every gate must open in scan
+# shift, so each test enable joins test_mode here, as the search gates' already do.
+set test_mode [[$block findBTerm test_mode] getNet]
+if {$test_mode eq "NULL"} {
+  utl::error FLW 915 "test_mode has no net."
+}
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  if {[$test_enable getNet] ne $test_mode} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $test_enable disconnect
+    $test_enable connect $test_mode
+    $inst setDoNotTouch $kept
+    incr joined
+  }
+}
+utl::info FLW 916 "$joined clock gate test enables joined to test_mode."
