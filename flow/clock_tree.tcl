@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] cell_padding.tcl]
 
 # The flow sources this file inside a procedure, and the procedures below share these
-global made macro_boxes macro_rows taps stages
+global made macro_boxes macro_rows taps stages region_span region_most
 
 set block [ord::get_db_block]
 set library sky130_fd_sc_hd
@@ -213,6 +213,7 @@ foreach box [lsort -real -index 1 $macro_boxes] {
 # it. The free registers get a gate of their own with its enable tied on, so that every branch
 # passes one gate and the branches track each other at every corner. A closed gate stops its
 # whole branch, trunk included.
+unset_dont_touch [get_cells -filter "ref_name =~ *sdlclkp*"]
 set clock_name core_clk
 set port [get_ports $clock_name]
 lassign [pin_xy $port] x y
@@ -254,16 +255,96 @@ foreach gate $gates {
 }
 move_cell ${clock_name}_free_tie [list [expr {$x + ($offset + 1) * $beside}] [lindex $root_point 1]]
 
+# Gates on register banks
+# A bank whose registers load in few cycles gets a clock gate on its own load enable, the net on the
+# registers' DE pins traced back through its buffers, so that the registers keep their enable and
+# the gate only stops the clock. Each gate's test enable is that of the search gates, so scan shift
+# clocks every flop. The gate is cloned below for every region of its registers.
+set bank_gate_cell ${library}__sdlclkp_2
+set banks {
+  peak_ring {u_peak.best u_peak.second u_peak.best_phase u_peak.best_offset u_peak.best_age u_peak.best_at_zero
+             u_peak.best_at_one u_peak.value_zero u_peak.value_one u_peak.value_previous u_peak.value_before
+             u_peak.history_max}
+  core_config {u_regs.cfg_first u_regs.cfg_count u_regs.cfg_start u_regs.cmd_capture u_regs.cmd_search}
+  search_config {u_seq.srch_first u_seq.srch_count u_seq.srch_start}
+}
+set test_enable [get_full_name [get_nets -of_objects [get_pins [lindex $gates 0]/SCE]]]
+
+# The enable is followed up through the buffers and inverter pairs that placement put on it, to the
+# gate that makes it
+proc enable_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq {}} {
+      break
+    }
+    set master [lindex [get_lib_cells -of_objects [get_cells -of_objects $driver]] 0]
+    if {[get_property $master is_inverter]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![get_property $master is_buffer]} {
+      break
+    }
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+  }
+  if {$depth == 50 || $inverted} {
+    utl::error FLW 966 "Enable net [get_full_name $net] is buffered too deep or reaches its source inverted."
+  }
+  return [get_full_name $net]
+}
+
+set registers [lmap cell [all_registers -cells] {get_full_name $cell}]
+set bank_gates [dict create]
+foreach {bank prefixes} $banks {
+  set clocks {}
+  set enables {}
+  set count 0
+  foreach prefix $prefixes {
+    foreach cell [lsearch -all -inline -regexp $registers "^[string map {. \\.} $prefix](\\\[|\\\$|\$)"] {
+      set enable [get_pins -quiet $cell/DE]
+      if {$enable eq {}} {
+        utl::error FLW 967 "$cell of bank $bank has no load enable pin."
+      }
+      set clock_pin [get_pins $cell/CLK]
+      dict lappend clocks [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
+      dict set enables [enable_source [get_nets -of_objects $enable]] 1
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 968 "No register of bank $bank found."
+  }
+  if {[dict size $enables] != 1 || [dict size $clocks] != 1} {
+    utl::error FLW 969 "Bank $bank has [dict size $enables] load enables and [dict size $clocks] clock nets."
+  }
+  set gate ${bank}_gate_0
+  make_instance $gate $bank_gate_cell
+  lappend made $gate
+  connect_pin [lindex [dict keys $enables] 0] $gate/GATE
+  connect_pin $test_enable $gate/SCE
+  lassign [dict keys $clocks] clock_net
+  connect_pin $clock_net $gate/CLK
+  make_net ${gate}_net
+  connect_pin ${gate}_net $gate/GCLK
+  foreach pin [dict get $clocks $clock_net] {
+    disconnect_pin $clock_net $pin
+    connect_pin ${gate}_net $pin
+  }
+  dict set bank_gates $gate [list $bank [lindex [dict keys $enables] 0]]
+  utl::info FLW 970 [format "%s: %d registers gated by %s." $bank $count [lindex [dict keys $enables] 0]]
+}
+
 # Regions and taps
 set region_span 700.0
-set region_most 800
+set region_most 600
 set region_least 150
+# A bank's regions may hold up to 700 registers, so that the slot ring takes four taps and gates
+# where 600 would give it eight
+set bank_region_most 700
 set taps {}
-foreach gate $gates {
-  set output [get_pins $gate/GCLK]
-  set sinks {}
-  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-    lappend sinks [list [get_full_name $pin] {*}[pin_xy $pin]]
+proc regions_of {sinks {most 0}} {
+  if {$most == 0} {
+    set most $::region_most
   }
   set bands [dict create]
   foreach sink $sinks {
@@ -271,8 +352,36 @@ foreach gate $gates {
   }
   set regions {}
   dict for {band members} $bands {
-    lappend regions {*}[split_region $members $region_span $region_most]
+    lappend regions {*}[split_region $members $::region_span $most]
   }
+  return $regions
+}
+
+proc sinks_of {net} {
+  set sinks {}
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    lappend sinks [list [get_full_name $pin] {*}[pin_xy $pin]]
+  }
+  return $sinks
+}
+
+foreach gate $gates {
+  set name [string map {.u_cell {}} $gate]
+  set net [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]]
+
+  # A bank gate's registers are split from the rest of the branch before the regions are cut, so
+  # that no tap drives gated and ungated registers together
+  set sinks {}
+  set banked {}
+  foreach sink [sinks_of $net] {
+    set cell [get_full_name [get_cells -of_objects [get_pins [lindex $sink 0]]]]
+    if {[dict exists $bank_gates $cell]} {
+      lappend banked $cell
+    } else {
+      lappend sinks $sink
+    }
+  }
+  set regions [regions_of $sinks]
 
   # A region too small for the builder's two levels joins the nearest larger one of its branch
   set large [lmap region $regions {expr {[llength $region] >= $region_least ? $region : [continue]}}]
@@ -286,11 +395,54 @@ foreach gate $gates {
   }
 
   set index 0
-  set name [string map {.u_cell {}} $gate]
   foreach region $large {
     set point [clear_of_macros [centre $region]]
-    lappend taps [list $gate ${name}_tap_$index $point [lmap sink $region {lindex $sink 0}]]
+    set pins [lmap sink $region {lindex $sink 0}]
+    lappend taps [list $gate ${name}_tap_$index $point $pins $pins ${name}_tap_${index}_net]
     incr index
+  }
+
+  # Each region of a bank gets its own copy of the gate at the region's centre, with the same
+  # enable, behind a tap of its own
+  foreach bank_gate $banked {
+    lassign [dict get $bank_gates $bank_gate] bank enable
+    set regions [regions_of [sinks_of ${bank_gate}_net] $bank_region_most]
+    set large [lmap region $regions {expr {[llength $region] >= $region_least ? $region : [continue]}}]
+    foreach region $regions {
+      if {[llength $region] >= $region_least || ![llength $large]} {
+        continue
+      }
+      set point [centre $region]
+      set nearest [lindex [lsort -real -index 0 [lmap other $large {list [distance $point [centre $other]] [lsearch -exact $large $other]}]] 0 1]
+      lset large $nearest [concat [lindex $large $nearest] $region]
+    }
+    set first 1
+    foreach region $large {
+      set point [clear_of_macros [centre $region]]
+      set pins [lmap sink $region {lindex $sink 0}]
+      if {$first} {
+        set copy $bank_gate
+        set first 0
+      } else {
+        set copy ${bank}_gate_[expr {[llength [get_cells ${bank}_gate_*]]}]
+        make_instance $copy $bank_gate_cell
+        lappend made $copy
+        connect_pin $enable $copy/GATE
+        connect_pin $test_enable $copy/SCE
+        connect_pin $net $copy/CLK
+        make_net ${copy}_net
+        connect_pin ${copy}_net $copy/GCLK
+        foreach pin $pins {
+          disconnect_pin ${bank_gate}_net $pin
+          connect_pin ${copy}_net $pin
+        }
+      }
+      move_cell $copy $point
+      lappend taps [list $gate ${name}_tap_$index [list [expr {[lindex $point 0] - 6.0}] [lindex $point 1]] \
+        $pins [list $copy/CLK] ${copy}_net]
+      utl::info FLW 971 [format "%s: %d registers behind %s and %s_tap_%d." $bank [llength $pins] $copy $name $index]
+      incr index
+    }
   }
 }
 
@@ -311,8 +463,8 @@ foreach gate $gates {
 
   # Taps
   foreach tap $own {
-    lassign $tap - tap_name point sinks
-    add_driver $tap_name $trunk_cell $point $sinks $net
+    lassign $tap - tap_name point sinks loads
+    add_driver $tap_name $trunk_cell $point $loads $net
   }
 
   # Groups, nearest first
@@ -354,7 +506,15 @@ detailed_placement
 
 # Leaves
 set builder_nets [list [get_full_name [get_nets -of_objects [get_ports host_clk]]]]
-set builder_nets [lsort -unique [concat $builder_nets [lmap tap $taps {string cat [lindex $tap 1] _net}]]]
+set builder_nets [lsort -unique [concat $builder_nets [lmap tap $taps {lindex $tap 5}]]]
+# The gates that synthesis put on host_clk get leaves of their own too
+foreach gated [get_pins -quiet */GCLK] {
+  set net [get_full_name [get_nets -of_objects $gated]]
+  if {[lsearch -exact $made [get_full_name [get_cells -of_objects $gated]]] < 0 && $net ni $builder_nets
+      && [lsearch -exact $gates [get_full_name [get_cells -of_objects $gated]]] < 0} {
+    lappend builder_nets $net
+  }
+}
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $builder_nets
 
 # Trim
@@ -446,8 +606,10 @@ for {set round 0} {$round < 16} {incr round} {
   }
   dict for {stage members} $groups_of {
     set sum 0.0
+    set latest -1e9
     foreach tap_name $members {
       set sum [expr {$sum + [dict get $arrival $tap_name]}]
+      set latest [expr {max($latest, [dict get $arrival $tap_name])}]
     }
     set mean [expr {$sum / [llength $members]}]
     set need [expr {$target - $mean}]

@@ -111,6 +111,7 @@ if {$step eq "repair"} {
   # mean insertions where that is larger, since the fast corner's skew must not be a larger share.
   # A step that takes a net over 0.9 ns of transition is not taken.
   set trim_sizes {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1}
+  set leaf_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
   set trim_sinks [dict create]
   foreach inst [$block getInsts] {
     if {![regexp {_tap_[0-9]+$} [$inst getName]]} {
@@ -126,8 +127,12 @@ if {$step eq "repair"} {
         }
         set load [$iterm getInst]
         set output [$load findITerm X]
+        set gated [$load findITerm GCLK]
         if {[string match *clkbuf* [[$load getMaster] getName]] && $output ne "NULL"} {
           lappend nets [$output getNet]
+        } elseif {$gated ne "NULL"} {
+          # A register bank's gate behind the tap: its registers count under the tap
+          lappend nets [$gated getNet]
         } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[$load getMaster] isBlock]} {
           lappend pins [$iterm getName]
         }
@@ -139,12 +144,22 @@ if {$step eq "repair"} {
   # A tap's arrivals at both corners: least, largest, sum and count over its registers
   proc tap_range {pins} {
     set range {}
+    set extremes {}
     foreach scene {ss_100C_1v60 ff_n40C_1v95} {
       set values {}
+      set low {}
+      set high {}
       foreach pin $pins {
         with_output_to_variable text [list report_arrival -scene $scene $pin]
         if {[regexp {\(\S+ \^\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> early late]} {
-          lappend values [expr {($early + $late) / 2.0}]
+          set value [expr {($early + $late) / 2.0}]
+          if {$low eq {} || $value < [lindex $low 1]} {
+            set low [list $pin $value]
+          }
+          if {$high eq {} || $value > [lindex $high 1]} {
+            set high [list $pin $value]
+          }
+          lappend values $value
         }
       }
       if {![llength $values]} {
@@ -152,8 +167,24 @@ if {$step eq "repair"} {
       }
       lappend range [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
         [expr [join $values +]] [llength $values]
+      lappend extremes [lindex $low 0] [lindex $high 0]
     }
-    return $range
+    return [concat $range $extremes]
+  }
+
+  # The builder's buffers above a register: its leaf and the level above, up to the tap or gate
+  proc leaf_way {pin} {
+    set way {}
+    set net [[[ord::get_db_block] findITerm $pin] getNet]
+    for {set level 0} {$level < 2} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      lappend way [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $way
   }
 
   # Skew at the slow corner, and the fast corner's skew scaled by the ratio of the mean insertions,
@@ -203,37 +234,48 @@ if {$step eq "repair"} {
     utl::info FLW 977 [format "Clock trim: %d taps, register skew %.3f ns at the slow corner, %.3f ns scaled from the fast." \
       [dict size $ranges] $skew $scaled]
     for {set step 0} {$step < 40} {incr step} {
-      set candidates [list [extreme $ranges 0 -1] 1 [extreme $ranges 1 1] -1 [extreme $ranges 4 -1] 1 [extreme $ranges 5 1] -1]
+      set candidates {}
+      foreach {offset direction} {0 1 1 -1 4 1 5 -1} {
+        set tap [extreme $ranges $offset [expr {-$direction}]]
+        lappend candidates $tap $direction [lindex [dict get $ranges $tap] [expr {8 + $offset / 4 * 2 + $offset % 4}]]
+      }
       set best {}
-      foreach {tap direction} $candidates {
-        # The cells on the tap's way back to its gate: third stage, tap, second stage and head
-        foreach cell [dict get $ways $tap] {
+      foreach {tap direction pin} $candidates {
+        # The cells on the tap's way back to its gate (third stage, tap, second stage and head), and
+        # the builder's leaf and the level above it for the register that sets the tap's range
+        foreach cell [concat [dict get $ways $tap] [leaf_way $pin]] {
           set master [[$cell getMaster] getName]
-          set position [lsearch $trim_sizes $master]
+          set sizes [expr {[string match *clkbuf* $master] ? $leaf_sizes : $trim_sizes}]
+          set position [lsearch $sizes $master]
           set next [expr {$position + $direction}]
-          if {$position < 0 || $next < 0 || $next >= [llength $trim_sizes]} {
+          if {$position < 0 || $next < 0 || $next >= [llength $sizes]} {
             continue
           }
           $cell setDoNotTouch 0
-          replace_cell [$cell getName] [lindex $trim_sizes $next]
+          replace_cell [$cell getName] [lindex $sizes $next]
+          set output [get_pins -of_objects [get_cells [$cell getName]] -filter "direction == output"]
           set slew_ok 1
-          foreach pin [concat [get_pins [$cell getName]/Y] \
-              [get_pins -of_objects [get_nets -of_objects [get_pins [$cell getName]/Y]] -filter "direction == input"]] {
-            if {[get_property $pin slew_max] > 0.9} {
+          foreach pin_to_check [concat $output [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]] {
+            if {[get_property $pin_to_check slew_max] > 0.9} {
               set slew_ok 0
             }
           }
           set trial $ranges
+          set affected 0
           dict for {other way} $ways {
             if {$cell in $way} {
               dict set trial $other [tap_range [dict get $trim_sinks $other]]
+              incr affected
             }
+          }
+          if {!$affected} {
+            dict set trial $tap [tap_range [dict get $trim_sinks $tap]]
           }
           lassign [trim_figures $trial] trial_skew trial_scaled trial_cost
           replace_cell [$cell getName] $master
           $cell setDoNotTouch 1
           if {$slew_ok && $trial_cost < $cost - 0.002 && ($best eq {} || $trial_cost < [lindex $best 2])} {
-            set best [list $cell [lindex $trim_sizes $next] $trial_cost $trial $trial_skew $trial_scaled]
+            set best [list $cell [lindex $sizes $next] $trial_cost $trial $trial_skew $trial_scaled]
           }
         }
       }

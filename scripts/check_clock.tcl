@@ -30,10 +30,11 @@ set_operating_conditions -analysis_type on_chip_variation
 # then the head.
 proc clock_path {iterm} {
   set cells {}
+  set head {}
   set net [$iterm getNet]
   for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [list $cells [$bterm getName]]
+      return [list $cells [expr {$head ne {} ? $head : [$bterm getName]}]]
     }
     set driver NULL
     foreach candidate [$net getITerms] {
@@ -45,8 +46,14 @@ proc clock_path {iterm} {
       break
     }
     set inst [$driver getInst]
+
+    # A gate below another one, such as a register bank's gate behind a tap, is passed through
+    # to its clock input, and the gate nearest the port heads the branch
     if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
-      return [list $cells [$inst getName]]
+      set head [$inst getName]
+      lappend cells $inst
+      set net [[$inst findITerm CLK] getNet]
+      continue
     }
     set net NULL
     foreach pin [$inst getITerms] {
@@ -55,11 +62,11 @@ proc clock_path {iterm} {
       }
     }
     if {$net eq "NULL"} {
-      return [list $cells [$inst getName]]
+      return [list $cells [expr {$head ne {} ? $head : [$inst getName]}]]
     }
     lappend cells $inst
   }
-  return [list $cells undriven]
+  return [list $cells [expr {$head ne {} ? $head : "undriven"}]]
 }
 
 proc is_repeater {inst} {
