@@ -156,7 +156,7 @@ files = ["tb/valga_model_pkg.sv", "tb/valga_acq_tb.sv", "tb/valga_gate_probe.sv"
 timescale = "1ns/1ps"
 plusargs = ["+test=capture +sink=random +seed=11", "+test=reset_core +seed=12"]
 
-# Release 1.1 clock targets
+# Clock and power targets of releases 1.1 and 1.2
 # Insertion and skew are also judged by the clock check under make signoff, per branch and tap.
 [[goal]]
 figure = "clock_latency_ns"
@@ -168,7 +168,11 @@ max = 0.35
 
 [[goal]]
 figure = "clock_power_mw"
-max = 15.5
+max = 13.0
+
+[[goal]]
+figure = "power_mw"
+max = 100.0
 
 [[goal]]
 figure = "setup_slack_ns"
