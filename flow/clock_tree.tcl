@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] cell_padding.tcl]
 
 # The flow sources this file inside a procedure, and the procedures below share these
-global made macro_boxes macro_rows taps stages region_span region_most
+global made macro_boxes macro_rows taps stages region_span region_most fast_weight
 
 set block [ord::get_db_block]
 set library sky130_fd_sc_hd
@@ -507,13 +507,19 @@ detailed_placement
 # Leaves
 set builder_nets [list [get_full_name [get_nets -of_objects [get_ports host_clk]]]]
 set builder_nets [lsort -unique [concat $builder_nets [lmap tap $taps {lindex $tap 5}]]]
-# The gates that synthesis put on host_clk get leaves of their own too
+# host_clk's gates from synthesis
+# Each drives its few registers through one clock buffer placed here, so that their edge is sharp,
+# and the builder balances the gate's clock pin against the rest of host_clk, counting the time
+# behind it. Given as nets of their own, the gates' branches would not be balanced.
+set host_buffer_cell ${library}__clkbuf_8
 foreach gated [get_pins -quiet */GCLK] {
-  set net [get_full_name [get_nets -of_objects $gated]]
-  if {[lsearch -exact $made [get_full_name [get_cells -of_objects $gated]]] < 0 && $net ni $builder_nets
-      && [lsearch -exact $gates [get_full_name [get_cells -of_objects $gated]]] < 0} {
-    lappend builder_nets $net
+  set cell [get_full_name [get_cells -of_objects $gated]]
+  if {[lsearch -exact $made $cell] >= 0 || [lsearch -exact $gates $cell] >= 0} {
+    continue
   }
+  set loads [lmap pin [get_pins -of_objects [get_nets -of_objects $gated] -filter "direction == input"] {get_full_name $pin}]
+  set point [centre [lmap pin $loads {pin_xy [get_pins $pin]}]]
+  add_driver [string map {$ _} $cell]_buffer $host_buffer_cell $point $loads
 }
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $builder_nets
 
@@ -530,10 +536,10 @@ source [file join [file dirname [info script]] pre_global_route.tcl]
 
 # A tap's arrival is the middle of the range over its sinks, so that aligned taps leave only the
 # widest range as skew
-proc tap_arrival {pins} {
+proc tap_arrival {pins scene} {
   set values {}
   foreach pin $pins {
-    with_output_to_variable text [list report_arrival -scene slow $pin]
+    with_output_to_variable text [list report_arrival -scene $scene $pin]
     if {[regexp {\(\S+ \^\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> early late]} {
       lappend values [expr {($early + $late) / 2.0}]
     }
@@ -544,6 +550,12 @@ proc tap_arrival {pins} {
   return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
 }
 
+# The trim aligns a weighted mean of each tap's arrivals at the slow corner and at the fast corner,
+# the latter scaled to the slow corner's insertion and weighted 1.5. A gate scales less between the
+# corners than wire does, so taps behind a bank's gate run early at the fast corner and taps trimmed
+# with long wires run late there. Trimmed on the slow corner alone, the fast corner's skew came out
+# a larger share of its insertion than the slow corner's.
+set fast_weight 1.5
 proc measure_taps {{incremental 0}} {
   if {$incremental} {
     global_route -end_incremental
@@ -551,9 +563,17 @@ proc measure_taps {{incremental 0}} {
     global_route
   }
   estimate_parasitics -global_routing
-  set arrival [dict create]
+  set slow [dict create]
+  set fast [dict create]
   foreach tap $::taps {
-    dict set arrival [lindex $tap 1] [tap_arrival [lindex $tap 3]]
+    dict set slow [lindex $tap 1] [tap_arrival [lindex $tap 3] slow]
+    dict set fast [lindex $tap 1] [tap_arrival [lindex $tap 3] fast]
+  }
+  set slow_mean [expr {[tcl::mathfunc::double [expr [join [dict values $slow] +]]] / [dict size $slow]}]
+  set fast_mean [expr {[tcl::mathfunc::double [expr [join [dict values $fast] +]]] / [dict size $fast]}]
+  set arrival [dict create]
+  dict for {tap_name value} $slow {
+    dict set arrival $tap_name [expr {($value + $::fast_weight * [dict get $fast $tap_name] * $slow_mean / $fast_mean) / (1.0 + $::fast_weight)}]
   }
   return $arrival
 }
