@@ -512,11 +512,13 @@ set builder_nets [lsort -unique [concat $builder_nets [lmap tap $taps {lindex $t
 # and the builder balances the gate's clock pin against the rest of host_clk, counting the time
 # behind it. Given as nets of their own, the gates' branches would not be balanced.
 set host_buffer_cell ${library}__clkbuf_8
+set host_gates {}
 foreach gated [get_pins -quiet */GCLK] {
   set cell [get_full_name [get_cells -of_objects $gated]]
   if {[lsearch -exact $made $cell] >= 0 || [lsearch -exact $gates $cell] >= 0} {
     continue
   }
+  lappend host_gates $cell
   set loads [lmap pin [get_pins -of_objects [get_nets -of_objects $gated] -filter "direction == input"] {get_full_name $pin}]
   set point [centre [lmap pin $loads {pin_xy [get_pins $pin]}]]
   add_driver [string map {$ _} $cell]_buffer $host_buffer_cell $point $loads
@@ -730,6 +732,21 @@ foreach tap $taps {
     [llength [lindex $tap 3]] [get_property [get_cells $drive] ref_name] \
     [distance [pin_xy [get_pins $drive/A]] [pin_xy [get_pins $tap_name/A]]] [dict get $arrival $tap_name]]
 }
+
+# Test enables of host_clk's gates
+# They move here from test_mode to scan_en. Synthesis leans on the gate for part of these registers'
+# enable, so a gate that test_mode holds open would load them on other host writes in the capture
+# cycles of a scan test, and the layout would differ there from the synthesized netlist and the RTL.
+# With scan_en they open in shift alone. The scan swap joins them to test_mode all the same, and
+# the move waits until the trim is done, because the trim settles differently for any change ahead
+# of it: joined to scan_en at the scan swap, the placement moved and this tree gave 0.79 ns of skew
+# (clock-04).
+set scan_enable [get_full_name [get_nets -of_objects [get_ports scan_en]]]
+foreach cell $host_gates {
+  disconnect_pin [get_full_name [get_nets -of_objects [get_pins $cell/SCE]]] $cell/SCE
+  connect_pin $scan_enable $cell/SCE
+}
+utl::info FLW 974 "[llength $host_gates] test enables of host_clk's gates joined to scan_en."
 
 # The flow's own call keeps this tree, and the later steps leave its cells as they are
 set_dont_touch [concat $made [get_cells -filter "ref_name =~ *dlclkp*"]]

@@ -188,7 +188,8 @@ if {$step eq "repair"} {
   }
 
   # Skew at the slow corner, and the fast corner's skew scaled by the ratio of the mean insertions,
-  # which must not exceed it
+  # which must not exceed it. The scaled skew carries 15 ps in hand, because the repair and routing
+  # after the trim moved it by up to 10 ps.
   proc trim_figures {ranges} {
     set figures {}
     foreach offset {0 4} {
@@ -206,7 +207,7 @@ if {$step eq "repair"} {
     }
     lassign $figures slow_skew slow_mean fast_skew fast_mean
     set scaled [expr {$fast_skew * $slow_mean / $fast_mean}]
-    return [list $slow_skew $scaled [expr {max($slow_skew, $scaled + 0.005)}]]
+    return [list $slow_skew $scaled [expr {max($slow_skew, $scaled + 0.015)}]]
   }
 
   proc extreme {ranges offset sense} {
