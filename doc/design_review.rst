@@ -4,8 +4,10 @@ Valga-ACQ design review
 This table keeps every fault found in the plan, each with a concrete case
 that shows it, its severity, its fix and what covers it now. Rows R1 to R16
 were found before design work began, rows P1 to P4 in a later reading of
-the plan, and rows C1 to C6 in the review of the plan's designed clock tree
-for release 1.1. Each fix is part of the plan or of the interface specification.
+the plan, rows C1 to C6 in the review of the plan's designed clock tree for
+release 1.1, and rows G1 to G4 in the review of the release 1.2 plan to gate
+the registers that hold. Each fix is part of the plan or of the interface
+specification.
 
 The last column names the bench runs, the sign-off checks and the run
 records that cover each row. Bench runs are named by their plusargs
@@ -348,3 +350,48 @@ power goal, which C4 covers and signoff/pending lists (signoff-08).
        1% of the standard-cell area in the hold-buffer check and the ECO.
      - Sign-off's setup_slack_ns goal (+1.171 ns) and the hold-buffer check
        (0.57%), clock-03 and signoff-08
+   * - G1
+     - Gates written into the RTL break the unit benches: their file lists
+       name only the 1.1 files, and the peak detector's bench connects only
+       its 1.1 ports, so a gate instance or a test_mode port fails to
+       elaborate or leaves the gate's test enable unknown.
+     - serious
+     - The RTL stays as in 1.1. Synthesis infers the register file's gates
+       from the registers' own write enables, and the clock script puts the
+       slot ring's and the core's configuration copies' gates on the
+       registers' existing load-enable nets.
+     - CI's unit benches and the bench on RTL and netlists, sign-off's equiv
+       and rtl checks, and the synthesis equivalence run with its hints
+       (signoff-10)
+   * - G2
+     - Gating all 432 register-file registers with the write strobe stops
+       the request capture, synchronizers, acknowledge, read data and status,
+       which clock every cycle, so the first access hangs.
+     - serious
+     - Only banks whose enable is off in most workload cycles are gated,
+       chosen from the measured enable duty: the slot ring (0.17% of
+       cycles), the core's two configuration copies and the register file's
+       configuration and held-command copies (one load each in the
+       workload). The port registers stay ungated.
+     - The breakdown with each bank's duty (power-01) and the bench's
+       register accesses on the netlists (signoff-10)
+   * - G3
+     - A registered strobe as the gate enable opens the gate one edge late,
+       so every configuration write and held command is lost.
+     - serious
+     - Each gate's enable is the registers' own enable, unregistered, and
+       the registers keep their enable as well.
+     - The bench's configuration and search runs on the synthesized and
+       final netlists, and sign-off's gating checks (signoff-10)
+   * - G4
+     - With the accumulator branch's taps cut by geometry alone, a tap drives
+       ring and other registers together, and the ring gate's 0.3 to 0.38 ns
+       lands inside one tap.
+     - serious
+     - The branch's sinks are split by gate before the regions are cut, so
+       each bank gate heads regions of its own with a copy of the gate at
+       each region's centre behind its own tap. The tap trim aligns a
+       weighted mean of both corners' arrivals, because gated taps run early
+       at ff against taps trimmed with wire.
+     - Per-branch and per-tap arrivals at ss and ff in the clock check and
+       sign-off's clocks check (clock-04, signoff-10)

@@ -435,6 +435,65 @@ The capture side, the wipeoff and the register file are not gated. The
 layout adds a third sdlclkp_4 ahead of the free registers with its enable tied
 on, so that every branch of the tree passes one gate (Clock tree, below).
 
+Release 1.2 also gates the register banks that hold in most cycles, without a
+change to the RTL. A clocked flop costs about 0.040 pJ of internal energy a
+cycle at typical whether or not it loads, and its leaf of the tree comes on
+top, so a bank that loads in a few cycles of a search wastes nearly all of
+its clock power. The banks were chosen from the enable duty measured in the
+workload run (power-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Flops
+     - Load enable
+     - Duty in the workload
+     - Gates
+   * - slot ring of the peak detector (best, second, phase, offset, age,
+       flags and the four history values of every slot)
+     - 2,590
+     - ring_shift (update or drop)
+     - 0.17% of cycles
+     - four sdlclkp_2 from the clock script, one for each region
+   * - the core's copies of command and configuration (u_regs.cfg_*,
+       cmd_capture, cmd_search)
+     - 176
+     - cmd_take
+     - one load
+     - one sdlclkp_2 from the clock script
+   * - the search's copy of the configuration (u_seq.srch_*)
+     - 174
+     - take and cmd_search
+     - one load
+     - one sdlclkp_2 from the clock script
+   * - the register file's configuration registers and held command
+       (first_q, count_q, start_q, hold_*), on host_clk
+     - 350
+     - the write to their address, and send
+     - one load each
+     - 27 sdlclkp_2 from synthesis
+
+Synthesis infers the register file's gates from the registers' own write
+enables and ties their test enables low. Their test enable is scan_en, so
+that shift clocks every flop behind them while a capture cycle of a scan test
+loads them exactly as the synthesized netlist does. test_mode would hold them
+open in capture, and because synthesis leans on the gate for part of these
+registers' enable, they would then load on other host writes, which sign-off's
+equivalence and RTL checks report as 350 registers whose next state differs.
+The scan swap joins them to test_mode, and the clock script moves them to
+scan_en once its trim is done (Clock tree, below). Synthesis does not gate the ring or the core's
+copies: it reports that no enable can be taken for them in the whole design,
+although it gates the ring in the peak detector synthesized alone. Their
+gates are therefore put in by the clock script on the registers' existing
+load-enable nets, as it puts in the free branch's gate, with test_mode as test
+enable like the search gates. Each of these registers keeps its own enable
+(the DE pin of its scan flop), so its gate only stops the clock. Every gated
+register loads at the same edge as in release 1.1. The
+sample-bus and result-stream registers and the register file's request
+capture, synchronizers, acknowledge, read data and status clock in every
+cycle and stay ungated.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -518,13 +577,34 @@ builder.
   strongest approved inverter, which passes an edge at ss in about half the
   time of a clkbuf_8 on the same wire. Four inversions from the gate to the
   tap's output give the sinks the clock of the pin.
-- Leaves. The builder then makes only the leaves below the taps
-  (clock_tree_synthesis -clk_nets with the tap nets), with clusters of up to
-  28 registers within 70 um, each driven by a clkbuf_8.
-- host_clk keeps the builder's tree. The builder's tree for both clocks, as
-  in release 1.0, is built with ``make CLOCK_TREE=builder``.
+- Bank gates (release 1.2). Before the regions are cut, the script finds
+  each bank's registers by name, follows the net on their DE pins up
+  through buffers and inverter pairs to the logic that makes it, and puts
+  one sdlclkp_2 on it, with the search gates' test enable. The bank's
+  registers are then split from the rest of their branch, so that no tap
+  drives gated and ungated registers together, and cut into regions of
+  their own of at most 700 sinks, which gives the ring four regions. Each
+  region gets a copy of the gate at its centre with the same enable, and
+  its tap, beside the gate, drives only the gate's clock pin.
+- Leaves. The builder then makes only the leaves below the taps and the
+  bank gates (clock_tree_synthesis -clk_nets with those nets), with
+  clusters of up to 28 registers within 70 um, each driven by a clkbuf_8.
+- host_clk keeps the builder's tree. Each of the 27 gates that synthesis
+  put on host_clk drives its five to sixteen registers through one clkbuf_8
+  that the script places at their centre, and the builder balances the
+  gate's clock pin against the rest of host_clk, counting the time behind
+  it. Given as nets of their own, the gates' branches were not balanced and
+  the register port's registers sat 0.70 ns before host_clk's mean against
+  sign-off's 0.6 ns band, and without the buffer a gate driving its
+  registers directly gave 0.28 ns of clock-pin slew at ss (clock-04). After
+  the trim the script moves these gates' test enables from test_mode to
+  scan_en (Clock gating, above). It does so only after the trim because the
+  trim settles differently for any change ahead of it: joined to scan_en at
+  the scan swap, the placement moved and the tree gave 0.79 ns of skew. The
+  builder's tree for both clocks, as in release 1.0, is built with
+  ``make CLOCK_TREE=builder``.
 
-.. list-table:: Regions and taps, after the ECO stage's trim (clock-03)
+.. list-table:: Regions and taps of release 1.2, after the ECO stage's trim (clock-04)
    :header-rows: 1
 
    * - Tap
@@ -534,62 +614,67 @@ builder.
      - Builder levels
      - Arrival at ss, mean (ns)
    * - u_fft_gate_tap_0
-     - 388
-     - (1,131, 966)
+     - 373
+     - (1,129, 960)
      - FFT registers in the west of the channel below the capture RAMs and
        in the middle-row channels
-     - 3
-     - 3.250
+     - 4 or 5
+     - 3.451
    * - u_fft_gate_tap_1
-     - 368
-     - (1,811, 1,001)
+     - 353
+     - (1,801, 996)
      - FFT registers in the east of the channel below the capture RAMs
-     - 2
-     - 3.140
+     - 3
+     - 3.356
    * - u_fft_gate_tap_2, _3
-     - 462, 461
-     - (1,639, 432), (1,892, 424)
+     - 459, 460
+     - (1,590, 427), (1,848, 422)
      - FFT registers in the south band, east of x = 1,500 um
-     - 2
-     - 3.180, 3.225
+     - 3
+     - 3.452, 3.450
    * - u_fft_gate_tap_4 to _7
-     - 557 or 558 each
-     - (1,674 to 2,075, 1,156 to 1,306)
+     - 566 each
+     - (1,661 to 2,070, 1,161 to 1,306)
      - FFT registers in the north row, east of the capture RAMs
-     - 2
-     - 3.199 to 3.280
-   * - u_accum_gate_tap_0 to _2
-     - 724 or 725 each
-     - (1,074 to 1,308, 103 to 316)
-     - accumulator registers in the south band, x = 750 to 1,500 um
-     - 2
-     - 3.241 to 3.294
-   * - u_accum_gate_tap_3
-     - 621
-     - (1,742, 288)
-     - accumulator registers east of x = 1,500 um, with the accumulator
-       RAM's clock pins
-     - 3
-     - 3.222
-   * - u_accum_gate_tap_4
-     - 181
-     - (1,506, 90)
-     - accumulator registers along the south edge
-     - 1
-     - 3.147
+     - 2 or 3
+     - 3.353 to 3.411
+   * - u_accum_gate_tap_0
+     - 385
+     - (1,915, 321)
+     - the accumulator branch's registers outside the ring, with the
+       accumulator RAM's clock pins
+     - 4 or 5
+     - 3.512
+   * - u_accum_gate_tap_1 to _4, behind peak_ring_gate_0 to _3
+     - 647 or 648 each
+     - (1,088 to 1,377, 106 to 340)
+     - the slot ring, south band, x = 900 to 1,560 um
+     - 4
+     - 3.442 to 3.569
    * - core_clk_free_gate_tap_0
-     - 253
-     - (574, 838)
+     - 337
+     - (876, 520)
      - free registers in the west half, the middle-row channels and the
-       channel below the capture RAMs, with the capture RAMs' clk0
-     - 3
-     - 3.357
-   * - core_clk_free_gate_tap_1
-     - 434
-     - (1,934, 139)
-     - free registers in the south band, east of x = 1,500 um
-     - 2
-     - 3.228
+       channel below the capture RAMs, with the capture RAMs' clk0, and the
+       sample-bus registers
+     - 5 or 6
+     - 3.458
+   * - core_clk_free_gate_tap_1, behind core_config_gate_0
+     - 176
+     - (2,027, 163)
+     - the core's copy of command and configuration, south-east
+     - 4
+     - 3.528
+   * - core_clk_free_gate_tap_2, behind search_config_gate_0
+     - 174
+     - (2,046, 180)
+     - the search's copy of the configuration, south-east
+     - 4
+     - 3.480
+
+The builder levels are counted from the tap, and a bank gate is not counted.
+The regions of release 1.1 (clock-03) differ where the ring and the two
+configuration copies now have regions of their own.
 
 Stage budget
 ^^^^^^^^^^^^
@@ -658,6 +743,14 @@ that aligned taps leave only the widest range as skew.
   for clkinv_8, 500 um for clkinv_4 and 250 um for clkinv_2.
 - Sixteen rounds run, each routing only the moved cells' nets again, and the
   round with the least spread between taps is kept.
+- The arrival that the trim aligns is a weighted mean of the tap's arrival at
+  ss and its arrival at ff scaled by the ratio of the two corners' mean
+  insertions, with the fast corner weighted 1.5 (release 1.2). A gate scales
+  less between the corners than wire does, so the taps behind a bank gate
+  run early at ff and the taps trimmed with long third-stage wires run late
+  there. Trimmed on ss alone, the layout of clock-04 gave 0.248 ns of skew at
+  ss (7.4% of insertion) and 0.105 ns at ff (8.5%); with both corners in the
+  trim and the ECO's size trim, 0.272 ns (7.9%) and 0.097 ns (7.6%).
 
 On the layout of clock-03 the kept round left the taps within 0.17 ns of each
 other on global routes, and 0.332 ns of skew once extracted, because the
@@ -666,10 +759,15 @@ stage therefore trims once more on the extracted wires, by size alone, so
 that every net keeps its extracted parasitics while each step is judged. In
 each step one inverter on the way from the earliest or the latest tap, at
 either corner, back to its gate (third stage, tap, second stage or head)
-takes the next size, and the step that lowers the cost most is kept. The cost
+takes the next size, and the step that lowers the cost most is kept. Since
+release 1.2 the builder's leaf and the level above it, for the register that
+sets the extreme tap's range, are candidates too, among clkbuf_8, clkbuf_4
+and clkbuf_2. The cost
 is the skew at ss, or the skew at ff scaled by the ratio of the mean
 insertions where that is larger, so that the fast corner's share of skew
-stays below the slow corner's. On the layout of clock-03 one step, the free
+stays below the slow corner's. The scaled skew carries 15 ps in hand (5 ps
+in release 1.1), because the repair and routing after the trim moved it by
+up to 10 ps on release 1.2's layout. On the layout of clock-03 one step, the free
 branch's third stage core_clk_free_gate_drive_1 to clkinv_4, took the skew
 to 0.296 ns at ss against 0.295 ns predicted, and the fast corner's share
 from 9.7 to 8.7% (signoff-08). An earlier ECO trim that moved the third stages was dropped,
