@@ -189,3 +189,12 @@ sign-off run and is written by that run (signoff run with --record).
      - not routed
      - not checked
      - slot ring 2,590 flops, 10.37 mW, loads in 0.174% of cycles
+   * - `power-02 <power-02.rst>`_
+     - power of signoff-10 against signoff-08 by unit and part of the clock
+       tree, with each clock gate's open fraction in the workload
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not checked
+     - 92.39 mW (109.92 in 1.1), clock 11.14 mW (15.76)

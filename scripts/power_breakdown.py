@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Power of a sign-off run by group, unit and register bank, with the banks' load enables
+# Power of a sign-off run by group, unit, part of the clock tree and register bank, with load enables and gates
 import argparse
 import collections
 import json
@@ -11,8 +11,16 @@ import tomllib
 
 UNITS = ("u_peak", "u_fft", "u_accum", "u_regs", "u_seq", "u_capture", "u_wipeoff",
          "u_core_reset", "u_host_reset")
-CLOCK_NAME = re.compile(r"^(clkbuf_.*|core_clk_root|core_clk_free_tie|"
-                        r".*_(head|stage|drive|tap)_\d+)$")
+CLOCK_PORTS = ("core_clk", "host_clk")
+SEARCH_GATES = re.compile(r"^(u_fft_gate\.u_cell|u_accum_gate\.u_cell|core_clk_free_gate)$")
+CLOCK_PARTS = (
+    ("root", re.compile(r"^\w+_root$")),
+    ("trunk (heads, stages, drives)", re.compile(r"_(head|stage|drive)_\d+$")),
+    ("taps", re.compile(r"_tap_\d+$")),
+    ("gate buffers", re.compile(r"^clockgate__\d+_buffer$")),
+    ("leaves", re.compile(r"^clkbuf_leaf_")),
+    ("builder levels", re.compile(r"^clkbuf_")),
+)
 TOP_ROWS = (
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("repair buffers", re.compile(r"^(rebuffer|load_slew|max_cap|antbuf|antload)\d+$")),
@@ -288,8 +296,8 @@ def is_macro(cell):
     return cell.startswith("sky130_sram")
 
 
-def is_clock_cell(name, cell):
-    return "sdlclkp" in cell or CLOCK_NAME.match(name) is not None
+def is_gate(cell):
+    return "__sdlclkp_" in cell
 
 
 def is_buffer(cell):
@@ -298,6 +306,61 @@ def is_buffer(cell):
 
 def is_inverter(cell):
     return re.search(r"__(clk)?inv_\d+$", cell) is not None
+
+
+# Clock network
+
+def clock_network(cells, loads):
+    # Follows each clock from its port through buffers, inverters and gates, up to the
+    # clock pins of registers and macros
+    network = {}
+    for clock in CLOCK_PORTS:
+        frontier = [(clock, None)]
+        while frontier:
+            net, parent = frontier.pop()
+            for load, pin in loads.get(net, ()):
+                cell, pins = cells[load]
+                if is_gate(cell) and pin == "CLK":
+                    output = pins.get("GCLK")
+                elif (is_buffer(cell) or is_inverter(cell)) and pin == "A":
+                    output = pins.get("X", pins.get("Y"))
+                else:
+                    continue
+                if load in network:
+                    raise Failure(f"clock cell {load} is reached twice")
+                network[load] = (clock, parent, output)
+                frontier.append((output, load))
+    if not network:
+        raise Failure("no clock cells found from the clock ports")
+    return network
+
+
+def read_clock_group(folder):
+    path = need(os.path.join(folder, "power", "clocks.log"))
+    group = set()
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if fields[:2] == ["GROUP", "clock"] and len(fields) == 3:
+                group.add(fields[2])
+    if not group:
+        raise Failure(f"{path}: no cells in the clock group")
+    return group
+
+
+def clock_part(name, cell, clock):
+    if is_gate(cell):
+        part = "gates of the search and free branch" if SEARCH_GATES.match(name) else "bank gates"
+    else:
+        part = next((label for label, pattern in CLOCK_PARTS if pattern.search(name)), "other clock cells")
+    return f"{clock} {part}"
+
+
+def nearest_gate(name, network, cells):
+    parent = network[name][1]
+    while parent is not None and not is_gate(cells[parent][0]):
+        parent = network[parent][1]
+    return parent
 
 
 # Unit of each instance
@@ -561,21 +624,30 @@ def main():
         ("leakage", "leakage_power_mw"))]
     table("Sign-off groups (report.json, mW)", ["group", "mW"], rows)
 
+    # Clock tree, checked cell by cell against sign-off's clock group
+    network = clock_network(cells, loads)
+    clock_group = read_clock_group(arguments.signoff)
+    clock_cells = {name for name in instances if name in network}
+    differing = sorted(clock_group ^ clock_cells)
+    if differing:
+        where = "sign-off's clock group" if differing[0] in clock_group else "the clock network from the ports"
+        raise Failure(f"{len(differing)} cells differ between the clock network and sign-off's clock "
+                      f"group, {differing[0]} only in {where}")
+
     # Units
     owner = attribute_logic(cells, driver, loads)
     ports_found = port_registers(cells, ports, driver, loads, registers)
-    columns = ("flops", "other logic", "macros", "clock tree")
+    columns = ("flops", "other logic", "macros")
     units = collections.defaultdict(lambda: collections.Counter())
     counts = collections.defaultdict(int)
     for name, (cell, internal, switching, leakage, total) in instances.items():
-        if is_clock_cell(name, cell) and unit_of(name) is None:
+        if name in network:
             row, column = "clock tree", "clock tree"
         elif name in ports_found:
             row, column = "port registers", "flops"
         elif owner.get(name):
             row = owner[name]
-            column = "macros" if is_macro(cell) else "flops" if is_flop(cell) else \
-                "clock tree" if is_clock_cell(name, cell) else "other logic"
+            column = "macros" if is_macro(cell) else "flops" if is_flop(cell) else "other logic"
         else:
             row = next((label for label, pattern in TOP_ROWS if pattern.match(name)), None)
             if row is None:
@@ -596,28 +668,106 @@ def main():
                     [f"{mw(sum(values.values())):.3f}"])
         summed += sum(values.values())
     difference = mw(summed) - figures["power_mw"]
-    rows.append(["sum", sum(counts.values()), "", "", "", "", f"{mw(summed):.3f}"])
+    rows.append(["sum", sum(counts.values()), "", "", "", f"{mw(summed):.3f}"])
     table("Units (instance table, mW; cells without hierarchy go to their fan-out's unit)",
           ["unit", "cells", *columns, "total"], rows)
-    clock_sum = mw(sum(values["clock tree"] for values in units.values()))
+
+    # Clock tree by part
+    parts = collections.defaultdict(lambda: [0, 0.0, 0, 0.0])
+    for name in clock_cells:
+        clock, _parent, _output = network[name]
+        part = parts[clock_part(name, cells[name][0], clock)]
+        gate = nearest_gate(name, network, cells)
+        behind_bank = gate is not None and not SEARCH_GATES.match(gate)
+        part[0] += 1
+        part[1] += instances[name][4]
+        if behind_bank:
+            part[2] += 1
+            part[3] += instances[name][4]
+    ranks = [CLOCK_PORTS, ("root", "gates of the search and free branch", "bank gates",
+                           "trunk (heads, stages, drives)", "taps", "builder levels", "leaves",
+                           "gate buffers", "other clock cells")]
+    rows = [[label, count, f"{mw(power):.3f}", banked, f"{mw(banked_power):.3f}"]
+            for label, (count, power, banked, banked_power) in sorted(
+                parts.items(), key=lambda item: [rank.index(word) for rank, word in
+                                                 zip(ranks, item[0].split(" ", 1))])]
+    clock_sum = mw(sum(part[1] for part in parts.values()))
+    clock_difference = clock_sum - figures["clock_power_mw"]
+    rows.append(["sum", len(clock_cells), f"{clock_sum:.3f}", "", ""])
+    table("Clock tree by part (instance table, mW; cells found from the clock ports, the same set as "
+          "sign-off's clock group)", ["part", "cells", "mW", "behind a bank gate", "their mW"], rows)
+
     print(f"Sum of units {mw(summed):.3f} mW against sign-off's {figures['power_mw']:.3f} mW, "
           f"difference {difference:+.4f} mW")
     print(f"Clock tree cells {clock_sum:.3f} mW against sign-off's clock group "
-          f"{figures['clock_power_mw']:.3f} mW, difference {clock_sum - figures['clock_power_mw']:+.4f} mW")
+          f"{figures['clock_power_mw']:.3f} mW, difference {clock_difference:+.4f} mW")
     print(f"Port registers: {len(ports_found)} flops (D from an input port or Q to an output port)")
     print()
     if abs(difference) > arguments.tolerance:
         raise Failure(f"units add up to {mw(summed):.3f} mW, sign-off reports {figures['power_mw']:.3f} mW")
+    if abs(clock_difference) > arguments.tolerance:
+        raise Failure(f"clock tree cells add up to {clock_sum:.3f} mW, sign-off reports "
+                      f"{figures['clock_power_mw']:.3f} mW")
 
-    # Leaf buffers and their sinks
+    # Leaves, the clock cells that drive register and macro clock pins
     leaves = {}
-    for name, (cell, pins) in cells.items():
-        if name.startswith("clkbuf_leaf_"):
-            sinks = [load for load, pin in loads.get(pins.get("X"), ()) if pin in ("CLK", "clk0", "clk1")]
+    for name, (_clock, _parent, output) in network.items():
+        sinks = [load for load, pin in loads.get(output, ()) if pin in ("CLK", "clk0", "clk1")]
+        if any(is_flop(cells[sink][0]) or is_macro(cells[sink][0]) for sink in sinks):
             leaves[name] = sinks
 
-    # Banks and their enables
+    # Gates and how often each is open in the workload
     enables = Enables(cells, driver, loads, functions, activity)
+    workload = figures.get("workload_ns", 0.0) * 1e-9
+    rows = []
+    for name in sorted((name for name in network if is_gate(cells[name][0])),
+                       key=lambda name: (network[name][0], not SEARCH_GATES.match(name),
+                                         [int(part) if part.isdigit() else part
+                                          for part in re.split(r"(\d+)", name)])):
+        clock, _parent, output = network[name]
+        cell, pins = cells[name]
+        source, inverted = enables.root(pins["GATE"])
+        tie = driver.get(source)
+        if tie and "__conb_" in cells[tie[0]][0]:
+            level = (tie[1] == "HI") != inverted
+            open_fraction, how = float(level), f"tied {'high' if level else 'low'} by {tie[0]}"
+        else:
+            if f"{name}.GATE" not in activity:
+                raise Failure(f"no activity on {name}.GATE")
+            open_fraction, how = activity[f"{name}.GATE"][1], source
+        test = activity.get(f"{name}.SCE")
+        if test is None:
+            raise Failure(f"no activity on {name}.SCE")
+        openings = activity[f"{name}.GATE"][0] * workload / 2 if f"{name}.GATE" in activity else 0.0
+        flops = macros = 0
+        flop_power = 0.0
+        buffers = []
+        later_gates = []
+        stack = [output]
+        while stack:
+            for load, pin in loads.get(stack.pop(), ()):
+                if load in network:
+                    if is_gate(cells[load][0]):
+                        later_gates.append(load)
+                    else:
+                        buffers.append(load)
+                        stack.append(network[load][2])
+                elif is_flop(cells[load][0]) and pin == "CLK":
+                    flops += 1
+                    flop_power += instances[load][1] + instances[load][2]
+                elif is_macro(cells[load][0]):
+                    macros += 1
+        buffer_power = sum(instances[buffer][4] for buffer in buffers)
+        rows.append([name, cell.split("__")[1], clock, how, f"{open_fraction:.4g}", f"{openings:.0f}",
+                     f"{test[1]:.3g}", flops, f"{mw(flop_power):.3f}", macros, len(later_gates),
+                     len(buffers), f"{mw(buffer_power):.3f}", f"{mw(instances[name][4]):.4f}"])
+    table(f"Clock gates (open fraction is the duty of GATE in the workload, or the tie's level; "
+          f"openings are GATE's rising edges over the {workload * 1e3:.3f} ms workload; flops, SRAM "
+          f"clock pins, gates and buffers up to the next gate)",
+          ["gate", "cell", "clock", "GATE from", "open", "openings", "SCE duty", "flops", "flops mW",
+           "SRAM pins", "gates", "buffers", "buffers mW", "gate mW"], rows)
+
+    # Banks and their enables
     banks = collections.defaultdict(list)
     for name, source in registers.items():
         banks[bank_of(source)].append(name)
@@ -685,7 +835,6 @@ def main():
     # Enables shared by several banks, with what a gate on each would save
     gates = [values[4] for name, values in instances.items() if "sdlclkp" in values[0]]
     gate_power = sum(gates) / len(gates) if gates else 0.0
-    workload = figures.get("workload_ns", 0.0) * 1e-9
     rows = []
     for (net, active_high), names in shared.items():
         duty = enables.duty(net)
