@@ -75,6 +75,10 @@ out), is:
      - ss 1.60 V 100 C
      - tt 1.80 V 25 C
      - ff 1.95 V -40 C
+   * - core_clk, release 1.2
+     - 3.44 ns
+     - 1.90 ns
+     - 1.26 ns
    * - core_clk, release 1.1
      - 3.24 ns
      - 1.79 ns
@@ -83,18 +87,26 @@ out), is:
      - 4.69 ns
      - 2.58 ns
      - 1.70 ns
-   * - host_clk (both releases)
+   * - host_clk, release 1.2
+     - 2.03 ns
+     - 1.12 ns
+     - 0.74 ns
+   * - host_clk, releases 1.0 and 1.1
      - 1.97 ns
      - 1.09 ns
      - 0.72 ns
 
-The core_clk registers lie within 0.30 ns of each other at ss (0.10 ns at ff),
-and the port registers within 0.16 ns of the mean at every corner (signoff-08).
-Two clock gates inside idle the FFT and the accumulator between searches, so
-the core_clk load drops when no search runs, and a third gate, always
-enabled, heads the free registers so that all three branches track each other
-across the corners. The interface specification (Clock gating) gives when the
-two gates open and close.
+In release 1.2 the core_clk registers lie within 0.27 ns of each other at ss
+(0.10 ns at ff), and the port registers within 0.10 ns of the mean at ss and
+within 0.05 ns at tt and ff (signoff-10). Two clock gates inside idle the FFT
+and the accumulator between searches, so the core_clk load drops when no
+search runs, and a third gate, always enabled, heads the free registers so
+that all three branches track each other across the corners. The interface
+specification (Clock gating) gives when the two gates open and close. Since
+release 1.2 more gates stop the clock of register banks that hold: the peak
+detector's slot ring, the core's copies of the configuration and the register
+file's configuration registers. They follow the registers' own load enables,
+so nothing changes at the ports.
 
 Resets
 ------
@@ -176,14 +188,15 @@ The block is full scan with eight chains, scan_in[k] to scan_out[k]. Chains 0
 to 6 run on core_clk and chain 7 on host_clk, so no chain crosses a clock
 domain. Chains 0 to 6 hold 1,081 or 1,082 flops each and chain 7 holds 432,
 8,003 in all, and the project's scan flush shifts all eight on the routed netlist
-with no mismatch (signoff-04). The SRAMs are in no chain.
+with no mismatch (signoff-10). The SRAMs are in no chain.
 
 A shift goes as follows:
 
-1. Hold test_mode high for the whole test. It opens both clock gates through
-   their test enable and bypasses the reset synchronizers, so core_rst_n and
-   host_rst_n reach the flops directly and must be held high (inactive)
-   during shift.
+1. Hold test_mode high for the whole test. It opens the search gates and
+   the gates of the core's register banks through their test enable, and
+   scan_en opens those of the register file during shift. test_mode also
+   bypasses the reset synchronizers, so core_rst_n and host_rst_n reach the
+   flops directly and must be held high (inactive) during shift.
 2. Set scan_en high, then run both clocks at 20 MHz (50 ns) for as many
    cycles as the longest chain, 1,082.
 3. Drive scan_in[k] and sample scan_out[k] 10 ns or less from each clock
@@ -284,14 +297,38 @@ VDD at 1,474.82 um and VSS at 1,481.62 um, serves the rows above the capture
 RAMs. The chip grid must join every strap at both its west and east ends. The
 SRAMs' vccd1 and vssd1 are tied to VDD and VSS inside.
 
-The block's static IR drop, fed at both ends of every strap, is 13.3 mV, 0.74%
-of the supply (signoff-04). The specification's limit of 3% on each rail is
-shared between the block and the chip, because their drops add, so the chip's
-own drop up to the strap ends may take up to 2.26% (36 mV of 1.60 V at the
-slow corner). During a search the
-block draws 108.2 mW at the typical corner on the workload run (signoff-04). The
-SRAMs' part of it rests on their typical Liberty and the specification's
-estimate of 4 mW each, so the total and the drop are estimates.
+During a search the block draws 92.4 mW at the typical corner on the
+workload run (signoff-10), in these groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.2 (signoff-10)
+     - Release 1.1 (signoff-08)
+   * - clock tree
+     - 11.14 mW
+     - 15.76 mW
+   * - registers
+     - 21.74 mW
+     - 34.31 mW
+   * - other logic
+     - 9.97 mW
+     - 10.31 mW
+   * - SRAMs
+     - 49.54 mW
+     - 49.54 mW
+   * - total
+     - 92.39 mW
+     - 109.92 mW
+
+The SRAMs' part rests on their typical Liberty and the specification's
+estimate of 4 mW each, so it, the total and the drop below are estimates. The
+block's static IR drop, fed at both ends of every strap, is 12.1 mV, 0.67% of
+the supply (signoff-10; 0.74% in release 1.1). The specification's limit of 3%
+on each rail is shared between the block and the chip, because their drops
+add, so the chip's own drop up to the strap ends may take up to 2.33% (37 mV
+of 1.60 V at the slow corner).
 
 SRAM address pins
 -----------------
@@ -390,6 +427,30 @@ Liberty, synthesis and every layout step use that list, and
 netlist and the final DEF against it again. The same check runs under
 ``make signoff`` with the other own scripts, its log in
 build/checks/approved_cells.log.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 gates the clocks of register banks that hold in most cycles and
+changes nothing else at the block's boundary. The RTL, the pins, the outline,
+the supply grid and the port budgets are those of release 1.1.
+
+- The block draws 92.4 mW at typical on the workload run, 17.5 mW less than
+  release 1.1, and its clock tree 11.1 mW, 4.6 mW less. The static IR drop
+  falls from 0.74 to 0.67%.
+- The mean core_clk insertion rises from 3.24 to 3.44 ns at ss (1.79 to
+  1.90 ns at tt, 1.20 to 1.26 ns at ff), and host_clk's from 1.97 to 2.03 ns
+  at ss. A chip balanced to release 1.1 must add the difference, and its hold
+  at the sample bus and the result stream must be checked again with the new
+  views.
+- 33 clock gate cells (sky130_fd_sc_hd__sdlclkp_2 and sdlclkp_4) join the
+  netlist: six on the core's register banks, from the layout's clock script,
+  and 27 on the register file's configuration registers, from synthesis, which
+  the tree builder sizes. None is in the RTL. Sign-off's equivalence and RTL
+  checks prove them as enables.
+- In a scan test, test_mode opens the core's new gates and scan_en the
+  register file's, so shift clocks every flop and a capture cycle loads the
+  register file's configuration only where the functional logic would.
 
 Changes from release 1.0
 ------------------------

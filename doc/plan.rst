@@ -619,38 +619,38 @@ builder.
      - FFT registers in the west of the channel below the capture RAMs and
        in the middle-row channels
      - 4 or 5
-     - 3.451
+     - 3.493
    * - u_fft_gate_tap_1
      - 353
      - (1,801, 996)
      - FFT registers in the east of the channel below the capture RAMs
      - 3
-     - 3.356
+     - 3.323
    * - u_fft_gate_tap_2, _3
      - 459, 460
      - (1,590, 427), (1,848, 422)
      - FFT registers in the south band, east of x = 1,500 um
      - 3
-     - 3.452, 3.450
+     - 3.446, 3.435
    * - u_fft_gate_tap_4 to _7
      - 566 each
      - (1,661 to 2,070, 1,161 to 1,306)
      - FFT registers in the north row, east of the capture RAMs
      - 2 or 3
-     - 3.353 to 3.411
+     - 3.339 to 3.500
    * - u_accum_gate_tap_0
      - 385
      - (1,915, 321)
      - the accumulator branch's registers outside the ring, with the
        accumulator RAM's clock pins
      - 4 or 5
-     - 3.512
+     - 3.511
    * - u_accum_gate_tap_1 to _4, behind peak_ring_gate_0 to _3
      - 647 or 648 each
      - (1,088 to 1,377, 106 to 340)
      - the slot ring, south band, x = 900 to 1,560 um
      - 4
-     - 3.442 to 3.569
+     - 3.424 to 3.528
    * - core_clk_free_gate_tap_0
      - 337
      - (876, 520)
@@ -658,19 +658,19 @@ builder.
        channel below the capture RAMs, with the capture RAMs' clk0, and the
        sample-bus registers
      - 5 or 6
-     - 3.458
+     - 3.502
    * - core_clk_free_gate_tap_1, behind core_config_gate_0
      - 176
      - (2,027, 163)
      - the core's copy of command and configuration, south-east
      - 4
-     - 3.528
+     - 3.506
    * - core_clk_free_gate_tap_2, behind search_config_gate_0
      - 174
      - (2,046, 180)
      - the search's copy of the configuration, south-east
      - 4
-     - 3.480
+     - 3.479
 
 The builder levels are counted from the tap, and a bank gate is not counted.
 The regions of release 1.1 (clock-03) differ where the ring and the two
@@ -715,6 +715,14 @@ on that path (u_fft_gate_tap_4, clock-03):
      -
      - 3.1 to 3.5
      - 3.28
+
+A bank region adds its gate between the tap and the builder's levels. On
+the ring's regions the tap's output reaches the gate at 1.93 to 2.01 ns at
+ss, the sdlclkp_2 takes 0.28 to 0.36 ns, and four builder levels bring the
+registers to 3.42 to 3.53 ns (clock-04). These regions lie 600 to 1,000 um
+from the root, so the gate's delay takes the place of trunk wire that the
+trim would otherwise add, and the farthest regions, the FFT's, still set the
+insertion.
 
 The FFT gate drives three heads and so takes 0.14 ns more than budgeted.
 The budget leaves the 1.0 placement standing: its farthest region fits in
@@ -790,51 +798,49 @@ clocked pins see 3.09 to 3.35 ns, within the registers' range (clock-03).
 Clock power
 ^^^^^^^^^^^
 
-The budget is the 1.0 tree's 14.4 mW plus about 1% of the block's 108 mW,
-15.5 mW, on sign-off's workload run at the typical corner. The leaves and
-the register clock pins they drive cannot change much, so the budget is set
-by what the designed tree adds and saves above them:
+Release 1.1 set a budget of 15.5 mW from the 1.0 tree's 14.4 mW and missed
+it by 0.26 mW: each region was clustered on its own, which added 84 leaves,
+and the near groups were trimmed with wire that runs out and back. Release
+1.2 sets 13.0 mW. The leaves and the register clock pins they drive are most
+of the tree, so the bank gates take their share out where the registers hold:
+a leaf behind a closed gate does not switch. On sign-off's workload run at
+the typical corner (power-02):
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the tree
      - 1.0 (signoff-04)
-     - Budget
-     - 1.1 (clock-03)
+     - 1.1 (signoff-08)
+     - 1.2 (signoff-10)
    * - builder's leaves (clkbuf_8)
      - 10.09 mW, 566 cells
-     - 10.7 mW
      - 10.65 mW, 650 cells
+     - 7.02 mW, 662 cells, 201 behind bank gates
    * - builder's levels above the leaves
      - 3.68 mW, 203 cells
-     - 2.7 mW
      - 2.69 mW, 142 cells
+     - 2.23 mW, 154 cells
    * - taps
      - -
-     - 0.7 mW
      - 0.66 mW, 15 cells
+     - 0.52 mW, 16 cells
    * - trunk (heads, second and third stages)
      - -
-     - 0.8 mW
      - 1.10 mW, 29 cells
+     - 0.97 mW, 30 cells
    * - root and gates
      - 0.02 mW
-     - 0.1 mW
      - 0.07 mW
+     - 0.09 mW, with the six bank gates
    * - host_clk's tree
      - 0.61 mW
-     - 0.6 mW
      - 0.57 mW
+     - 0.31 mW, with its 27 gates and their buffers
    * - total
      - 14.40 mW
-     - 15.5 mW
      - 15.76 mW
-
-Two parts overrun. Each region is clustered on its own, and the clusters cut
-at region edges add 84 leaves against 1.0. The near groups are trimmed with
-wire that runs out and back, about 6 mm in all. signoff/pending lists the
-miss.
+     - 11.14 mW
 
 Hazards
 ^^^^^^^
@@ -842,7 +848,17 @@ Hazards
 - Hold across region boundaries. Registers in neighbouring regions share
   only the gate, so their paths see the whole trunk's variation at ff. Hold
   is repaired at both corners with a 0.12 ns margin, and the hold buffers
-  take 0.57% of the standard-cell area against 1% (clock-03).
+  take 0.76% of the standard-cell area against 1% (clock-04; 0.57% in 1.1).
+- Paths across a bank gate. A gated register's clock arrives after its
+  gate, so paths between gated and ungated registers cross the gate in both
+  directions. The worst such hold path at ff keeps +0.137 ns and the worst
+  setup path at ss +1.529 ns (clock-04). The sample-bus registers stay
+  ungated.
+- Bank gate enables. A bank gate's clock arrives before its registers' by
+  the builder's levels below it, so its enable has that much less of the
+  cycle. The ring's enable is the OR of two registers and the register
+  file's gates' enables decode registered host signals, so both have most of
+  the period; sign-off's gating check covers them.
 - Gate enables. The enables come from u_seq on the free branch and meet the
   gates' setup and hold with the gates at the root, where their clock
   arrives 0.27 ns after the pin at ss. Sign-off's gating check covers them.
@@ -855,13 +871,14 @@ Hazards
   clock pin is 45.6% of the period and the narrowest low phase 48.2%, with
   the 5% derates over the whole path counted against them; at the gates'
   outputs 48.6% and 49.9%.
-- Scan shift. test_mode opens all three gates and shift uses the same tree;
-  scan-mode setup keeps +5.4 ns at ss.
+- Scan shift. test_mode opens the search gates and the bank gates, scan_en
+  the register file's gates, and shift uses the same tree; scan-mode setup
+  keeps +5.5 ns at ss.
 - Channel room. The trunk runs on met3 and met4 through the 60 um channels
   beside the buses; the router reports no violation.
 
-Release 1.0's tree
-^^^^^^^^^^^^^^^^^^
+Earlier trees
+^^^^^^^^^^^^^
 
 ``CLOCK_TREE=builder`` gives the builder's tree of release 1.0: eleven
 levels of clkbuf_8 and clkbuf_4 under core_clk, the builder placing and
@@ -876,30 +893,39 @@ power and slack. Measured with the same clock check:
    * - Figure
      - 1.0, builder's tree (signoff-05)
      - 1.1, scripted tree (signoff-08)
+     - 1.2, with bank gates (signoff-10)
    * - core_clk mean insertion, ss
      - 4.695 ns
      - 3.240 ns
+     - 3.437 ns
    * - core_clk skew, ss
      - 0.418 ns (8.9%)
      - 0.296 ns (9.1%)
+     - 0.272 ns (7.9%)
    * - core_clk insertion and skew, ff
      - 1.704 ns, 0.149 ns (8.7%)
      - 1.195 ns, 0.104 ns (8.7%)
+     - 1.264 ns, 0.097 ns (7.6%)
    * - host_clk insertion, ss
      - 1.967 ns
      - 1.960 ns
+     - 2.033 ns
    * - clock-pin slew, typical
      - 117.5 ps
      - 108.2 ps
+     - 141.3 ps
    * - clock power, typical
      - 14.40 mW
      - 15.76 mW
+     - 11.14 mW
    * - setup slack, ss, func
      - +1.088 ns
      - +1.171 ns
+     - +1.233 ns
    * - hold slack, ff; hold buffers
      - +0.084 ns; 0.44%
      - +0.093 ns; 0.57%
+     - +0.076 ns; 0.76%
 
 Crossings
 ~~~~~~~~~

@@ -198,3 +198,21 @@ sign-off run and is written by that run (signoff run with --record).
      - not routed
      - not checked
      - 92.39 mW (109.92 in 1.1), clock 11.14 mW (15.76)
+   * - `clock-04 <clock-04.rst>`_
+     - clock tree with gates on the register banks that hold, eight
+       versions, the last kept
+     - +1.233 (ss)
+     - 0
+     - +0.076 (ff)
+     - 0
+     - 0
+     - skew 0.272 ns at ss (7.9%), 0.097 ns at ff (7.6%)
+   * - `signoff-10 <signoff-10.rst>`_
+     - release 1.2, whole sign-off from a clean checkout, PASS, figure
+       record renewed
+     - +1.233 (ss)
+     - 0
+     - +0.076 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 384,516 um2 of cells, 26,183 cells, 46.8%

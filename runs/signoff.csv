@@ -1,16 +1,16 @@
 name,figure,value
 valga_acq,bench_cycles,201176
 valga_acq,bench_cycles_per_hypothesis,8192
-valga_acq,cell_area_um2,387358
+valga_acq,cell_area_um2,384516
 valga_acq,core_area_um2,4.39487e+06
 valga_acq,die_area_um2,4.45977e+06
 valga_acq,excepted_endpoints,2176
 valga_acq,exceptions,15
-valga_acq,hold_slack_ns,0.093294
+valga_acq,hold_slack_ns,0.076109
 valga_acq,max_delays_ns,12
 valga_acq,period_ns,12.207
-valga_acq,power_mw,109.916
-valga_acq,setup_slack_ns,1.17083
-valga_acq,synth_cells,21731
-valga_acq,timed_endpoints,40522
-valga_acq,wire_length_um,1.26634e+06
+valga_acq,power_mw,92.3869
+valga_acq,setup_slack_ns,1.23276
+valga_acq,synth_cells,21779
+valga_acq,timed_endpoints,40588
+valga_acq,wire_length_um,1.25556e+06
