@@ -337,7 +337,7 @@ The SRAMs' typical-only Liberty limits the transition at their address and
 mask pins to 0.04 ns, measured from 10 to 90%, and its tables stop there. No
 approved cell meets that at the slow corner, not even clkinv_8 into the bare
 pin. Each switching address pin is therefore driven by its own clkinv_8 at the
-pin behind a buf_8, and reads up to 0.0457 ns at the slow corner (signoff-04).
+pin behind a buf_8, and reads up to 0.0460 ns at the slow corner (signoff-10).
 The 104 switching pins are listed for sign-off as macro pins that no cell can
 drive within their limit, and are held to the block's transition limit of
 1.0 ns instead. The SRAMs' timing at these pins is extrapolated from their
