@@ -34,7 +34,8 @@ window (bench-02). The whole sign-off run of release 1.0 from a clean
 checkout gives PASS on every check (signoff-04). R7, the one row that had kept
 the electrical check open, is closed by a listed exception with its reason.
 On the designed clock tree of release 1.1 every check passes but the clock
-power goal, which C4 covers and signoff/pending lists (signoff-08).
+power goal, which C4 covers (signoff-08). Release 1.2, with its bank gates,
+passes every check and the project's own scripts (signoff-10).
 
 .. list-table::
    :header-rows: 1
@@ -330,8 +331,8 @@ power goal, which C4 covers and signoff/pending lists (signoff-08).
      - A clock power budget by part of the tree in the plan, and a target of
        15.5 mW.
      - Sign-off's clock_power_mw goal on the workload run and the split by
-       part of the tree (clock-03, signoff-08). The tree takes 15.76 mW,
-       which signoff/pending lists with its cause
+       part of the tree (clock-03, signoff-08). The tree took 15.76 mW in
+       release 1.1 and takes 11.14 mW in release 1.2 (power-02, signoff-10) with its cause
    * - C5
      - Insertion and skew were not defined. The old clock report spans early
        to late arrival, and the 5% derates alone span 0.35 ns at 3.5 ns.
