@@ -332,7 +332,8 @@ passes every check and the project's own scripts (signoff-10).
        15.5 mW.
      - Sign-off's clock_power_mw goal on the workload run and the split by
        part of the tree (clock-03, signoff-08). The tree took 15.76 mW in
-       release 1.1 and takes 11.14 mW in release 1.2 (power-02, signoff-10) with its cause
+       release 1.1, over the target, and takes 11.14 mW in release 1.2
+       against 13.0 mW (power-02, signoff-10)
    * - C5
      - Insertion and skew were not defined. The old clock report spans early
        to late arrival, and the 5% derates alone span 0.35 ns at 3.5 ns.
