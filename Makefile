@@ -537,12 +537,25 @@ $(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/stamps/lib_%.sum
 $(VIEW_SCAN_LIBS): $(VIEWS_DIR)/$(TOP)_scan_%.lib: $(VIEWS_DIR)/stamps/lib_scan_%.sum
 	$(call timing_model,$(SCAN_MODEL_SDC),scan,scan_$*)
 
-# Parasitics against sign-off's own, once a sign-off run has written them
-SIGNOFF_PARASITICS ?= build/signoff/$(TOP)/parasitics
+# Against sign-off's own output, once a sign-off run has written it
+# The parasitics must equal sign-off's at each corner. Each scan model's port slacks are compared with
+# the least slack that sign-off's scan-mode endpoint table gives the paths that start or end at the
+# port. The model may lie 20 ps from the netlist under the hand-off constraints, and those 4 ps from
+# sign-off's, so the comparison allows their sum.
+SIGNOFF_OUTPUT ?= build/signoff/$(TOP)
+SIGNOFF_PARASITICS ?= $(SIGNOFF_OUTPUT)/parasitics
+SIGNOFF_TIMING ?= $(SIGNOFF_OUTPUT)/timing
 SPEF_TOLERANCE := 0.1
+SIGNOFF_MODEL_TOLERANCE := 0.024
 
-views-signoff: $(VIEW_SPEFS)
+views-signoff: $(VIEW_SPEFS) $(VIEW_SCAN_LIBS)
 	@status=0; for corner in $(VIEW_CORNERS); do echo "$$corner:"; \
 	    python3 scripts/check_spef_caps.py --tolerance $(SPEF_TOLERANCE) $(SIGNOFF_PARASITICS)/$$corner.spef \
 	        $(VIEWS_DIR)/$(TOP)_$$corner.spef || status=1; \
+	done; \
+	for corner in $(VIEW_CORNERS); do echo "scan model $$corner:"; \
+	    table=$(VIEWS_DIR)/work/signoff_slacks_scan_$$corner.txt; rm -f $$table; \
+	    python3 scripts/signoff_port_slacks.py $(SIGNOFF_TIMING)/scan/$$corner/sta.tsv $$table \
+	    && python3 scripts/check_port_slacks.py --tolerance $(SIGNOFF_MODEL_TOLERANCE) --skip core_rst_n --skip host_rst_n \
+	        $$table $(VIEWS_DIR)/work/model_slacks_scan_$$corner.txt || status=1; \
 	done; exit $$status
