@@ -26,7 +26,7 @@ RTL := $(call design_list,d["files"])
 BENCH := $(call design_list,d["bench"]["files"])
 BENCH_TOP := $(call design_list,[d["bench"]["top"]])
 FUNC_SDC := constraints/$(TOP).func.sdc
-FLOW_FILES := $(filter-out flow/check_placed.tcl flow/drop_ports.py flow/gds_pins.py flow/picture.tcl flow/clock_picture.tcl,$(shell find flow -type f -not -path '*/__pycache__/*' | sort))
+FLOW_FILES := $(filter-out flow/check_placed.tcl flow/drop_ports.py flow/gds_pins.py flow/picture.tcl flow/clock_picture.tcl flow/clock_picture.py,$(shell find flow -type f -not -path '*/__pycache__/*' | sort))
 
 # Port-only modules for units that are not written yet, named on the command line while the RTL grows
 SYNTH_STUBS ?=
@@ -260,10 +260,15 @@ CLOCK_PICTURE := $(LAYOUT_DIR)/$(TOP)_clock.png
 
 clock-picture: $(CLOCK_PICTURE)
 
-$(CLOCK_PICTURE): $(ECO_GDS) flow/clock_picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DEF) PICTURE=$@ \
+# The GUI draws the main view and the inset apart, and the compositor puts them together.
+CLOCK_PICTURE_PARTS := $(LAYOUT_DIR)/clock_picture
+
+$(CLOCK_PICTURE): $(ECO_GDS) flow/clock_picture.tcl flow/clock_picture.py
+	rm -rf $(CLOCK_PICTURE_PARTS) && mkdir -p $(CLOCK_PICTURE_PARTS)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DEF) PICTURE_PARTS=$(CLOCK_PICTURE_PARTS) \
 	    $(OPENROAD) -exit -no_init flow/clock_picture.tcl > $(LAYOUT_DIR)/clock_picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/clock_picture.log; exit 1; }
+	python3 flow/clock_picture.py $(CLOCK_PICTURE_PARTS) $@
 
 # Equivalence of the placed, scan-stitched netlist with the RTL
 # The scan outputs leave both designs, scan_en is held low, and the check runs in the real folder
