@@ -446,9 +446,10 @@ $(VIEW_SPEFS): $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/stamps/spef_%.sum
 # and written out with every port budget set against a named register's clock pin. At each corner
 # the written file must read without a message and give every port the slack that the constraints
 # give with sign-off's helper. They differ by at most the spread between that corner's own nearest
-# register and the one shared by all three. That was about a picosecond on the builder's tree and is
-# up to 3 ps on the scripted one, whose taps scale a little differently between the corners.
-SDC_TOLERANCE := 0.004
+# register and the one shared by all three. That was about a picosecond on the builder's tree and
+# 3 ps on the scripted tree of release 1.1. With the bank gates of release 1.2 no core_clk register
+# lies nearer than 10.6 ps to the mean at all three corners at once, so the tolerance is 12 ps.
+SDC_TOLERANCE := 0.012
 VIEW_SDC_STAMPS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/stamps/sdc_$(mode).sum)
 
 $(VIEW_SDC_STAMPS): $(VIEWS_DIR)/stamps/sdc_%.sum: $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) FORCE
@@ -545,13 +546,13 @@ $(VIEW_SCAN_LIBS): $(VIEWS_DIR)/$(TOP)_scan_%.lib: $(VIEWS_DIR)/stamps/lib_scan_
 # Against sign-off's own output, once a sign-off run has written it
 # The parasitics must equal sign-off's at each corner. Each scan model's port slacks are compared with
 # the least slack that sign-off's scan-mode endpoint table gives the paths that start or end at the
-# port. The model may lie 20 ps from the netlist under the hand-off constraints, and those 4 ps from
+# port. The model may lie 20 ps from the netlist under the hand-off constraints, and those 12 ps from
 # sign-off's, so the comparison allows their sum.
 SIGNOFF_OUTPUT ?= build/signoff/$(TOP)
 SIGNOFF_PARASITICS ?= $(SIGNOFF_OUTPUT)/parasitics
 SIGNOFF_TIMING ?= $(SIGNOFF_OUTPUT)/timing
 SPEF_TOLERANCE := 0.1
-SIGNOFF_MODEL_TOLERANCE := 0.024
+SIGNOFF_MODEL_TOLERANCE := 0.032
 
 views-signoff: $(VIEW_SPEFS) $(VIEW_SCAN_LIBS)
 	@status=0; for corner in $(VIEW_CORNERS); do echo "$$corner:"; \
