@@ -547,7 +547,10 @@ $(VIEW_SCAN_LIBS): $(VIEWS_DIR)/$(TOP)_scan_%.lib: $(VIEWS_DIR)/stamps/lib_scan_
 # The parasitics must equal sign-off's at each corner. Each scan model's port slacks are compared with
 # the least slack that sign-off's scan-mode endpoint table gives the paths that start or end at the
 # port. The model may lie 20 ps from the netlist under the hand-off constraints, and those 12 ps from
-# sign-off's, so the comparison allows their sum.
+# sign-off's, so the comparison allows their sum. The table holds only each endpoint's worst path,
+# so a port's figure from it is an upper bound: a model slack more than that below it is listed, not
+# failed. On release 1.2 res_ready's hold path to the result registers is hidden this way behind the
+# peak detector's own paths to them.
 SIGNOFF_OUTPUT ?= build/signoff/$(TOP)
 SIGNOFF_PARASITICS ?= $(SIGNOFF_OUTPUT)/parasitics
 SIGNOFF_TIMING ?= $(SIGNOFF_OUTPUT)/timing
@@ -562,6 +565,6 @@ views-signoff: $(VIEW_SPEFS) $(VIEW_SCAN_LIBS)
 	for corner in $(VIEW_CORNERS); do echo "scan model $$corner:"; \
 	    table=$(VIEWS_DIR)/work/signoff_slacks_scan_$$corner.txt; rm -f $$table; \
 	    python3 scripts/signoff_port_slacks.py $(SIGNOFF_TIMING)/scan/$$corner/sta.tsv $$table \
-	    && python3 scripts/check_port_slacks.py --tolerance $(SIGNOFF_MODEL_TOLERANCE) --skip core_rst_n --skip host_rst_n \
+	    && python3 scripts/check_port_slacks.py --bound --tolerance $(SIGNOFF_MODEL_TOLERANCE) --skip core_rst_n --skip host_rst_n \
 	        $$table $(VIEWS_DIR)/work/model_slacks_scan_$$corner.txt || status=1; \
 	done; exit $$status

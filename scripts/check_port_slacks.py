@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--quiet-read", action="store_true",
                         help="the compared run must have read its constraints without a warning or error")
     parser.add_argument("--skip", action="append", default=[], help="port left out of the comparison")
+    parser.add_argument("--bound", action="store_true",
+                        help="the reference slacks are upper bounds, as from a table of each endpoint's worst path")
     args = parser.parse_args()
 
     try:
@@ -70,7 +72,10 @@ def main():
                       (len(set(reference) - set(compared)), args.reference,
                        len(set(compared) - set(reference)), args.compared))
 
+    # A table of each endpoint's worst path misses a port whose path is not the worst at its endpoint,
+    # so it can only bound the port's least slack from above. Slacks below the bound are listed.
     worst = {"setup": (0.0, None), "hold": (0.0, None)}
+    below = []
     timed = 0
     for port in sorted(set(reference) & set(compared) - set(args.skip)):
         for index, check in enumerate(("setup", "hold")):
@@ -84,13 +89,17 @@ def main():
             difference = second - first
             if abs(difference) > abs(worst[check][0]):
                 worst[check] = (difference, port)
-            if abs(difference) > args.tolerance:
+            if args.bound and difference < -args.tolerance:
+                below.append("%s %s: %.4f against %.4f ns, %+.4f" % (port, check, first, second, difference))
+            elif abs(difference) > args.tolerance:
                 faults.append("%s %s: %.4f against %.4f ns, %+.4f" % (port, check, first, second, difference))
 
     for check, (difference, port) in worst.items():
         print("%s: largest difference %+.4f ns%s" % (check, difference, " at %s" % port if port else ""))
     print("%d ports, %d slacks compared, %d left out, tolerance %.4f ns" %
           (len(reference), timed, len(args.skip), args.tolerance))
+    for line in below:
+        print("below the bound: %s" % line)
     for fault in faults[:20]:
         print("fault: %s" % fault)
     if len(faults) > 20:
