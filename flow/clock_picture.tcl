@@ -81,22 +81,75 @@ foreach name [array names parent] {
 # Gates and their ties by query
 # Every sdlclkp cell is a gate, wherever it stands and whether or not the trace reached it, and a
 # conb cell counts as a gate's tie when it drives one of the gate's pins.
-set gates {}
-set ties {}
-array set tied {}
+set all_gates {}
 foreach inst [$block getInsts] {
   if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
-    lappend gates [$inst getName]
+    lappend all_gates [$inst getName]
   }
 }
-set gates [lsort $gates]
+set all_gates [lsort $all_gates]
+
+# Where each gate is fed from
+# The trace stops at the taps, so a bank gate behind a tap is found by walking back from its clock
+# pin through buffers and inverters to a traced cell. A gate that leads back to another clock port
+# belongs to that clock, and the gates of each other clock are drawn as one group.
+proc feed_of {gate} {
+  set net [[[ord::get_db_block] findInst $gate] findITerm CLK]
+  set net [expr {$net eq "NULL" ? "NULL" : [$net getNet]}]
+  for {set step 0} {$net ne "NULL" && $step < 100} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[info exists ::parent([$driver getName])]} {
+      return [list cell [$driver getName]]
+    }
+    set inputs [signal_pins [$driver getMaster] INPUT]
+    if {[llength $inputs] != 1 || [llength [signal_pins [$driver getMaster] OUTPUT]] != 1} {
+      break
+    }
+    set net [[$driver findITerm [lindex $inputs 0]] getNet]
+  }
+  return [list none ""]
+}
+set root_gates {}
+set bank_gates {}
+set other_clocks {}
+foreach gate $all_gates {
+  if {[info exists parent($gate)]} {
+    lappend root_gates $gate
+    continue
+  }
+  lassign [feed_of $gate] kind source
+  if {$kind eq "port" && $source ne $clock} {
+    if {$source ni $other_clocks} {
+      lappend other_clocks $source
+    }
+    lappend clock_gates($source) $gate
+    continue
+  }
+  lappend bank_gates $gate
+  set feed($gate) [expr {$kind eq "cell" ? "behind $source" : ($kind eq "port" ? "on the port" : "feed not traced")}]
+  set branch($gate) $gate
+  set parent($gate) [expr {$kind eq "cell" ? $source : ""}]
+  set level($gate) 0
+}
+set gates [concat $root_gates $bank_gates]
+
+set ties {}
+array set tied {}
 foreach gate $gates {
   set inst [$block findInst $gate]
-  if {![info exists branch($gate)]} {
-    set branch($gate) $gate
-    set parent($gate) ""
-    set level($gate) 0
-  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[$iterm getIoType] ne "INPUT" || $net eq "NULL"} {
@@ -147,7 +200,7 @@ proc sinks_below {net} {
   return $found
 }
 set units [$block getDbUnitsPerMicron]
-foreach gate $gates {
+foreach gate $all_gates {
   set net [[$block findInst $gate] findITerm GCLK]
   set registers($gate) {}
   if {[$net getNet] ne "NULL"} {
@@ -165,6 +218,23 @@ foreach gate $gates {
     }
   }
   set region($gate) [lmap value $box {expr {$value / double($units)}}]
+}
+foreach port_name $other_clocks {
+  set box {}
+  set group_registers 0
+  foreach gate $clock_gates($port_name) {
+    incr group_registers [llength $registers($gate)]
+    if {![llength $region($gate)]} {
+      continue
+    } elseif {![llength $box]} {
+      set box $region($gate)
+    } else {
+      set box [list {*}[lmap a [lrange $box 0 1] b [lrange $region($gate) 0 1] {expr {min($a, $b)}}] \
+          {*}[lmap a [lrange $box 2 3] b [lrange $region($gate) 2 3] {expr {max($a, $b)}}]]
+    }
+  }
+  set region($port_name) $box
+  set sink_count($port_name) $group_registers
 }
 
 # Cells drawn
@@ -197,18 +267,26 @@ foreach name [lsort $roots] {
 }
 
 # Branch colours and markers
-# The ungated part of the tree takes the first colour and each gate's branch one of the others,
-# in the order of the gates' names. The label colours match the GUI's highlight groups. Each gate
-# and tie gets a numbered marker of its own, since colours repeat beyond four gates.
-set colours {cyan magenta yellow green red}
+# The ungated part of the tree is cyan and each gate's branch below the root takes one of three
+# colours in the order of the gates' names. Every bank gate behind a tap is red, and the gates of
+# each other clock are orange. The label colours match the GUI's highlight groups. Each gate and tie
+# gets a numbered marker of its own, since colours repeat.
+set colours {magenta yellow green}
 set groups {cyan 2 magenta 3 yellow 1 green 0 red 4}
-set rgb {cyan 00ffff magenta ff00ff yellow ffff00 green 00ff00 red ff0000 white ffffff}
-set colour() [lindex $colours 0]
-set index 1
-foreach gate $gates {
-  set colour($gate) [lindex $colours $index]
-  set index [expr {$index % ([llength $colours] - 1) + 1}]
-  set marker($gate) "G[expr {[lsearch $gates $gate] + 1}]"
+set rgb {cyan 00ffff magenta ff00ff yellow ffff00 green 00ff00 red ff0000 orange ffa500 white ffffff}
+set colour() cyan
+foreach gate $root_gates {
+  set index [lsearch $root_gates $gate]
+  set colour($gate) [lindex $colours [expr {$index % [llength $colours]}]]
+  set marker($gate) "G[expr {$index + 1}]"
+}
+foreach gate $bank_gates {
+  set colour($gate) red
+  set marker($gate) "B[expr {[lsearch $bank_gates $gate] + 1}]"
+}
+foreach port_name $other_clocks {
+  set colour($port_name) orange
+  set marker($port_name) "[string toupper [string index $port_name 0]][expr {[lsearch $other_clocks $port_name] + 1}]"
 }
 foreach tie $ties {
   set marker($tie) "T[expr {[lsearch $ties $tie] + 1}]"
@@ -228,15 +306,19 @@ proc location {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
-puts "Clock $clock: [array size parent] cells traced, [array size drawn] drawn, [llength $gates] gates,\
-    [llength $ties] ties, [llength $taps] taps"
+puts "Clock $clock: [array size parent] cells traced, [array size drawn] drawn, [llength $root_gates] gates below the root,\
+    [llength $bank_gates] behind taps, [llength $ties] ties, [llength $taps] taps;\
+    [expr {[llength $all_gates] - [llength $gates]}] gates of [llength $other_clocks] other clocks"
 foreach name [concat $root_cells $gates $ties [lsort $taps]] {
   if {$name in $root_cells} {
     set role root
     set owner ungated
-  } elseif {$name in $gates} {
+  } elseif {$name in $root_gates} {
     set role $marker($name)
     set owner "[llength $registers($name)] sinks"
+  } elseif {$name in $gates} {
+    set role $marker($name)
+    set owner "[llength $registers($name)] sinks, $feed($name)"
   } elseif {$name in $ties} {
     set role $marker($name)
     set owner "ties [join $tied($name) {, }]"
@@ -244,7 +326,13 @@ foreach name [concat $root_cells $gates $ties [lsort $taps]] {
     set role tap
     set owner $branch($name)
   }
-  puts [format "  %-4s %-26s %-24s (%7.1f, %7.1f)" $role $name $owner {*}[location $name]]
+  puts [format "  %-4s %-26s %-44s (%7.1f, %7.1f)" $role $name $owner {*}[location $name]]
+}
+foreach port_name $other_clocks {
+  foreach gate $clock_gates($port_name) {
+    puts [format "  %-4s %-26s %-44s (%7.1f, %7.1f)" $marker($port_name) $gate "[llength $registers($gate)] sinks, $port_name" \
+        {*}[location $gate]]
+  }
 }
 
 # Inset around the root
@@ -277,11 +365,15 @@ set inset_area [list [expr {$centre_x - $inset_width * $inset_scale / 2}] [expr 
     [expr {$centre_x + $inset_width * $inset_scale / 2}] [expr {$centre_y + $inset_height * $inset_scale / 2}]]
 
 # Legend lines, one for the ungated part, each gate and each tie, then the key
+proc cell_type {name} {
+  return [string map {sky130_fd_sc_hd__ {}} [[[[ord::get_db_block] findInst $name] getMaster] getName]]
+}
 set legend [list [list "" "R  [join $root_cells {, }], root and ungated part"]]
 foreach gate $gates {
-  set text "$marker($gate)  $gate, [string map {sky130_fd_sc_hd__ {}} [[[$block findInst $gate] getMaster] getName]],\
-      [llength $registers($gate)] sinks"
-  if {[llength $taps]} {
+  set text "$marker($gate)  $gate, [cell_type $gate], [llength $registers($gate)] sinks"
+  if {$gate in $bank_gates} {
+    append text ", $feed($gate)"
+  } elseif {[llength $taps]} {
     append text ", $tap_count($gate) taps"
   }
   lappend legend [list $gate $text]
@@ -289,15 +381,23 @@ foreach gate $gates {
 foreach tie $ties {
   lappend legend [list $tie "$marker($tie)  $tie, ties [join $tied($tie) {, }]"]
 }
+foreach port_name $other_clocks {
+  set names [lsort -dictionary $clock_gates($port_name)]
+  set types [lsort -unique [lmap gate $names {cell_type $gate}]]
+  set text "$marker($port_name)  [llength $names] gates on $port_name"
+  append text [expr {[llength $names] > 1 ? ", [lindex $names 0] to [lindex $names end]" : ", [lindex $names 0]"}]
+  lappend legend [list $port_name "$text, [join $types {, }], $sink_count($port_name) sinks"]
+}
 if {[llength $taps]} {
-  lappend legend [list white "x trunk cell, o tap, dashed box: a gate's sinks, framed: the inset"]
+  lappend legend [list white "x trunk cell, o tap, dashed box: the sinks of a gate or group, framed: the inset"]
 } else {
   lappend legend [list white "x buffer or inverter up to $levels levels below the root or a gate"]
-  lappend legend [list white "dashed box: a gate's sinks, framed: the inset"]
+  lappend legend [list white "dashed box: the sinks of a gate or group, framed: the inset"]
 }
 
 proc draw_picture {} {
-  global port drawn branch colour groups rgb taps gates ties marker root_cells region
+  global port drawn branch colour groups rgb taps gates ties marker root_cells region other_clocks clock_gates
+  global bank_gates
   global inset_cells inset_area inset_scale inset_width inset_height legend
 
   # Macros and rows under the tree
@@ -339,15 +439,23 @@ proc draw_picture {} {
   foreach entry $legend {
     set widest [expr {max($widest, [string length [lindex $entry 1]])}]
   }
-  # Text width is estimated at 8 pixels a character for the 12-point labels, so the view is widened
+  # Text width is estimated at 9 pixels a character for the 12-point labels, so the view is widened
   # to the right where the legend would reach past the die.
-  set right [expr {max([lindex $die 2] + 10 * $scale, [lindex $die 0] + ($legend_x + $widest * 8 + 10) * $scale)}]
+  set right [expr {max([lindex $die 2] + 10 * $scale, [lindex $die 0] + ($legend_x + $widest * 9 + 10) * $scale)}]
   set area [list [expr {[lindex $die 0] - 10 * $scale}] [expr {[lindex $die 1] - $panel * $scale}] \
       $right [expr {[lindex $die 3] + 10 * $scale}]]
   set ::main_area $area
   set ::main_scale $scale
   set left [lindex $area 0]
 
+  # Bank gates can stand a few microns apart and just east of their taps, so their markers go east of
+  # the gate, above and below in turn from west to east.
+  set bank_anchor {}
+  set index 0
+  foreach entry [lsort -real -index 1 [lmap gate $bank_gates {list $gate [lindex [location $gate] 0]}]] {
+    dict set bank_anchor [lindex $entry 0] [expr {$index % 2 ? "top left" : "bottom left"}]
+    incr index
+  }
   foreach name [array names drawn] {
     lassign [location $name] x y
     set cell_colour $colour($branch($name))
@@ -355,6 +463,8 @@ proc draw_picture {} {
       continue
     } elseif {$name in $taps} {
       gui::add_label $x $y "o" center $cell_colour 16
+    } elseif {[dict exists $bank_anchor $name]} {
+      gui::add_label [expr {$x + 5 * $scale}] $y $marker($name) [dict get $bank_anchor $name] $cell_colour 14
     } elseif {$name in $gates} {
       gui::add_label $x $y $marker($name) "bottom center" $cell_colour 14
     } elseif {$name in $root_cells} {
@@ -368,6 +478,12 @@ proc draw_picture {} {
       lassign [location $name] x y
       gui::add_label $x $y $marker($name) "bottom center" $colour($name) 14
     }
+  }
+  foreach port_name $other_clocks {
+    set points [lmap gate $clock_gates($port_name) {location $gate}]
+    set x [expr {[::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    gui::add_label $x $y $marker($port_name) center $colour($port_name) 14
   }
   gui::add_label [lindex $inset_area 0] [lindex $inset_area 3] "inset" "bottom left" white 10
 
@@ -384,7 +500,7 @@ proc draw_picture {} {
   set inset_top [expr {round(([lindex $area 3] - [lindex $die 1]) / $scale) + 12}]
   set marks [list "inset 10 $inset_top" "frame [pixels [lindex $inset_area 0] [lindex $inset_area 3]]\
       [pixels [lindex $inset_area 2] [lindex $inset_area 1]] ffffff"]
-  foreach gate $gates {
+  foreach gate [concat $gates $other_clocks] {
     if {[llength $region($gate)]} {
       lassign $region($gate) x0 y0 x1 y1
       lappend marks "box [pixels $x0 $y1] [pixels $x1 $y0] [dict get $rgb $colour($gate)]"
