@@ -384,17 +384,20 @@ tt_025C_1v80 with the nominal RC and ff_n40C_1v95 with the minimum RC.
    * - constraints
      - valga_acq.func.sdc, valga_acq.scan.sdc
      - self-contained, read in a plain SDC timer without a message, and every
-       port's slack within 4 ps of the project's own constraints
+       port's slack within 12 ps of the project's own constraints
 
 The parasitics are extracted with the kit's rules of each corner exactly as
-sign-off extracts them, and equal sign-off's own files (views-01, views-02). The
-constraints resolve every port budget to a reference pin, the clock pin of the
-register nearest the mean clock arrival at the port registers, so each
--max and -min is the specification's budget as it stands in the table above.
+sign-off extracts them, and equal sign-off's own files (views-01, views-02,
+views-03). The constraints resolve every port budget to a reference pin, the
+clock pin of the register nearest the mean clock arrival at all three corners
+at once, so each -max and -min is the specification's budget as it stands in
+the table above. In release 1.2 no register lies near the mean at all three
+corners, and the core_clk ports' slacks under the hand-off constraints differ
+from sign-off's by 7, 10 and 11 ps at ss, tt and ff (views-03).
 The timing views are written one corner to a session, from the functional
 constraints without the input driving cell, so the chip's own drivers count
-once. Their port figures agree with the netlist within 12 ps at ss, 8 ps at
-tt and 5 ps at ff (views-02). They have no arcs on the test pins, because the
+once. Their port figures agree with the netlist within 11 ps at ss, 8 ps at
+tt and 5 ps at ff (views-03). They have no arcs on the test pins, because the
 functional mode holds them, and none on reg_wdata[31:11], which nothing reads.
 The two reset inputs are bounded by a delay that ignores clock latency, which
 a timing view cannot express, so the views are optimistic there (views-01
@@ -409,13 +412,19 @@ flops directly, so the scan views are optimistic on the resets by about the
 clock insertion. Each library is named after its file, so the functional and
 scan views of one corner can be read together, though both hold a cell named
 valga_acq. The scan views agree with sign-off's scan-mode port timing within
-13 ps at ss, 9 ps at tt and 6 ps at ff (views-02, signoff-08 layout).
+18 ps at ss, 15 ps at tt and 13 ps at ff (views-03, signoff-10 layout). The hold
+of res_ready is the exception. Sign-off's table hides its worst path behind the
+peak detector's own paths to the result registers, so the table bounds it
+from above, and the views lie 42 to 120 ps below that bound and equal the
+netlist there within 1 ps.
 
 ``make views-signoff`` compares the views with the output of a sign-off run,
 build/signoff/valga_acq unless SIGNOFF_OUTPUT names another. The parasitics
-must equal sign-off's within 0.1%, and every port slack of a scan view must lie
-within 24 ps of the least slack of the paths that start or end at that port in
-sign-off's scan-mode endpoint table. The resets are left out, as above.
+must equal sign-off's within 0.1%, and no port slack of a scan view may lie
+more than 32 ps above the least slack of the paths that start or end at that
+port in sign-off's scan-mode endpoint table. That table holds only each
+endpoint's worst path, so a view's slack below it is listed rather than
+failed. The resets are left out, as above.
 
 Approved cells
 --------------

@@ -216,3 +216,11 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck)
      - 384,516 um2 of cells, 26,183 cells, 46.8%
+   * - `views-03 <views-03.rst>`_
+     - hand-off views of release 1.2 on the signoff-10 layout
+     - not timed
+     - not timed
+     - not timed
+     - 0 (trial top-level route to every pin)
+     - 0 router violations in the trial top
+     - SPEF equal to signoff-10's at every corner
