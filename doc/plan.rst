@@ -472,27 +472,34 @@ workload run (power-01):
      - 350
      - the write to their address, and send
      - one load each
-     - 27 sdlclkp_2 from synthesis
+     - 27 from synthesis, sdlclkp_2 sized up to sdlclkp_4
 
 Synthesis infers the register file's gates from the registers' own write
-enables and ties their test enables low. Their test enable is scan_en, so
-that shift clocks every flop behind them while a capture cycle of a scan test
-loads them exactly as the synthesized netlist does. test_mode would hold them
-open in capture, and because synthesis leans on the gate for part of these
-registers' enable, they would then load on other host writes, which sign-off's
-equivalence and RTL checks report as 350 registers whose next state differs.
-The scan swap joins them to test_mode, and the clock script moves them to
-scan_en once its trim is done (Clock tree, below). Synthesis does not gate the ring or the core's
-copies: it reports that no enable can be taken for them in the whole design,
-although it gates the ring in the peak detector synthesized alone. Their
-gates are therefore put in by the clock script on the registers' existing
-load-enable nets, as it puts in the free branch's gate, with test_mode as test
-enable like the search gates. Each of these registers keeps its own enable
-(the DE pin of its scan flop), so its gate only stops the clock. Every gated
-register loads at the same edge as in release 1.1. The
+enables, and the tree builder sizes them up to sdlclkp_4 for their load.
+Their test enable is scan_en, so that shift clocks every flop behind them
+while a capture cycle of a scan test loads them exactly as the synthesized
+netlist does. test_mode would hold them open in capture, and because
+synthesis leans on the gate for part of these registers' enable, they would
+then load on other host writes, which sign-off's equivalence and RTL checks
+report as 350 registers whose next state differs. Synthesis ties the test
+enable low, the scan swap joins it to test_mode, and the clock script moves
+it to scan_en once its trim is done (Clock tree, below).
+
+Synthesis does not gate the ring or the core's copies: it reports that no
+enable can be taken for them in the whole design, although it gates the ring
+in the peak detector synthesized alone. Their gates are therefore put in by
+the clock script on the registers' existing load-enable nets, as it puts in
+the free branch's gate, with test_mode as test enable like the search gates.
+Each of these registers keeps its own enable (the DE pin of its scan flop),
+so its gate only stops the clock.
+
+Every gated register loads at the same edge as in release 1.1. The
 sample-bus and result-stream registers and the register file's request
 capture, synchronizers, acknowledge, read data and status clock in every
-cycle and stay ungated.
+cycle and stay ungated. In the workload the ring's gates open in 0.17% of
+cycles, the core's copies' gates once, and the register file's gates in 0.07
+to 0.13% of host cycles, on every write to their address whether or not the
+port serves it (power-02).
 
 Clock tree
 ~~~~~~~~~~
