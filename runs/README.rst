@@ -224,3 +224,12 @@ sign-off run and is written by that run (signoff run with --record).
      - 0 (trial top-level route to every pin)
      - 0 router violations in the trial top
      - SPEF equal to signoff-10's at every corner
+   * - `signoff-11 <signoff-11.rst>`_
+     - release 1.2, whole sign-off with the release bars from a clean
+       checkout, PASS
+     - +1.233 (ss)
+     - 0
+     - +0.076 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 384,516 um2 of cells, 26,183 cells, 46.8%
