@@ -8,6 +8,11 @@ channel on a 64-bit result stream. The host programs it through a small
 register port on its own clock. This document gives everything that is
 visible at the ports, enough to build a testbench and a reference model from.
 
+This is revision 2 of the block (ID 0x5641_4302), release 1.3. It adds the
+abort command to revision 1 (ID 0x5641_4301, releases 1.0 to 1.2), which has
+no CTRL bit 2 and no STATUS bit 15 and can stop a search only by a reset of the
+core domain. Everything else is common to both revisions.
+
 Ports
 -----
 
@@ -217,18 +222,19 @@ read 0.
    * - 0x00
      - ID
      - RO
-     - 0x5641_4301
+     - 0x5641_4302
      - block identity and revision
    * - 0x01
      - CTRL
      - WO
      - 0
-     - bit 0 CAPTURE, bit 1 SEARCH; reads 0
+     - bit 0 CAPTURE, bit 1 SEARCH, bit 2 ABORT; reads 0
    * - 0x02
      - STATUS
      - RO
      - see below
-     - bit 0 BUSY, bit 1 SNAPSHOT, bit 2 DONE, bit 3 CORE_RESET, bits 14:4 PROGRESS
+     - bit 0 BUSY, bit 1 SNAPSHOT, bit 2 DONE, bit 3 CORE_RESET, bits 14:4 PROGRESS,
+       bit 15 ABORTED
    * - 0x03
      - FIRST
      - RW
@@ -270,6 +276,47 @@ A search copies FIRST, COUNT and START0 to START13 when its command is
 written, so writes to them during a capture or a search take effect at the
 next search command.
 
+Abort
+~~~~~
+
+Writing CTRL with ABORT set is an abort and nothing else: CAPTURE and SEARCH
+are ignored in that write. An abort is a command like the others. It sets
+BUSY, waits for the previous command to cross, and is dropped if written
+while the core domain is in reset. Unlike CAPTURE and SEARCH, it is taken
+while the core is busy. The snapshot memory and the host registers are kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behaviour
+   * - Core idle
+     - No effect on the core. BUSY clears as for any answered command.
+   * - During a capture
+     - The capture stops, and SNAPSHOT reads 0 until the next complete
+       capture. A search asked for by the same command as the capture is not
+       started.
+   * - During a search, before the first record is offered
+     - The search stops and no record is sent. DONE stays 0, and PROGRESS
+       keeps the count of hypotheses completed.
+   * - Once the first record has been offered
+     - Ignored. All fourteen records are sent, DONE is set, and BUSY clears
+       when the fourteenth record is accepted.
+
+The choice between the last two rows is made next to the result stream. An
+abort that reaches it at a rising edge of core_clk where res_valid is low and
+is not being raised takes effect. One that finds res_valid high, or being
+raised at that edge, is ignored. A search therefore sends either all fourteen
+records or none, and res_valid never falls without a transfer.
+
+An abort that takes effect has both search clock gates closed, the core idle
+and BUSY reading 0 within 2 us of the acknowledge of its CTRL write. ABORTED is
+then set. After an abort, the next capture gives exactly the snapshot, and the
+next search exactly the records and DONE, that it would give after a reset of
+the core domain alone. A search of a snapshot whose capture was aborted
+(SNAPSHOT 0) runs on the memory as it is, and its records are not defined, as
+after a reset of the core domain.
+
 Status
 ~~~~~~
 
@@ -282,7 +329,8 @@ Status
      - a command has been written and its operation, capture, search or both,
        has not finished
    * - SNAPSHOT
-     - a complete snapshot has been captured since the core domain's reset
+     - a complete snapshot has been captured since the core domain's reset,
+       and no capture has been aborted since
    * - DONE
      - the last search ran to its end and its fourteenth record was accepted
    * - CORE_RESET
@@ -290,6 +338,9 @@ Status
    * - PROGRESS
      - number of hypotheses of the current or last search whose sums are
        complete
+   * - ABORTED
+     - the last operation ended by an abort; cleared when the core takes a
+       capture or search command, and by a reset of the core domain
 
 BUSY is set by the write of a command, before the write is acknowledged, so a
 read that follows a command always sees it. It clears once the core has
@@ -320,13 +371,16 @@ both sides and for the handshakes between the domains to be cleared.
      - Keeps
    * - core_rst_n alone
      - capture, search and result stream, the core copy of the configuration,
-       SNAPSHOT, DONE, PROGRESS, and the host side of both handshakes; a
+       SNAPSHOT, DONE, PROGRESS, ABORTED, and the host side of both handshakes; a
        command in flight is dropped and BUSY clears
      - the host registers FIRST, COUNT and START0 to START13
    * - host_rst_n alone
      - every host register to its reset value, the host side of the register
        port, BUSY, and the core side of both handshakes
-     - a capture or search in progress, which runs to its end
+     - a capture or search in progress, which runs to its end, except that
+       an abort whose request has already been raised to the core may or may
+       not take effect; STATUS then shows which (ABORTED, or the search
+       running on to DONE)
    * - both
      - everything
      -
