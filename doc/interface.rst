@@ -284,6 +284,9 @@ are ignored in that write. An abort is a command like the others. It sets
 BUSY, waits for the previous command to cross, and is dropped if written
 while the core domain is in reset. Unlike CAPTURE and SEARCH, it is taken
 while the core is busy. The snapshot memory and the host registers are kept.
+A CTRL write that follows an abort is acknowledged only once the abort has
+been carried out, so a capture or search command written right after an
+abort finds the core idle and is taken.
 
 .. list-table::
    :header-rows: 1
