@@ -9,6 +9,9 @@ CHECK_FLOORPLAN_DEF ?= $(FLOW_RESULTS)/2_floorplan.odb.def
 CHECK_SYNTH_NETLIST ?= $(NETLIST)
 CHECK_SPEF_MAX ?= $(ECO_DIR)/after_max.spef
 CHECK_SPEF_MIN ?= $(ECO_DIR)/after_min.spef
+CHECK_RTL ?= $(RTL)
+CHECK_SRAM_MODELS ?= $(wildcard model/sram/*.v)
+CHECK_SDC ?= $(FUNC_SDC)
 CHECK_DIR := build/checks
 
 # Kit views
@@ -72,7 +75,7 @@ own-check-scan_flush:
 	@rm -rf $(CHECK_DIR)/scan && mkdir -p $(CHECK_DIR)/scan
 	@python3 scripts/scan_chains.py --netlist $(CHECK_NETLIST) --top $(TOP) --liberty $(CELL_LIB) \
 	    $(foreach lef,$(CHECK_MACRO_LEFS),--lef $(lef)) --clocks $(SCAN_CLOCKS) \
-	    --include $(CHECK_DIR)/scan/chains.svh --shells $(CHECK_DIR)/scan/shells.v
+	    --include $(CHECK_DIR)/scan/chains.svh --shells $(CHECK_DIR)/scan/shells.v --spares spare_
 	@printf '%s\n' +incdir+$(CHECK_DIR)/scan +define+FUNCTIONAL +define+UNIT_DELAY= $(CHECK_CELL_MODELS) \
 	    $(CHECK_DIR)/scan/shells.v $(CHECK_NETLIST) scripts/scan_flush_tb.sv > $(CHECK_DIR)/scan/files.f
 	@timeout 600 $(call sim_run,$(CHECK_DIR)/scan/files.f,scan_flush_tb,,$(CHECK_DIR)/scan/sim.log) \
@@ -85,9 +88,9 @@ own-check-scan_flush:
 # register accesses and run a search of one hypothesis.
 own-check-reset_unknowns:
 	@rm -rf $(CHECK_DIR)/reset && mkdir -p $(CHECK_DIR)/reset
-	@printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(CHECK_CELL_MODELS) $(wildcard model/sram/*.v) \
-	    $(RTL) scripts/reset_tb.sv > $(CHECK_DIR)/reset/rtl.f
-	@printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(CHECK_CELL_MODELS) $(wildcard model/sram/*.v) \
+	@printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) \
+	    $(CHECK_RTL) scripts/reset_tb.sv > $(CHECK_DIR)/reset/rtl.f
+	@printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) \
 	    $(CHECK_NETLIST) scripts/reset_tb.sv > $(CHECK_DIR)/reset/netlist.f
 	@for design in rtl netlist; do \
 	    log=$(CHECK_DIR)/reset/$$design.log; \
@@ -109,7 +112,7 @@ CLOCK_LEFS = $(PLATFORM_LEFS) $(CHECK_MACRO_LEFS)
 # $(1) corner, $(2) parasitics
 clock_session = env -u FLOW_SCAN_FREE CLOCK_CORNER=$(1) CLOCK_SPEF=$(2) CLOCK_TABLE=$(CLOCK_DIR)/$(1).txt \
 	CLOCK_LIBS="$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(MACRO_LIBS)" CLOCK_LEFS="$(CLOCK_LEFS)" \
-	CLOCK_DEF=$(CHECK_DEF) CLOCK_SDC=$(FUNC_SDC) CLOCK_TAP_PATTERN='$(CLOCK_TAP_PATTERN)' CLOCK_THREADS=4 \
+	CLOCK_DEF=$(CHECK_DEF) CLOCK_SDC=$(CHECK_SDC) CLOCK_TAP_PATTERN='$(CLOCK_TAP_PATTERN)' CLOCK_THREADS=4 \
 	timeout 900 $(OPENROAD) -exit -no_init scripts/check_clock.tcl > $(CLOCK_DIR)/$(1).log 2>&1
 
 own-check-clock:

@@ -220,6 +220,7 @@ def main():
     parser.add_argument("--clocks", required=True, help="clock port of each chain, comma-separated, chain 0 first")
     parser.add_argument("--include", required=True, help="SystemVerilog include with the chains")
     parser.add_argument("--shells", required=True, help="Verilog shells of the macros")
+    parser.add_argument("--spares", help="name prefix of spare flops, which stay out of the chains with a tied clock")
     args = parser.parse_args()
 
     clocks = args.clocks.split(",")
@@ -251,8 +252,18 @@ def main():
         scan_flops = [i.name for i in netlist.instances.values() if tracer.kind(i) == "scan_flop"]
         other_flops = [i.name for i in netlist.instances.values() if tracer.kind(i) == "sequential"]
         left_out = sorted(set(scan_flops) - in_chains)
-        print("%d of %d scan flops in the chains, %d other sequential cells" %
-              (len(in_chains), len(scan_flops), len(other_flops)))
+
+        # Spare flops serve no function until a metal change connects them, so they may stay out of
+        # the chains, but only with their clock on a tie cell
+        spares = [name for name in left_out if args.spares and name.startswith(args.spares)]
+        for name in spares:
+            source, _ = tracer.backward(netlist.net_of(netlist.instances[name], "CLK"))
+            tie = netlist.instances.get(source) if source else None
+            if tie is None or tracer.library.cells[tie.cell].inputs:
+                raise ChainError("spare flop %s is clocked by %s, not by a tie cell" % (name, source))
+        left_out = [name for name in left_out if name not in spares]
+        print("%d of %d scan flops in the chains, %d spare flops with a tied clock, %d other sequential cells" %
+              (len(in_chains), len(scan_flops), len(spares), len(other_flops)))
         if left_out or other_flops:
             raise ChainError("not full scan: %d scan flops outside the chains (%s), sequential cells without scan (%s)" %
                              (len(left_out), ", ".join(left_out[:3]), ", ".join(sorted(other_flops)[:3])))
