@@ -18,7 +18,7 @@ ABORT_SOURCES := design.json $(shell find rtl model tb tests constraints -type f
 # RTL of the copy, read when the recipe runs because the copy may not exist yet
 ABORT_RTL = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ABORT_SRC)/design.json"))["files"]))')
 
-.PHONY: abort-src abort-synth abort-patch abort-patch-eq
+.PHONY: abort-src abort-synth abort-patch
 
 # Patched copy
 abort-src: $(ABORT_SRC)/design.json
@@ -69,36 +69,38 @@ $(ABORT_PATCH_TCL): $(ABORT_PATCH_DIR)/stamps/patch.sum
 	    $(if $(ABORT_CLEAR_LIST),--clear-list $(ABORT_CLEAR_LIST)) --out $(ABORT_PATCH_DIR) \
 	    | tee $(ABORT_PATCH_DIR)/netlist_patch.log
 
-# Proof of the patch
-# The patch is applied to the start database in the router, and the netlist that comes out must
-# equal the patched RTL in the synthesis tool's equivalence run, with the patched netlist's hints.
-# As in the eq rule, the scan outputs leave both designs and scan_en and test_mode are held low.
-ABORT_PATCHED_NETLIST := $(ABORT_PATCH_DIR)/patched.v
-ABORT_PATCHED_DEF := $(ABORT_PATCH_DIR)/patched.def
-ABORT_EQ_DIR := $(ABORT_DIR)/eq
-ABORT_EQ_REAL = $(shell readlink -f build)/abort/eq/run
+# Proof of the final netlist
+# The ECO's final netlist must equal the patched RTL in the synthesis tool's equivalence run, with the
+# patched netlist's hints. As in the eq rule, the scan outputs leave both designs and scan_en and
+# test_mode are held low. The layout's clock tree is taken out of the netlist before the check, because the
+# equivalence checker pairs no clock gate that the layout added. eq_netlist.py removes clock buffers
+# and inverter pairs, the free gate and every bank gate whose flip-flops load on the gate's own enable,
+# and gives resized gates back their synthesized master. It stops on anything else. The clocks and
+# held inputs given to it must be those of the job, because the removed gates' test enables are
+# taken as held low.
+ABORT_EQ_FINAL_DIR ?= $(ABORT_DIR)/eq_final
+ABORT_EQ_FINAL_REAL = $(shell readlink -f $(dir $(ABORT_EQ_FINAL_DIR)))/$(notdir $(ABORT_EQ_FINAL_DIR))/run
+ABORT_EQ_FINAL_NETLIST := $(ABORT_EQ_FINAL_DIR)/no_clock_tree.v
+ABORT_EQ_FINAL_INPUT ?= $(LAYOUT_DIR)/results/sky130hd/$(TOP)/abort/6_final.v
 
-$(ABORT_PATCH_DIR)/stamps/apply.sum: $(ABORT_PATCH_TCL) FORCE
-	$(call stamp,$(ABORT_PATCH_TCL) eco/netlist_apply.tcl $(ABORT_START_DB),$(ROUTER_EXE))
+.PHONY: abort-final-eq
+abort-final-eq: $(ABORT_EQ_FINAL_DIR)/pass
 
-$(ABORT_PATCHED_NETLIST) $(ABORT_PATCHED_DEF) &: $(ABORT_PATCH_DIR)/stamps/apply.sum
-	ABORT_START_DB=$(ABORT_START_DB) ABORT_PATCH_TCL=$(ABORT_PATCH_TCL) ABORT_PATCHED_NETLIST=$(ABORT_PATCHED_NETLIST) \
-	    ABORT_PATCHED_DEF=$(ABORT_PATCHED_DEF) $(call router_script,eco/netlist_apply.tcl) > $(ABORT_PATCH_DIR)/apply.log 2>&1 \
-	    || { tail -20 $(ABORT_PATCH_DIR)/apply.log; exit 1; }
-	grep '^netlist patch:' $(ABORT_PATCH_DIR)/apply.log
+$(ABORT_EQ_FINAL_DIR)/inputs.sum: $(ABORT_EQ_FINAL_INPUT) $(ABORT_NETLIST) FORCE
+	$(call stamp,$(ABORT_DIR)/stamps/src.sum $(ABORT_EQ_FINAL_INPUT) $(ABORT_NETLIST) eco/eq_netlist.py eco/eq_netlist_test.py \
+	    flow/dont_use.py tools/eq_abort_job.yaml flow/drop_ports.py $(CELL_LIB) $(MACRO_LIBS),$(SYNTH) $(EQUIV))
 
-abort-patch-eq: $(ABORT_EQ_DIR)/pass
-
-$(ABORT_EQ_DIR)/inputs.sum: $(ABORT_PATCHED_NETLIST) FORCE
-	$(call stamp,$(ABORT_DIR)/stamps/src.sum $(ABORT_PATCHED_NETLIST) $(ABORT_NETLIST) tools/eq_abort_job.yaml flow/drop_ports.py \
-	    $(CELL_LIB) $(MACRO_LIBS),$(SYNTH) $(EQUIV))
-
-$(ABORT_EQ_DIR)/pass: $(ABORT_EQ_DIR)/inputs.sum
+$(ABORT_EQ_FINAL_DIR)/pass: $(ABORT_EQ_FINAL_DIR)/inputs.sum
 	rm -f $@
-	rm -rf $(ABORT_EQ_REAL) && mkdir -p $(ABORT_EQ_REAL)/in
-	$(call eq_reference,$(ABORT_EQ_REAL)/in/ref.v,$(ABORT_RTL),$(CELL_LIB) $(MACRO_LIBS),scan_out)
-	python3 flow/drop_ports.py $(ABORT_PATCHED_NETLIST) $(ABORT_EQ_REAL)/in/net.v scan_out
-	cp -r $(ABORT_SYNTH_DIR)/hints $(ABORT_EQ_REAL)/in/hints
-	$(call eq_job,tools/eq_abort_job.yaml,$(ABORT_EQ_REAL)/job.yaml,$(CELL_LIB) $(MACRO_LIBS),$(ABORT_EQ_REAL)/in/ref.v.findings)
-	$(call eq_run,$(ABORT_EQ_REAL))
+	python3 eco/eq_netlist_test.py $(CELL_LIB) > $(ABORT_EQ_FINAL_DIR)/cases.log 2>&1 || { cat $(ABORT_EQ_FINAL_DIR)/cases.log; exit 1; }
+	python3 eco/eq_netlist.py $(ABORT_EQ_FINAL_INPUT) $(ABORT_EQ_FINAL_NETLIST) --liberty $(CELL_LIB) \
+	    --synthesized $(ABORT_NETLIST) --clock core_clk --clock host_clk --held scan_en=0 --held test_mode=0 \
+	    --report $(ABORT_EQ_FINAL_DIR)/no_clock_tree.txt > /dev/null
+	grep -v ' back from ' $(ABORT_EQ_FINAL_DIR)/no_clock_tree.txt
+	rm -rf $(ABORT_EQ_FINAL_REAL) && mkdir -p $(ABORT_EQ_FINAL_REAL)/in
+	$(call eq_reference,$(ABORT_EQ_FINAL_REAL)/in/ref.v,$(ABORT_RTL),$(CELL_LIB) $(MACRO_LIBS),scan_out)
+	python3 flow/drop_ports.py $(ABORT_EQ_FINAL_NETLIST) $(ABORT_EQ_FINAL_REAL)/in/net.v scan_out
+	cp -r $(ABORT_SYNTH_DIR)/hints $(ABORT_EQ_FINAL_REAL)/in/hints
+	$(call eq_job,tools/eq_abort_job.yaml,$(ABORT_EQ_FINAL_REAL)/job.yaml,$(CELL_LIB) $(MACRO_LIBS),$(ABORT_EQ_FINAL_REAL)/in/ref.v.findings)
+	$(call eq_run,$(ABORT_EQ_FINAL_REAL))
 	touch $@
