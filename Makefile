@@ -50,7 +50,7 @@ GROUTE_DB := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTED_DB := $(FLOW_RESULTS)/5_route.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place cts groute route final eco picture clock-picture eq early floorplan-check signoff test unit sim clean FORCE
+.PHONY: synth floorplan place cts groute route final eco picture clock-picture eq early floorplan-check signoff signoff-frozen test unit sim clean FORCE
 FORCE:
 
 # Content stamps
@@ -245,6 +245,11 @@ $(ECO_REPORT): $(ECO_DIR)/stamps/check.sum
 	    || { tail -20 $(ECO_DIR)/logs/check.log; exit 1; }
 	cat $@
 
+# Release 1.3: the abort as an ECO on the release 1.2 database
+-include eco/patch.mk
+-include eco/layout.mk
+-include eco/bench.mk
+
 # Layout picture
 PICTURE := $(LAYOUT_DIR)/$(TOP).png
 
@@ -305,10 +310,15 @@ floorplan-check: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	    $(foreach lef,$(PLATFORM_LEFS) $(wildcard $(LAYOUT_DIR)/sram/*.lef),--lef $(lef))
 
 # The command's verdict first, then the project's own scripts, which run whatever the verdict was.
-# SIGNOFF_FLAGS passes options such as --record or --release.
+# SIGNOFF_FLAGS passes options such as --record or --release. make signoff judges release 1.3, the
+# abort ECO, with the own scripts on its layout; signoff-frozen judges release 1.2 as it was signed off.
 SIGNOFF_FLAGS ?=
 
-signoff: $(ECO_GDS) $(ECO_REPORT) $(NETLIST) $(FLOORPLAN_DEF)
+signoff: abort-eco $(ABORT_NETLIST) $(FLOORPLAN_DEF)
+	status=0; signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	    $(MAKE) --no-print-directory own-checks $(ABORT_CHECKS) || status=1; exit $$status
+
+signoff-frozen: $(ECO_GDS) $(ECO_REPORT) $(NETLIST) $(FLOORPLAN_DEF)
 	status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 

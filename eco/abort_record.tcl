@@ -158,27 +158,6 @@ if {[llength $failures]} {
 }
 write_lines [abort_env ABORT_REPORT] $lines
 
-# Netlist without the spares, for the scan flush of the chains as the ECO left them
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    $inst setDoNotTouch 0
-    odb::dbInst_destroy $inst
-  }
-}
-foreach net [$block getNets] {
-  if {[string match spare_* [$net getName]]} {
-    odb::dbNet_destroy $net
-  }
-}
-set physical {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-    lappend physical [$master getName]
-  }
-}
-write_verilog -remove_cells [lsort -unique $physical] [abort_env ABORT_CHAIN_NETLIST]
-
 puts [join [lrange $lines 0 30] \n]
 if {[llength $failures]} {
   utl::error FLW 850 "The ECO misses: [join $failures {; }]."

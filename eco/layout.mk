@@ -161,22 +161,26 @@ $(ABORT_AFTER_SPEFS) &: $(ABORT_LAYOUT_DIR)/stamps/after.sum
 
 # Record
 # The changes and the figures against the start, met5 against the start's, then the own clock check
-# on the extracted result and the scan flush of its chains. The spares' flops are in no chain, so the
-# flush runs on a copy of the final netlist without the spares.
+# on the extracted result and the scan flush of its chains, whose check lets the spare flops, clocked
+# by a tie cell, stay out of them.
 $(ABORT_LAYOUT_DIR)/stamps/record.sum: $(ABORT_GDS) $(ABORT_AFTER_SPEFS) FORCE
 	$(call stamp,$(ECO_DEF) $(ABORT_DEF) $(ABORT_RESULTS)/6_final.odb $(ABORT_AFTER_SPEFS) $(ABORT_LAYOUT_DIR)/start.tcl \
 	    $(ABORT_LAYOUT_DIR)/place.tcl $(ABORT_LAYOUT_DIR)/clock.tcl $(ABORT_LAYOUT_DIR)/route.tcl \
 	    $(ABORT_LAYOUT_DIR)/trim.tcl $(ABORT_LAYOUT_DIR)/start_cells.txt $(ABORT_LAYOUT_SDC) $(ABORT_LIBS) $(ABORT_SCRIPTS) eco/abort_record.tcl \
 	    scripts/check_clock.tcl scripts/check_clock.py scripts/scan_chains.py scripts/scan_flush_tb.sv \
+	    eco/frozen_table.py signoff/$(TOP)_eco.frozen.toml $(ABORT_PATCH_DIR)/netlist_patch.manifest \
 	    $(FUNC_SDC),$(ABORT_SETTINGS) $(ABORT_SETUP_TARGET))
 
 $(ABORT_LAYOUT_REPORT): $(ABORT_LAYOUT_DIR)/stamps/record.sum
+	python3 eco/frozen_table.py $(ABORT_PATCH_DIR)/netlist_patch.manifest $(ABORT_LAYOUT_DIR)/frozen.toml
+	cmp -s $(ABORT_LAYOUT_DIR)/frozen.toml signoff/$(TOP)_eco.frozen.toml \
+	    || { echo "signoff/$(TOP)_eco.frozen.toml differs from the patch's: write it again with eco/frozen_table.py"; exit 1; }
 	ABORT_FINAL=$(ABORT_RESULTS)/6_final.odb ABORT_PLACE_RECORD=$(ABORT_LAYOUT_DIR)/place.tcl \
 	    ABORT_CLOCK_RECORD=$(ABORT_LAYOUT_DIR)/clock.tcl ABORT_ROUTE_RECORD=$(ABORT_LAYOUT_DIR)/route.tcl \
 	    ABORT_TRIM_RECORD=$(ABORT_LAYOUT_DIR)/trim.tcl $(abort_env) \
 	    ABORT_SPEF_MAX=$(ABORT_LAYOUT_DIR)/after_max.spef ABORT_SPEF_MIN=$(ABORT_LAYOUT_DIR)/after_min.spef \
 	    ABORT_SPEF_NOM=$(ABORT_LAYOUT_DIR)/after_nom.spef ABORT_SETUP_TARGET=$(ABORT_SETUP_TARGET) \
-	    ABORT_REPORT=$(ABORT_LAYOUT_DIR)/record.txt ABORT_CHAIN_NETLIST=$(ABORT_LAYOUT_DIR)/chains.v \
+	    ABORT_REPORT=$(ABORT_LAYOUT_DIR)/record.txt \
 	    $(call abort_stage,eco/abort_record.tcl,record) || { cat $(ABORT_LAYOUT_DIR)/record.txt; exit 1; }
 	start=$$(grep -E 'met5|M5' $(ECO_DEF) | md5sum) && final=$$(grep -E 'met5|M5' $(ABORT_DEF) | md5sum) \
 	    && [ "$$start" = "$$final" ] || { echo "met5 of $(ABORT_DEF) differs from the start's"; exit 1; }
@@ -184,7 +188,7 @@ $(ABORT_LAYOUT_REPORT): $(ABORT_LAYOUT_DIR)/stamps/record.sum
 	    CHECK_SPEF_MAX=$(ABORT_LAYOUT_DIR)/after_max.spef CHECK_SPEF_MIN=$(ABORT_LAYOUT_DIR)/after_min.spef \
 	    > $(ABORT_LAYOUT_DIR)/logs/clock_check.log 2>&1 || { tail -20 $(ABORT_LAYOUT_DIR)/logs/clock_check.log; exit 1; }
 	$(MAKE) --no-print-directory own-check-scan_flush CHECK_DIR=$(ABORT_LAYOUT_DIR)/checks \
-	    CHECK_NETLIST=$(ABORT_LAYOUT_DIR)/chains.v > $(ABORT_LAYOUT_DIR)/logs/scan_flush.log 2>&1 \
+	    CHECK_NETLIST=$(ABORT_RESULTS)/6_final.v > $(ABORT_LAYOUT_DIR)/logs/scan_flush.log 2>&1 \
 	    || { tail -20 $(ABORT_LAYOUT_DIR)/logs/scan_flush.log; exit 1; }
 	{ cat $(ABORT_LAYOUT_DIR)/record.txt; echo; echo "met5: shapes, vias and fill as in the start"; \
 	    echo; echo "Own clock check on the extracted result:"; \
@@ -196,4 +200,6 @@ $(ABORT_LAYOUT_REPORT): $(ABORT_LAYOUT_DIR)/stamps/record.sum
 ABORT_CHECKS = CHECK_DIR=build/checks_abort CHECK_DEF=$(ABORT_DEF) CHECK_NETLIST=$(ABORT_RESULTS)/6_final.v \
 	CHECK_SYNTH_NETLIST=$(ABORT_NETLIST) CHECK_SPEF_MAX=$(ABORT_LAYOUT_DIR)/after_max.spef \
 	CHECK_SPEF_MIN=$(ABORT_LAYOUT_DIR)/after_min.spef CHECK_SDC=$(ABORT_SDC) \
-	CHECK_RTL="$(ABORT_RTL)" CHECK_SRAM_MODELS="$$(ls $(ABORT_SRC)/model/sram/*.v)"
+	CHECK_RTL="$(ABORT_RTL)" CHECK_SRAM_MODELS="$(wildcard $(ABORT_SRC)/model/sram/*.v)" \
+	OWN_CHECKS="utilization outline layers pin_order approved_cells hold_buffer_area scan_flush reset_unknowns clock \
+	abort_netlists abort_equivalence"

@@ -24,9 +24,9 @@ CHECK_LEFS := $(foreach lef,$(CHECK_CELL_LEF) $(CHECK_MACRO_LEFS),--lef $(lef))
 # Chains 0 to 6 shift on core_clk and chain 7 on host_clk
 SCAN_CLOCKS := core_clk,core_clk,core_clk,core_clk,core_clk,core_clk,core_clk,host_clk
 
-OWN_CHECKS := utilization outline layers pin_order approved_cells hold_buffer_area scan_flush reset_unknowns clock
+OWN_CHECKS ?= utilization outline layers pin_order approved_cells hold_buffer_area scan_flush reset_unknowns clock
 
-.PHONY: own-checks $(addprefix own-check-,$(OWN_CHECKS))
+.PHONY: own-checks $(addprefix own-check-,$(OWN_CHECKS)) own-check-abort_equivalence
 
 # Every check runs, each into its own log, and the target fails if any failed
 own-checks:
@@ -122,3 +122,7 @@ own-check-clock:
 	    wait $$slow; wait $$fast; \
 	    python3 scripts/check_clock.py --slow $(CLOCK_DIR)/ss_100C_1v60.txt --fast $(CLOCK_DIR)/ff_n40C_1v95.txt \
 	        --max-insertion $(CLOCK_MAX_INSERTION) --max-skew $(CLOCK_MAX_SKEW)
+
+# Equivalence of the abort ECO's final netlist with the patched RTL, by the synthesis tool's own run
+own-check-abort_equivalence:
+	@$(MAKE) --no-print-directory abort-final-eq ABORT_EQ_FINAL_INPUT=$(CHECK_NETLIST)

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Checks of every landing: sign-off's function checks, the model, and the flow to global placement
+# Checks of every landing: sign-off's function checks, the model, and the flow to global placement,
+# then the function checks of the abort ECO's patched copy
 set -u
 cd "$(dirname "$0")/.."
 
@@ -28,6 +29,10 @@ step "layout to global placement" make place
 step "equivalence of the placed netlist" make eq
 step "early sign-off on the placed design" make early
 step "floorplan and scan targets" make floorplan-check
+step "abort patch applied to a copy of the frozen design" make abort-src
+step "sign-off of the abort ECO: lock, design, bench, coverage and mutants" \
+    signoff run signoff/valga_acq_eco.toml --only lock,design,bench,coverage,mutants
+step "model self-check of the patched copy" python3 build/abort/src/model/test_model.py
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
