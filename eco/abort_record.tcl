@@ -47,7 +47,7 @@ set patch_cells [llength [dict get $place new_cells]]
 set repair_cells [llength [dict get $clock_record repair_added]]
 
 set lines [list "Abort ECO of [$block getName]: $patch_cells cells added by the patch, $repair_cells by repair,\
-  $spares spares, [dict get $route diodes] diodes; [llength $resized] resized, [llength $removed] removed,\
+  $spares spares, [dict get $route diodes] antenna cells; [llength $resized] resized, [llength $removed] removed,\
   [llength $moved] moved; [llength $rerouted] nets routed again, [llength $neighbours] more changed by the router" ""]
 lappend lines [format "%-40s %9s %9s" "" start ECO]
 set failures {}

@@ -24,6 +24,8 @@ foreach cell [dict get $clock_record resized] {
   }
 }
 
+# The global router's own antenna repair may add a cell too, so every cell that routing adds counts
+set cells_before [llength [$block getInsts]]
 route_again [dict keys $reroute]
 
 # Detailed routing
@@ -33,10 +35,11 @@ set extra [route_detail [abort_env ABORT_DRC]]
 foreach net $extra {
   dict set reroute $net 1
 }
-set diodes [repair_antenna_rounds [abort_env ABORT_DRC]]
+repair_antenna_rounds [abort_env ABORT_DRC]
+set diodes [expr {[llength [$block getInsts]] - $cells_before}]
 set neighbours [lmap name [changed_wires $wires] {expr {[dict exists $reroute $name] ? [continue] : $name}}]
 lappend lines "[dict size $reroute] nets routed again, [llength $neighbours] other nets changed by the router,\
-  $diodes antenna diodes added"
+  $diodes antenna cells added"
 
 check_route_violations [abort_env ABORT_DRC]
 
