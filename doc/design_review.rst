@@ -5,9 +5,10 @@ This table keeps every fault found in the plan, each with a concrete case
 that shows it, its severity, its fix and what covers it now. Rows R1 to R16
 were found before design work began, rows P1 to P4 in a later reading of
 the plan, rows C1 to C6 in the review of the plan's designed clock tree for
-release 1.1, and rows G1 to G4 in the review of the release 1.2 plan to gate
-the registers that hold. Each fix is part of the plan or of the interface
-specification.
+release 1.1, rows G1 to G4 in the review of the release 1.2 plan to gate
+the registers that hold, and rows E1 to E6 in the review of the release 1.3
+plan to add the abort as an ECO (E6 gathers its minor findings). Each fix is part of the plan or of the
+interface specification.
 
 The last column names the bench runs, the sign-off checks and the run
 records that cover each row. Bench runs are named by their plusargs
@@ -35,7 +36,10 @@ checkout gives PASS on every check (signoff-04). R7, the one row that had kept
 the electrical check open, is closed by a listed exception with its reason.
 On the designed clock tree of release 1.1 every check passes but the clock
 power goal, which C4 covers (signoff-08). Release 1.2, with its bank gates,
-passes every check and the project's own scripts (signoff-10).
+passes every check and the project's own scripts (signoff-10). The patched
+copy of release 1.3 adds a twelfth run, ``test=abort``, to the design's bench,
+and five abort runs to the clock gate bench, which also run on the ECO
+netlist (sim-02).
 
 .. list-table::
    :header-rows: 1
@@ -397,3 +401,71 @@ passes every check and the project's own scripts (signoff-10).
        at ff against taps trimmed with wire.
      - Per-branch and per-tap arrivals at ss and ff in the clock check and
        sign-off's clocks check (clock-04, signoff-10)
+   * - E1
+     - A clear at the D pin alone is lost on a register that holds through
+       its load enable: an abort between two sample words leaves the capture
+       write address mid-way, the next capture ends after 724 words and sets
+       SNAPSHOT over a mix. A clear on each of the slot ring's 2,590 flops
+       would cost about 2,590 cells against the 1,000-cell target.
+     - serious
+     - A cleared register takes the abort through its enable too, and one
+       behind a bank gate through the gate's enable. Registers that the next
+       start reloads or overwrites take no clear, so six registers are
+       cleared, none behind a bank gate; the capture address is reloaded by
+       the next capture's first store. The search gates stay open until the
+       clear is clocked in.
+     - The bench's abort between two sample words followed by a full capture
+       and search against the model (sim-02), on the patched RTL and the ECO
+       netlist, and sign-off's equiv on the ECO netlist (signoff-12)
+   * - E2
+     - New clock sinks on the frozen tree have less margin than routing moved
+       it in 1.2: the fast-corner share may rise by 3 ps of raw skew, and
+       clock-pin slew has 8.7 ps in hand, while one more pin with 30 um of
+       wire adds about 8 ps on a loaded leaf.
+     - serious
+     - Each new register's leaf is chosen by margin, shares and slew are
+       measured before detailed routing and on the extracted draft, and the
+       1.2 size-only trim is the fallback, its resized cells listed.
+     - The own clock check on the ECO layout at ss and ff and sign-off's
+       clocks and slew figures (eco-02, signoff-12)
+   * - E3
+     - An abort ignored because the first record was offered cannot meet a
+       2 us latency when the sink holds res_ready low for 10 us.
+     - serious
+     - The latency applies to an abort that takes effect; after an ignored
+       abort BUSY clears when the fourteenth record is accepted.
+     - The bench's latency assertion on every abort that takes effect and
+       the first-record sweep with a throttling sink (sim-02)
+   * - E4
+     - host_rst_n alone 5 ns after an abort's request has risen: the core's
+       synchronizer may already hold the request and stop the search, while
+       the reset table says a search runs to its end under host_rst_n alone.
+     - serious
+     - The reset table gains the case: an abort whose request has been raised
+       may or may not take effect, and STATUS shows which.
+     - The bench's host_rst_n-alone sweep through the abort's crossing, both
+       outcomes seen with STATUS and records agreeing (sim-02)
+   * - E5
+     - The abort reaches the sequencer in the cycle that the peak detector
+       raises res_valid for record 0, and a copy in the peak detector clears
+       res_valid two edges later: res_valid falls without a transfer, or
+       records 1 to 13 are cancelled after record 0 left.
+     - serious
+     - The peak detector decides on its own copy, taking the abort only if
+       res_valid is low and is not being raised, and answers the sequencer
+       through a register; the other units are cleared only on that answer.
+     - The bench's aborts swept over the cycles either side of the first
+       record with random res_ready, with its stream assertions (sim-02)
+   * - E6
+     - The minor rows of the same review: spares placed after the removal of
+       loadless cells and exempt from it; displaced fill listed by pattern;
+       "exactly as after a core reset" false for STATUS; a search of an
+       aborted capture's snapshot; the gate bench's checks per gate kind and
+       netlist; new flops join the nearest chain of their own clock; new
+       crossing registers against the frozen constraints; the generator
+       committed and run by make.
+     - minor
+     - Each is in the plan's release 1.3 section or the interface
+       specification. The new crossing register (u_regs.hold_abort_q) is
+       timed by the clock-to-clock bounds of 1.2, so the constraints stay.
+     - eco-02, sim-02 and signoff-12

@@ -1685,3 +1685,293 @@ points the first two delays no longer fit the macros they use now, and the
 extra delay macros do not fit the seven-macro floorplan of the hand-off. The
 36,000-cell figure is therefore not met. The block is smaller than planned,
 which leaves margin in routing and in the hold-buffer budget.
+
+
+Release 1.3: search abort as an ECO
+-----------------------------------
+
+A full search takes about 102 ms, and in release 1.2 only core_rst_n stops
+it. That reset also clears SNAPSHOT and leaves the snapshot memory undefined,
+so the receiver has to capture again. Release 1.3 adds the abort command of
+revision 2 (interface specification, section Abort), which stops a capture or
+a search and keeps the snapshot. The change goes in as an ECO on the signed-off
+1.2 routed database, so the 1.2 closure, its clock tree and the chip team's
+timing views stay. The tree's trim is not run again, because in 1.2 it settled
+on other results after small netlist changes (up to 0.79 ns of skew).
+
+Frozen design and patch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen design is release 1.2's rtl/, model/, tb/, tests/, constraints/,
+design.json, the synthesis script and the layout scripts of flow/. ``make``
+still builds release 1.2 from them, and the rebuilt database gives the
+signoff-10 figures exactly (eco-02). Every change of revision 2 to the RTL,
+the model, the testbench and the test cases is one unified diff,
+eco/abort.patch. make copies the frozen files into build/abort/src, applies
+the patch there and points the copy's design description at the copy. The
+copy is synthesized with the frozen script, and that netlist is the one that
+sign-off's equivalence check compares the ECO netlist with. The constraints
+need no change: the new crossing register (u_regs.hold_abort_q) is timed by
+the clock-to-clock bounds of 1.2, and the new core registers are ordinary
+core_clk registers.
+
+How the abort works
+~~~~~~~~~~~~~~~~~~~
+
+The ABORT bit crosses with the held command under the existing request and
+acknowledge (u_regs.hold_abort_q beside hold_capture_q, the core copy
+u_regs.cmd_abort beside cmd_capture), and ABORTED returns as bit 15 of the held
+status. No synchronizer is added. The sequencer takes an abort in any state.
+In a capture it goes straight to its abort state. In a search it first asks the
+peak detector, which decides on its own copy of the request, because only it
+knows whether the result stream has been committed. It takes the abort only
+if res_valid is low and neither send_start, sending nor results_done is
+set, and it answers through a register (u_peak.abort_q, read as
+abort_taken). An abort that reaches it up to two edges before res_valid rises
+is therefore ignored, which keeps the outcome at all fourteen records or none.
+
+On a taken abort the sequencer raises its clear (u_seq.abort_clear) for
+fourteen cycles. Each unit copies it into a register of its own (abort_q),
+so the clear is not one net timed across the die in one cycle. The search
+gates stay open until the clear has been clocked in, and close 16 edges after
+the abort state's entry. From the core's command to idle with both gates
+closed takes 20 core_clk cycles (244 ns). With the synchronizers and the
+status return, BUSY reads 0 within about 0.6 us of the write's acknowledge,
+and within 0.95 us at the specification's 32-cycle status bound, against the
+2 us of the specification.
+
+Two conditions now hold the core's command acknowledge after the request
+falls, so that the next CTRL write waits as it waits for any command in
+flight. The first holds it while an abort is being carried out, so a command
+written right after an abort reaches an idle core and is taken. The second
+holds it until the held status carries the new command's echo. Without it,
+two commands written about 140 ns apart (SEARCH, then ABORT) let the host
+clear BUSY on a status word from before the first command, whose one-bit
+echo equals the second's. Release 1.2 has the same fault for two commands
+written back to back (it clears BUSY early while the search runs). It is
+mended in 1.3 only.
+
+Registers the abort clears
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cleared register R keeps its 1.2 logic and takes the clear last, so its next
+state is exactly abort_q ? value : its 1.2 next state. Where R has a load
+enable, the clear acts through the enable too (E1). Six registers are cleared,
+none behind a bank gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Register
+     - Value
+     - Load enable
+     - Effect
+   * - u_capture
+     - active_q
+     - 0
+     - yes
+     - stops storing words
+   * - u_wipeoff
+     - setup_q, stream_q
+     - 0
+     - yes
+     - stop the phase setup and the snapshot reads, so z_valid falls five
+       edges later
+   * - u_fft
+     - restart
+     - 1
+     - no
+     - the existing restart returns the stage counters, fill and drain counts
+       and out_valid to their start values
+   * - u_peak
+     - rd_req, sending
+     - 0
+     - yes
+     - no new sum reads, and the result stream can never start
+
+Every other register is reloaded by the next start, loads every cycle from a
+source that the clear has stopped, or holds data that the next search writes
+before it reads. The table below gives the state that outlives an abort and
+why it is safe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Why no clear
+   * - capture write address, word count and write enables
+     - the first store of the next capture loads address 0 with its write
+       enable, so an abort between two sample words (E1) leaves nothing
+       half-way
+   * - wipeoff counters, LFSR and phase
+     - the next start loads them
+   * - wipeoff valid pipeline
+     - shifts every cycle from stream_q
+   * - FFT data, ring addresses and delay memories
+     - not reset in 1.2 either; the output is valid only after the pipeline
+       latency from the first sample, as after a core reset
+   * - accumulator bank parity, queues and position
+     - the next start loads them
+   * - accumulator pipeline flags and sums_ready
+     - load every cycle; with the transform restarted and no new read
+       requests they are all 0 within 11 edges of the abort state's entry
+       (7 seen in simulation), before the gates close at 16
+   * - accumulator sums in the RAM
+     - the first segment of each hypothesis writes through the clear mux, and
+       every word read was written in the same hypothesis
+   * - peak detector read indices and window
+     - the next start loads them, or offset 0 of every slot does
+   * - slot ring
+     - the first update of each slot (index 0) writes every field that is
+       read before its next write; earlier turns only rotate stale entries
+   * - res_valid, res_data, remaining
+     - res_valid is 0 when the abort is taken and cannot rise while sending
+       is 0; remaining is loaded when the stream starts
+
+Seventeen registers are new: hold_abort_q, cmd_abort and bit 15 of
+status_hold_q and status_q in the register file, the abort state bit, a
+four-bit counter, abort_request, abort_clear and st_aborted in the
+sequencer, abort_q in the capture, wipeoff and FFT units, and
+abort_request_q and abort_q in the peak detector.
+
+Netlist patch
+~~~~~~~~~~~~~
+
+No tool computes a functional patch, so eco/netlist_patch.py derives it from
+the patched RTL. It reads release 1.2's synthesized netlist, the patched
+copy's and the start database's own netlist into one graph of canonical
+functions, cut at registers (by their RTL names), ports and macros. Every
+register's next state, every output and every macro input of the patched
+netlist is compared with the start's. Where the structures differ, random
+simulation and then ABC's equivalence check decide, so logic that synthesis
+only rebuilt is not taken for a change. The start's own netlist is read
+directly, because repair's inverter pairs changed what some 1.2 instance names
+compute.
+
+A changed register whose new function is abort_q ? value : old gets one gate
+at D, and the abort on its enable net at the net's driver if it has a DE pin.
+These clears must agree with the ones that Yosys finds in the patched RTL and
+with eco/netlist_clears.txt, or the generator stops. Where one new function on
+an existing start net mends many changed registers, only that net's loads move
+to a copy of it. This mends the CTRL command decode (394 registers) and the
+srch_* bank's enable (174 registers). Everything else is a copy of the patched
+netlist's fan-in cone, cut wherever a start net already has the same function.
+Start cells left without loads are removed, spare_* never. The new registers
+are created as scan flops with their RTL names, each clocked from the leaf of a
+start register of the same clock and gate, and the layout script then chooses
+the leaf by margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of the patch
+     - Estimate before the run
+     - ECO (eco-02)
+   * - new registers
+     - 17
+     - 17
+   * - clear gates at D
+     - 6
+     - 6
+   * - enable ORs
+     - 0 (no cleared register has a DE pin)
+     - 0
+   * - copied and rectifying logic
+     - 181
+     - 181
+   * - added by the patch
+     - 204
+     - 204
+   * - start cells removed
+     - 90
+     - 90
+   * - added by repair
+     - about 5 (the RTL's estimate of the abort fanout)
+     - 38
+
+The largest copies are the read data bits 0, 1 and 15 (62 cells, the ID and
+ABORTED) and the PROGRESS counter (31 cells). The RTL's own estimate, before the
+generator existed, was about 175 cells (150 to 220).
+
+Layout
+~~~~~~
+
+The start is release 1.2's final database, rebuilt by ``make`` from the frozen
+files. Fill is removed first. New cells go into free sites beside their
+connections with every start cell locked, and fill goes back last, so filler
+cells that the new cells displace are the only start cells that change place.
+Each new register is a scan flop stitched into the nearest chain of its own
+clock, ahead of its nearest chain neighbour. It hangs on a leaf of the branch
+its neighbours use (hold_abort_q behind a register file gate whose enable is
+``send``), chosen by margin: the leaf holds neither corner's earliest nor latest
+register and keeps at least 15 ps of clock-pin slew in hand after about 8 ps
+for the new pin (E2). The skew shares at both corners and the clock-pin slew
+are measured on global routes before detailed routing and again on the
+extracted draft, where the 1.2 size-only trim would run if the fast corner's
+share had risen above the slow corner's. It was not needed. Repair works on
+the new nets with new cells only. Then the router runs incrementally, with the
+wires of every touched net destroyed, and fill, the supply connections and the
+GDS follow.
+
+Spare cells
+~~~~~~~~~~~
+
+520 spare cells, 2% of the placed cells, stand in 52 clusters on a grid over
+the south band and the channel, where nearby logic is at least 10% dense. Each
+cluster has a nand2, a nor2, two inverters, a mux2, an a21oi, an o21ai, a
+buffer and a scan flop with reset (sdfrtp), with inputs tied through its own
+conb_1 (padded against npc.2) and outputs open, all named spare_*. A spare flop
+has its clock, data, scan and scan enable pins tied low and its reset held
+inactive, and is in no chain: full scan covers every flop that serves the
+function, and a spare serves none until a metal change connects it. Sign-off
+sees the spares as follows (signoff-12): structure passes with their open
+outputs; equiv and rtl compare register next states and outputs, which the
+spares do not touch; timing finds no clocked path through them; power counts
+their leakage; the frozen check counts each spare flop as a new clock sink, so
+spare_* stands under the frozen table's exceptions. The scan flush script lets
+a flop named spare_* stay out of the chains only when its clock pin is driven
+by a tie cell.
+
+Sign-off
+~~~~~~~~
+
+signoff/valga_acq_eco.toml includes the block's limits unchanged. Its frozen
+table, generated from the patch's manifest by eco/frozen_table.py, takes
+release 1.2's final layout as the start and keeps pins, pin order, outline,
+placement, clock tree and met5, with the 90 removed start cells, the 17 new
+registers and the spares as exceptions. Its own targets are those below, as
+goals or in the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (signoff-10)
+     - 1.3 target
+   * - function
+     - revision 1
+     - revision 2; every 1.2 test passes on the patched RTL, its netlist and
+       the ECO netlist
+   * - cells added by the patch, spares apart
+     - 
+     - at most 1,000, with the estimate written before the run
+   * - start cells moved
+     - 
+     - none
+   * - spare cells
+     - none
+     - about 2% of the placed cells
+   * - setup ss func, hold ff, hold buffers
+     - +1.233 ns, +0.076 ns, 0.76%
+     - at least +1.088 ns, met, at most 1%
+   * - insertion, skew, fast-corner share, clock-pin slew
+     - 3.437 ns, 0.272 ns, 7.6% against 7.9%, 141.3 ps
+     - at most 3.7 ns and 0.35 ns, the share at ff not above that at ss,
+       under 150 ps
+   * - power, clock power, typical, workload
+     - 92.39 mW, 11.14 mW
+     - at most 100.0 and 13.0 mW, and within 1% of 1.2 (93.31 and 11.24 mW)
+   * - static IR drop
+     - 0.67%
+     - under 3%
