@@ -249,14 +249,15 @@ $(ECO_REPORT): $(ECO_DIR)/stamps/check.sum
 -include eco/patch.mk
 -include eco/layout.mk
 -include eco/bench.mk
+-include eco/picture.mk
 
-# Layout picture
+# Layout picture, of release 1.3's layout
 PICTURE := $(LAYOUT_DIR)/$(TOP).png
 
 picture: $(PICTURE)
 
-$(PICTURE): $(ECO_GDS) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DEF) PICTURE=$@ \
+$(PICTURE): $(ABORT_GDS) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ABORT_DEF) PICTURE=$@ \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
@@ -268,9 +269,9 @@ clock-picture: $(CLOCK_PICTURE)
 # The GUI draws the main view and the inset apart, and the compositor puts them together.
 CLOCK_PICTURE_PARTS := $(LAYOUT_DIR)/clock_picture
 
-$(CLOCK_PICTURE): $(ECO_GDS) flow/clock_picture.tcl flow/clock_picture.py
+$(CLOCK_PICTURE): $(ABORT_GDS) flow/clock_picture.tcl flow/clock_picture.py
 	rm -rf $(CLOCK_PICTURE_PARTS) && mkdir -p $(CLOCK_PICTURE_PARTS)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_DEF) PICTURE_PARTS=$(CLOCK_PICTURE_PARTS) \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ABORT_DEF) PICTURE_PARTS=$(CLOCK_PICTURE_PARTS) \
 	    $(OPENROAD) -exit -no_init flow/clock_picture.tcl > $(LAYOUT_DIR)/clock_picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/clock_picture.log; exit 1; }
 	python3 flow/clock_picture.py $(CLOCK_PICTURE_PARTS) $@
@@ -358,7 +359,7 @@ sim-gates:
 	$(call sim_bench,$(SIM_DIR)/gates,$(GATE_PROBE),$(GATE_BENCH_RUNS))
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIM_DIR) build/signoff
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIM_DIR) $(ABORT_DIR) build/signoff
 
 # Own sign-off scripts
 -include scripts/checks.mk
@@ -368,10 +369,12 @@ clean:
 # stamp. The view scripts are no input of the layout, so they stay out of its stamps.
 FLOW_FILES := $(filter-out flow/views_%.tcl,$(FLOW_FILES))
 
-# The views are of the layout that sign-off reads, the ECO variant's
+# The views are of release 1.3's layout, the abort ECO's, which make signoff judges. Those of
+# release 1.2 come with VIEW_DEF=$(ECO_DEF) VIEW_GDS=$(ECO_GDS) VIEW_RECORD=$(ECO_REPORT).
 VIEWS_DIR := build/views
-VIEW_DEF := $(ECO_DEF)
-VIEW_GDS := $(ECO_GDS)
+VIEW_DEF ?= $(ABORT_DEF)
+VIEW_GDS ?= $(ABORT_GDS)
+VIEW_RECORD ?= $(ABORT_LAYOUT_REPORT)
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func scan
 VIEW_THREADS ?= 4
@@ -396,7 +399,7 @@ VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
 
 # The ECO stage's own record must have passed too
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEW_SDCS) $(VIEW_SPEFS) $(VIEW_LIBS) \
-    $(VIEW_SCAN_LIBS) $(ECO_REPORT)
+    $(VIEW_SCAN_LIBS) $(VIEW_RECORD)
 
 # Layout
 $(VIEWS_DIR)/stamps/gds.sum: $(VIEW_GDS) FORCE
@@ -458,8 +461,9 @@ $(VIEW_SPEFS): $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/stamps/spef_%.sum
 # give with sign-off's helper. They differ by at most the spread between that corner's own nearest
 # register and the one shared by all three. That was about a picosecond on the builder's tree and
 # 3 ps on the scripted tree of release 1.1. With the bank gates of release 1.2 no core_clk register
-# lies nearer than 10.6 ps to the mean at all three corners at once, so the tolerance is 12 ps.
-SDC_TOLERANCE := 0.012
+# lay nearer than 10.6 ps to the mean at all three corners at once, and with the abort's new sinks of
+# release 1.3 the best one lies 12.5 ps from the fast corner's mean, so the tolerance is 13 ps.
+SDC_TOLERANCE := 0.013
 VIEW_SDC_STAMPS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/stamps/sdc_$(mode).sum)
 
 $(VIEW_SDC_STAMPS): $(VIEWS_DIR)/stamps/sdc_%.sum: $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) FORCE
@@ -561,7 +565,7 @@ $(VIEW_SCAN_LIBS): $(VIEWS_DIR)/$(TOP)_scan_%.lib: $(VIEWS_DIR)/stamps/lib_scan_
 # so a port's figure from it is an upper bound: a model slack more than that below it is listed, not
 # failed. On release 1.2 res_ready's hold path to the result registers is hidden this way behind the
 # peak detector's own paths to them.
-SIGNOFF_OUTPUT ?= build/signoff/$(TOP)
+SIGNOFF_OUTPUT ?= build/signoff/$(TOP)_eco
 SIGNOFF_PARASITICS ?= $(SIGNOFF_OUTPUT)/parasitics
 SIGNOFF_TIMING ?= $(SIGNOFF_OUTPUT)/timing
 SPEF_TOLERANCE := 0.1
