@@ -14,3 +14,18 @@ valga_acq,setup_slack_ns,1.23276
 valga_acq,synth_cells,21779
 valga_acq,timed_endpoints,40588
 valga_acq,wire_length_um,1.25556e+06
+valga_acq_eco,bench_cycles,201176
+valga_acq_eco,bench_cycles_per_hypothesis,8192
+valga_acq_eco,cell_area_um2,389815
+valga_acq_eco,core_area_um2,4.39487e+06
+valga_acq_eco,die_area_um2,4.45977e+06
+valga_acq_eco,excepted_endpoints,2212
+valga_acq_eco,exceptions,15
+valga_acq_eco,hold_slack_ns,0.075914
+valga_acq_eco,max_delays_ns,12
+valga_acq_eco,period_ns,12.207
+valga_acq_eco,power_mw,92.5041
+valga_acq_eco,setup_slack_ns,1.23276
+valga_acq_eco,synth_cells,21875
+valga_acq_eco,timed_endpoints,40690
+valga_acq_eco,wire_length_um,1.27924e+06
