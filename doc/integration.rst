@@ -216,7 +216,7 @@ Programming a search
 A full search of a fresh snapshot goes as follows:
 
 1. Release both resets and wait until STATUS shows CORE_RESET clear. Read ID
-   (0x5641_4301) to check the block.
+   (0x5641_4302 for release 1.3, revision 2) to check the block.
 2. Write FIRST and COUNT. The reset values (0 and 1,021) search all 1,022
    code phases. To search phases 200 to 299, write FIRST = 200 and
    COUNT = 99.
@@ -236,6 +236,14 @@ A full search of a fresh snapshot goes as follows:
 To search the same snapshot again, for example with other START values,
 write CTRL = 0x2. A command written during a capture or search is dropped, and
 register writes made during a search take effect at the next command.
+
+To stop a capture or a search, write CTRL = 0x4 (ABORT). Once BUSY reads 0,
+within 2 us, ABORTED tells whether the abort took effect. An abort that
+arrives after the first record has been offered is ignored, so the fourteen
+records still come and DONE is set. The snapshot is kept unless the abort
+stopped its capture (SNAPSHOT then reads 0). The next command can be written
+right after the abort. Release 1.2 and earlier (revision 1) have no abort, and
+only core_rst_n stops a search there.
 
 Pins
 ----
@@ -436,6 +444,36 @@ Liberty, synthesis and every layout step use that list, and
 netlist and the final DEF against it again. The same check runs under
 ``make signoff`` with the other own scripts, its log in
 build/checks/approved_cells.log.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 adds the abort command of revision 2 and changes nothing at the
+block's boundary: the pins, the ports, the outline, the supply grid, the clock
+tree and the port budgets are those of release 1.2.
+
+- Register map: CTRL bit 2 is ABORT, STATUS bit 15 is ABORTED, and ID reads
+  0x5641_4302. A CTRL write that follows an abort is acknowledged once the
+  abort has been carried out. Software written for revision 1 runs unchanged,
+  since it never sets CTRL bit 2 and can ignore STATUS bit 15.
+- The block was changed as an ECO on release 1.2's routed database, not
+  placed and routed again. eco/abort.patch holds every change of the RTL,
+  model and testbench, and ``make`` still builds release 1.2 from the frozen
+  files. The netlist patch adds 204 cells and removes 90 start cells that lost
+  their loads, repair adds 38 buffers, and no start cell moved (eco-02).
+- 520 spare cells (spare_*) in 52 clusters over the south band and the
+  channel are there for later metal-only changes. Their inputs are tied, their
+  outputs open, and their flops are in no scan chain.
+- The timing views are rebuilt from the 1.3 layout (views-04). Against
+  release 1.2's views every port's slack is within 36 ps at ss, but for
+  reg_rdata[0], [1] and [15], whose registers' input logic the patch
+  replaced: they lose up to 204 ps of setup slack at ss and keep 8.49 ns.
+  The mean core_clk insertion stays at 3.44 ns at ss (1.90 ns at tt,
+  1.26 ns at ff) and host_clk's moves by 9 ps, so a chip balanced to release
+  1.2 needs no change.
+- The block draws 92.50 mW at typical on the workload run, 0.12 mW more than
+  release 1.2, and its clock tree 11.16 mW (signoff-12). The workload never
+  aborts.
 
 Changes from release 1.1
 ------------------------
