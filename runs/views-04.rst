@@ -48,7 +48,7 @@ Against release 1.2's views (views-03), the Liberty models' port slacks are
 unchanged within 36 ps at ss, 28 ps at tt and 18 ps at ff, except three
 register port outputs whose registers' input cones the patch replaced:
 reg_rdata[1], reg_rdata[0] and reg_rdata[15] lose 204, 116 and 49 ps of setup
-slack at ss (8.70, 8.49 and 8.79 ns left against the 9.0 ns budget's
-remainder) and gain as much hold slack. The mean core_clk insertion is
+slack at ss (8.70, 8.49 and 8.79 ns remain) and gain 151, 86 and 30 ps of
+hold slack. The mean core_clk insertion is
 unchanged to 1 ps at every corner and host_clk's moved by 9 ps at ss
 (signoff-12), so a chip balanced to release 1.2 needs no change.
