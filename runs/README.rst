@@ -233,3 +233,37 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck)
      - 384,516 um2 of cells, 26,183 cells, 46.8%
+   * - `sim-02 <sim-02.rst>`_
+     - release 1.3's abort cases on the patched RTL, its synthesis and the
+       ECO netlist
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - coverage 99.7% of lines, mutants 29 of 30 and 17 of 20
+   * - `eco-02 <eco-02.rst>`_
+     - the abort ECO on the release 1.2 database, to GDS
+     - +1.232 (ss)
+     - 0
+     - +0.076 (ff)
+     - 0 near the FFT, 1 gcell edge on the die as at the start
+     - 0 router violations
+     - 204 cells added by the patch, 90 removed, 0 moved, 520 spares
+   * - `signoff-12 <signoff-12.rst>`_
+     - release 1.3, the ECO's configuration, whole sign-off from a clean
+       checkout, PASS, figure record gained valga_acq_eco
+     - +1.233 (ss)
+     - 0
+     - +0.076 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 389,815 um2 of cells, 26,856 cells, 47.0%
+   * - `views-04 <views-04.rst>`_
+     - hand-off views of release 1.3 on the ECO layout
+     - not timed
+     - not timed
+     - not timed
+     - 0 (trial top-level route to every pin)
+     - 0 router violations in the trial top
+     - SPEF equal to signoff-12's at every corner
