@@ -267,3 +267,12 @@ sign-off run and is written by that run (signoff run with --record).
      - 0 (trial top-level route to every pin)
      - 0 router violations in the trial top
      - SPEF equal to signoff-12's at every corner
+   * - `signoff-13 <signoff-13.rst>`_
+     - release 1.3, the ECO's configuration, whole sign-off with the release
+       bars from a clean checkout, PASS
+     - +1.233 (ss)
+     - 0
+     - +0.076 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 389,815 um2 of cells, 26,856 cells, 47.0%
