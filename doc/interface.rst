@@ -8,10 +8,8 @@ channel on a 64-bit result stream. The host programs it through a small
 register port on its own clock. This document gives everything that is
 visible at the ports, enough to build a testbench and a reference model from.
 
-This is revision 2 of the block (ID 0x5641_4302), release 1.3. It adds the
-abort command to revision 1 (ID 0x5641_4301, releases 1.0 to 1.2), which has
-no CTRL bit 2 and no STATUS bit 15 and can stop a search only by a reset of the
-core domain. Everything else is common to both revisions.
+This is revision 3 of the block (ID 0x5641_4303), release 1.4. What the
+earlier revisions lack is listed under Revisions.
 
 Ports
 -----
@@ -222,7 +220,7 @@ read 0.
    * - 0x00
      - ID
      - RO
-     - 0x5641_4302
+     - 0x5641_4303
      - block identity and revision
    * - 0x01
      - CTRL
@@ -234,7 +232,7 @@ read 0.
      - RO
      - see below
      - bit 0 BUSY, bit 1 SNAPSHOT, bit 2 DONE, bit 3 CORE_RESET, bits 14:4 PROGRESS,
-       bit 15 ABORTED
+       bit 15 ABORTED, bit 16 DROPPED
    * - 0x03
      - FIRST
      - RW
@@ -268,9 +266,13 @@ search follows it at once. A write to CTRL is acknowledged only after the
 previous command has crossed to the core, so commands never overtake each
 other.
 
-The core takes a command only while it is idle. A command that arrives during
-a capture or a search is dropped, and the operation in progress goes on
-unchanged. A command written while the core domain is in reset is dropped.
+The core takes a command only while it is idle. A capture or search command
+that arrives during a capture or a search is dropped and sets DROPPED, and the
+operation in progress goes on unchanged. After a search the core becomes idle
+at the core_clk edge after the one at which the fourteenth record is accepted,
+so a command that the core samples at that edge or earlier is dropped. A command
+written while the core domain is in reset is dropped as well. It leaves no
+trace in DROPPED, which the reset clears.
 
 A search copies FIRST, COUNT and START0 to START13 when its command is
 written, so writes to them during a capture or a search take effect at the
@@ -284,9 +286,17 @@ are ignored in that write. An abort is a command like the others. It sets
 BUSY, waits for the previous command to cross, and is dropped if written
 while the core domain is in reset. Unlike CAPTURE and SEARCH, it is taken
 while the core is busy. The snapshot memory and the host registers are kept.
-A CTRL write that follows an abort is acknowledged only once the abort has
-been carried out, so a capture or search command written right after an
-abort finds the core idle and is taken.
+An abort is never counted as a dropped command, and a CTRL write with ABORT
+set neither sets nor clears DROPPED.
+
+A CTRL write that follows an abort is acknowledged only once the core has
+answered the abort. An abort that takes effect is answered when it has been
+carried out, so a capture or search command written right after it finds the
+core idle and is taken. An abort that is ignored is answered as soon as the
+core finds that the records have started, and the search goes on sending
+them. A capture or search command written right after it that arrives before
+the core becomes idle, as given under Commands, is therefore dropped and sets
+DROPPED, as during any search.
 
 .. list-table::
    :header-rows: 1
@@ -303,8 +313,8 @@ abort finds the core idle and is taken.
      - The search stops and no record is sent. DONE stays 0, and PROGRESS
        keeps the count of hypotheses completed.
    * - Once the first record has been offered
-     - Ignored. All fourteen records are sent, DONE is set, and BUSY clears
-       when the fourteenth record is accepted.
+     - Ignored. All fourteen records are sent, DONE is set, ABORTED stays
+       0, and BUSY clears when the fourteenth record is accepted.
 
 The choice between the last two rows is made next to the result stream. An
 abort that reaches it at a rising edge of core_clk where res_valid is low and
@@ -319,6 +329,20 @@ next search exactly the records and DONE, that it would give after a reset of
 the core domain alone. A search of a snapshot whose capture was aborted
 (SNAPSHOT 0) runs on the memory as it is, and its records are not defined, as
 after a reset of the core domain.
+
+.. _abort-progress:
+
+PROGRESS counts a hypothesis at the core_clk edge at which its sums are
+complete, which is the second edge after its last sum is written. An abort that takes effect stops the
+count at the edge after the one at which it reached the result stream. That is
+the edge at which the clear of the search units starts. A hypothesis reported
+at that edge or earlier is counted. One reported at a later edge, while the
+clear is distributed, is not counted, although its sums were formed. The
+transform still passes on the bins it holds for a few cycles after the clear
+starts, so such a report can come up to nine edges later. For example, an
+abort that takes effect while the sums of the last hypothesis are being read,
+before the first record is offered, leaves PROGRESS at COUNT + 1 with DONE 0
+and ABORTED set.
 
 Status
 ~~~~~~
@@ -344,6 +368,11 @@ Status
    * - ABORTED
      - the last operation ended by an abort; cleared when the core takes a
        capture or search command, and by a reset of the core domain
+   * - DROPPED
+     - the last capture or search command reached the core while it was busy
+       and was dropped; cleared when the core takes a capture or search
+       command, and by a reset of the core domain. An abort neither sets nor
+       clears it, and a reset of the host domain alone leaves it in the core.
 
 BUSY is set by the write of a command, before the write is acknowledged, so a
 read that follows a command always sees it. It clears once the core has
@@ -353,6 +382,13 @@ start. The host copy of the other fields follows the core with a delay of a
 few host_clk cycles. The core sends its current status continuously, so the
 host copy is up to date within 32 host_clk cycles of any change in the core and
 of the end of either reset.
+
+A command written near the end of an operation is taken or dropped depending
+on whether it reaches the core before the core becomes idle, and BUSY reads
+the same in both cases. DROPPED tells them apart. It crosses to the host in
+the same status word as the other fields and changes in the word that answers
+the command, so once BUSY reads 0 it shows whether the last capture or search
+command was taken (0) or dropped (1).
 
 While the core domain is in reset, STATUS reads CORE_RESET set and every other
 field 0. After the core domain's reset ends, SNAPSHOT and DONE are 0 and the
@@ -374,8 +410,8 @@ both sides and for the handshakes between the domains to be cleared.
      - Keeps
    * - core_rst_n alone
      - capture, search and result stream, the core copy of the configuration,
-       SNAPSHOT, DONE, PROGRESS, ABORTED, and the host side of both handshakes; a
-       command in flight is dropped and BUSY clears
+       SNAPSHOT, DONE, PROGRESS, ABORTED, DROPPED, and the host side of both
+       handshakes; a command in flight is dropped and BUSY clears
      - the host registers FIRST, COUNT and START0 to START13
    * - host_rst_n alone
      - every host register to its reset value, the host side of the register
@@ -383,7 +419,8 @@ both sides and for the handshakes between the domains to be cleared.
      - a capture or search in progress, which runs to its end, except that
        an abort whose request has already been raised to the core may or may
        not take effect; STATUS then shows which (ABORTED, or the search
-       running on to DONE)
+       running on to DONE). ABORTED and DROPPED are kept in the core, and
+       the host copy shows them again after the next status transfer
    * - both
      - everything
      -
@@ -554,3 +591,41 @@ the mixer input, with fs = 16.384 MHz. Channel c (from -7 to +6) then lies at
 channel falls 281.25 kHz from the nearest channel, outside every window of the
 reset START values, so a strong satellite never shows at the right code phase
 on another channel. Slot n serves channel n - 7.
+
+Revisions
+---------
+
+Each revision reads its own value in ID. Everything not listed here is common
+to all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ID
+     - Releases
+     - Lacks against the next revision
+   * - 1
+     - 0x5641_4301
+     - 1.0 to 1.2
+     - the abort, with CTRL bit 2 and STATUS bit 15 ABORTED
+   * - 2
+     - 0x5641_4302
+     - 1.3
+     - STATUS bit 16 DROPPED
+   * - 3
+     - 0x5641_4303
+     - 1.4
+     -
+
+Revision 1 can stop a search only by a reset of the core domain. It has no
+DROPPED either, and STATUS bits 15 and 16 read 0. CTRL bit 2 is reserved
+there, so a write of ABORT alone is no command at all, while ABORT written
+together with CAPTURE or SEARCH starts that operation. Firmware that may run
+on revision 1 should therefore read ID before it writes ABORT.
+
+Revision 2 takes and drops commands as revision 3 does. A command written
+right after an abort is taken only if the abort took effect, and one that
+follows an ignored abort is dropped if it arrives before the search ends.
+Revision 2 gives no sign of a dropped command, so its firmware cannot tell a
+command dropped near the end of an operation from one that was taken.
