@@ -50,7 +50,7 @@ GROUTE_DB := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTED_DB := $(FLOW_RESULTS)/5_route.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place cts groute route final eco picture clock-picture eq early floorplan-check signoff signoff-frozen test unit sim clean FORCE
+.PHONY: synth floorplan place cts groute route final eco picture clock-picture eq early floorplan-check signoff signoff-abort signoff-frozen test unit sim clean FORCE
 FORCE:
 
 # Content stamps
@@ -250,14 +250,15 @@ $(ECO_REPORT): $(ECO_DIR)/stamps/check.sum
 -include eco/layout.mk
 -include eco/bench.mk
 -include eco/picture.mk
+-include eco/metal.mk
 
-# Layout picture, of release 1.3's layout
+# Layout picture, of release 1.4's layout
 PICTURE := $(LAYOUT_DIR)/$(TOP).png
 
 picture: $(PICTURE)
 
-$(PICTURE): $(ABORT_GDS) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ABORT_DEF) PICTURE=$@ \
+$(PICTURE): $(METAL_GDS) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(METAL_DEF) PICTURE=$@ \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
@@ -269,9 +270,9 @@ clock-picture: $(CLOCK_PICTURE)
 # The GUI draws the main view and the inset apart, and the compositor puts them together.
 CLOCK_PICTURE_PARTS := $(LAYOUT_DIR)/clock_picture
 
-$(CLOCK_PICTURE): $(ABORT_GDS) flow/clock_picture.tcl flow/clock_picture.py
+$(CLOCK_PICTURE): $(METAL_GDS) flow/clock_picture.tcl flow/clock_picture.py
 	rm -rf $(CLOCK_PICTURE_PARTS) && mkdir -p $(CLOCK_PICTURE_PARTS)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ABORT_DEF) PICTURE_PARTS=$(CLOCK_PICTURE_PARTS) \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(METAL_DEF) PICTURE_PARTS=$(CLOCK_PICTURE_PARTS) \
 	    $(OPENROAD) -exit -no_init flow/clock_picture.tcl > $(LAYOUT_DIR)/clock_picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/clock_picture.log; exit 1; }
 	python3 flow/clock_picture.py $(CLOCK_PICTURE_PARTS) $@
@@ -311,11 +312,16 @@ floorplan-check: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	    $(foreach lef,$(PLATFORM_LEFS) $(wildcard $(LAYOUT_DIR)/sram/*.lef),--lef $(lef))
 
 # The command's verdict first, then the project's own scripts, which run whatever the verdict was.
-# SIGNOFF_FLAGS passes options such as --record or --release. make signoff judges release 1.3, the
-# abort ECO, with the own scripts on its layout; signoff-frozen judges release 1.2 as it was signed off.
+# SIGNOFF_FLAGS passes options such as --record or --release. make signoff judges release 1.4, the
+# metal-only ECO, with the own scripts on its layout; signoff-abort judges release 1.3 and
+# signoff-frozen release 1.2, each as it was signed off.
 SIGNOFF_FLAGS ?=
 
-signoff: abort-eco $(ABORT_NETLIST) $(FLOORPLAN_DEF)
+signoff: metal-eco $(DROPPED_NETLIST) $(FLOORPLAN_DEF)
+	status=0; signoff run signoff/$(TOP)_metal.toml $(SIGNOFF_FLAGS) || status=1; \
+	    $(MAKE) --no-print-directory own-checks $(METAL_CHECKS) || status=1; exit $$status
+
+signoff-abort: abort-eco $(ABORT_NETLIST) $(FLOORPLAN_DEF)
 	status=0; signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) --no-print-directory own-checks $(ABORT_CHECKS) || status=1; exit $$status
 
@@ -359,7 +365,7 @@ sim-gates:
 	$(call sim_bench,$(SIM_DIR)/gates,$(GATE_PROBE),$(GATE_BENCH_RUNS))
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIM_DIR) $(ABORT_DIR) build/signoff
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(EQ_DIR) $(SIM_DIR) $(ABORT_DIR) $(DROPPED_DIR) build/signoff
 
 # Own sign-off scripts
 -include scripts/checks.mk
@@ -369,12 +375,13 @@ clean:
 # stamp. The view scripts are no input of the layout, so they stay out of its stamps.
 FLOW_FILES := $(filter-out flow/views_%.tcl,$(FLOW_FILES))
 
-# The views are of release 1.3's layout, the abort ECO's, which make signoff judges. Those of
-# release 1.2 come with VIEW_DEF=$(ECO_DEF) VIEW_GDS=$(ECO_GDS) VIEW_RECORD=$(ECO_REPORT).
+# The views are of release 1.4's layout, the metal-only ECO's, which make signoff judges. Those of
+# release 1.3 come with VIEW_DEF=$(ABORT_DEF) VIEW_GDS=$(ABORT_GDS) VIEW_RECORD=$(ABORT_LAYOUT_REPORT),
+# and those of release 1.2 with VIEW_DEF=$(ECO_DEF) VIEW_GDS=$(ECO_GDS) VIEW_RECORD=$(ECO_REPORT).
 VIEWS_DIR := build/views
-VIEW_DEF ?= $(ABORT_DEF)
-VIEW_GDS ?= $(ABORT_GDS)
-VIEW_RECORD ?= $(ABORT_LAYOUT_REPORT)
+VIEW_DEF ?= $(METAL_DEF)
+VIEW_GDS ?= $(METAL_GDS)
+VIEW_RECORD ?= $(METAL_LAYOUT_REPORT)
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func scan
 VIEW_THREADS ?= 4
