@@ -468,9 +468,10 @@ $(VIEW_SPEFS): $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/stamps/spef_%.sum
 # give with sign-off's helper. They differ by at most the spread between that corner's own nearest
 # register and the one shared by all three. That was about a picosecond on the builder's tree and
 # 3 ps on the scripted tree of release 1.1. With the bank gates of release 1.2 no core_clk register
-# lay nearer than 10.6 ps to the mean at all three corners at once, and with the abort's new sinks of
-# release 1.3 the best one lies 12.5 ps from the fast corner's mean, so the tolerance is 13 ps.
-SDC_TOLERANCE := 0.013
+# lay nearer than 10.6 ps to the mean at all three corners at once. With the abort's new sinks of
+# release 1.3 the best one lay 12.5 ps from the fast corner's mean, and with the three spare flops of
+# release 1.4 the ports read up to 13.7 ps off at typical, so the tolerance is 14 ps.
+SDC_TOLERANCE := 0.014
 VIEW_SDC_STAMPS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/stamps/sdc_$(mode).sum)
 
 $(VIEW_SDC_STAMPS): $(VIEWS_DIR)/stamps/sdc_%.sum: $(VIEWS_DIR)/$(TOP).v $(VIEW_SPEFS) FORCE
@@ -572,7 +573,7 @@ $(VIEW_SCAN_LIBS): $(VIEWS_DIR)/$(TOP)_scan_%.lib: $(VIEWS_DIR)/stamps/lib_scan_
 # so a port's figure from it is an upper bound: a model slack more than that below it is listed, not
 # failed. On release 1.2 res_ready's hold path to the result registers is hidden this way behind the
 # peak detector's own paths to them.
-SIGNOFF_OUTPUT ?= build/signoff/$(TOP)_eco
+SIGNOFF_OUTPUT ?= build/signoff/$(TOP)_metal
 SIGNOFF_PARASITICS ?= $(SIGNOFF_OUTPUT)/parasitics
 SIGNOFF_TIMING ?= $(SIGNOFF_OUTPUT)/timing
 SPEF_TOLERANCE := 0.1

@@ -7,8 +7,9 @@ were found before design work began, rows P1 to P4 in a later reading of
 the plan, rows C1 to C6 in the review of the plan's designed clock tree for
 release 1.1, rows G1 to G4 in the review of the release 1.2 plan to gate
 the registers that hold, and rows E1 to E6 in the review of the release 1.3
-plan to add the abort as an ECO (E6 gathers its minor findings). Each fix is part of the plan or of the
-interface specification.
+plan to add the abort as an ECO (E6 gathers its minor findings), and rows M1
+to M5 in the review of the release 1.4 plan to add DROPPED as a metal-only
+ECO. Each fix is part of the plan or of the interface specification.
 
 The last column names the bench runs, the sign-off checks and the run
 records that cover each row. Bench runs are named by their plusargs
@@ -469,3 +470,82 @@ netlist (sim-02).
        specification. The new crossing register (u_regs.hold_abort_q) is
        timed by the clock-to-clock bounds of 1.2, so the constraints stay.
      - eco-02, sim-02 and signoff-12
+
+
+Release 1.4 metal-only ECO
+--------------------------
+
+The review of the plan to add DROPPED as a metal-only ECO on the 1.3 layout
+found three serious and two minor faults, M1 to M5. They are covered by the
+bench on the patched copies (sim-03), the metal ECO's record (eco-03), the
+sign-off run of the metal configuration with ``--record`` (signoff-14) and the
+run under release bars from a clean checkout (signoff-15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A reset on every used spare flop breaks the held status word.
+       status_hold_q has no reset, and equivalence compares each register's
+       reset, so status_hold_q[16] with its RESET_B on core reset fails. A
+       reset added to the RTL instead lets a core reset clear bit 16 while
+       the host is capturing the word.
+     - serious
+     - RESET_B is connected to the domain's reset net only where the patched
+       RTL's register has a reset, and stays on its cluster's tie otherwise.
+     - Sign-off's equiv and rtl checks on the metal ECO netlist (signoff-14,
+       signoff-15), and the bench's core reset cases with DROPPED set
+       (sim-03)
+   * - M2
+     - A command written right after an ignored abort is dropped. The sink
+       holds record 0 for 10 us, so the abort is ignored, u_seq releases the
+       command hold about three edges after the request, and the next SEARCH
+       reaches u_seq while it is still sending records.
+     - serious
+     - Revision 3 states that such a command is dropped and sets DROPPED.
+       Once a run on the 1.3 copy confirms the behaviour, the integration
+       notes list it as an erratum of revision 2. Holding the acknowledge
+       until the last record would stall the register port while the sink
+       holds res_ready low.
+     - The bench's cases after an abort that takes effect (command taken)
+       and after one that is ignored (command dropped, DROPPED set), on the
+       1.3 and 1.4 copies (sim-03)
+   * - M3
+     - A new field can move the command echo in the held status word. The
+       core reads the echo at status_hold_q[STATUS_WIDTH-2] and the host
+       reads BUSY and the echo by index, so with DROPPED on top of a 17-bit
+       word the core would compare ABORTED with its echo.
+     - serious
+     - Each field's position is one named constant that both sides use.
+       DROPPED leaves the echo and ABORTED where they are.
+     - Two commands in a row after each reset, and reads of every STATUS
+       field (sim-03)
+   * - M4
+     - The 1.3 generator is locked, and mapping cones onto spares inside it
+       would change a locked file.
+     - minor
+     - A separate 1.4 generator, eco/metal_patch.py, which imports 1.3's
+       reader unchanged.
+     - The lock check in CI, and the start's figures against signoff-12 in
+       eco-03
+   * - M5
+     - An x1 spare cannot drive to a diagonal cluster. nor2_1 reaches 1.0 ns
+       at about 34 fF at ss, and a21oi_1 and o21ai_1 have limits of 45 and
+       48 fF. At 0.14 to 0.21 fF/um that is about 180 um of wire, while
+       clusters stand about 130 um apart and a diagonal one 254 um away
+       (46 fF).
+     - minor
+     - The generator bounds each connection by its driver's reach at ss, and
+       a longer one takes a spare buf_2 on the way, counted in the estimate.
+     - Sign-off's electrical items on the metal ECO layout (signoff-14,
+       signoff-15), and the estimate against the result in eco-03
+
+The review did not check the router's settings for a change restricted to
+existing cells, nor how sign-off's base_layers item treats filler under
+rerouted nets.

@@ -339,10 +339,12 @@ the edge at which the clear of the search units starts. A hypothesis reported
 at that edge or earlier is counted. One reported at a later edge, while the
 clear is distributed, is not counted, although its sums were formed. The
 transform still passes on the bins it holds for a few cycles after the clear
-starts, so such a report can come up to nine edges later. For example, an
-abort that takes effect while the sums of the last hypothesis are being read,
-before the first record is offered, leaves PROGRESS at COUNT + 1 with DONE 0
-and ABORTED set.
+starts, so such a report can come up to nine edges later. The last
+hypothesis of a search completes 119 core_clk cycles before the first record
+is offered, and each earlier one 8,192 cycles before the next. An abort that
+takes effect within those 119 cycles therefore leaves PROGRESS at COUNT + 1
+with DONE 0 and ABORTED set, and one that takes effect earlier leaves the count
+of the hypotheses completed before it.
 
 Status
 ~~~~~~

@@ -1975,3 +1975,194 @@ goals or in the project's own scripts.
    * - static IR drop
      - 0.67%
      - under 3%
+
+
+Release 1.4: dropped-command status, as a metal-only ECO on the 1.3 layout
+--------------------------------------------------------------------------
+
+Revision 2 drops a capture or search command that reaches a busy core and
+gives the host no sign of it. Release 1.4 adds STATUS bit 16 DROPPED of
+revision 3 (interface specification, sections Commands and Status), with ID
+0x5641_4303, as a metal-only ECO on the signed-off 1.3 layout. Every start
+cell keeps its master, place and orientation, fill included, and the new logic
+uses the spares that 1.3 placed for this. Only the contact-to-metal, metal and
+via masks change.
+
+Frozen design and patch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen design is release 1.2's files with release 1.3's patch, netlist
+patch generator, ECO layout scripts and sign-off configuration. ``make``
+rebuilds the 1.3 database from them at the pinned thread count (NUM_CORES = 8),
+and the rebuilt start must give the figures of signoff-12. The 1.3 generator
+is locked and stays as it is (M4). Revision 3's change to the RTL, the model,
+the bench and the tests is one more diff, eco/dropped.patch, which ``make
+dropped-src`` applies after eco/abort.patch to a copy in build/dropped/src.
+``make dropped-synth`` synthesizes the copy with the frozen synthesis script,
+and that netlist is the reference for sign-off's equivalence check.
+
+The RTL change is small. u_seq gains st_dropped, which loads on every capture
+or search command that reaches it without ABORT and takes 1 if the state is not
+idle, 0 if it is. A write with ABORT leaves it unchanged, and core_rst_n clears
+it. In u_regs each status field has one named position, which the core's echo
+compare and the host's STATUS read both use (M3). DROPPED goes above ABORTED at
+bit 16 of the held status word and of STATUS, so the echo (bit 14) and ABORTED
+(bit 15) stay where they are, and the held word grows to 17 bits. BLOCK_ID
+takes the new ID.
+
+A command written right after an abort finds the core idle only if the abort
+took effect. After an ignored abort the next SEARCH arrives while records are
+still being sent and is dropped, which revision 3 states and marks with
+DROPPED (M2). Holding the acknowledge until the last record would stall the
+register port while the sink holds res_ready low.
+
+Mapping onto spares
+~~~~~~~~~~~~~~~~~~~
+
+eco/metal_patch.py (``make metal-patch``) imports the 1.3 generator's netlist
+reader and proof unchanged. It derives the patch in these steps and writes it
+as connect and disconnect commands with a manifest and an estimate, before any
+layout run:
+
+1. It compares the copy's netlist with 1.3's final netlist point by point
+   (register next states and resets, outputs, macro inputs), by structure,
+   then by random simulation and ABC's equivalence check.
+2. A changed register keeps its start function, which a start net already
+   carries, joined with the difference between old and new by OR, AND NOT or
+   XOR, whichever is proved. The difference is an AND of up to four start
+   nets where one exists, and ABC's logic from its truth table otherwise.
+3. The difference enters at D, or at an input of D's driver that alone can
+   force its output, whichever is cheaper to reach from a spare cluster.
+4. Each new cone is cut at start nets proved to carry the same function, if
+   their drivers can still reach a spare cluster.
+5. ABC maps the logic above the cut onto the spare masters alone, and the
+   mapped gates are proved equal to the cut cones.
+6. Each gate and new register takes a free spare of its master, greedily and
+   then by moves and swaps while the estimated wire falls. A connection beyond
+   its driver's reach counts ten times over.
+7. Each connection (wire at 0.21 fF/um plus pin load) is held against its
+   driver's reach at ss, the load at which the output reaches the 1.0 ns
+   transition limit from a 0.5 ns input, or the Liberty maximum capacitance
+   if lower (34.0 fF for nor2_1, 29.4 for a21oi_1, 131.5 for buf_2 in
+   eco-03). A spare may use 80% of its reach and an extracted start driver
+   all of it. A longer connection takes a spare buf_2 on the way (M5).
+
+A start cell whose output loses every load keeps its inputs connected and its
+output open. In eco-03 the generator compared 9,187 points (6,817 equal by
+structure, 2,368 proved equal). Two change, read data bits 0 (the ID) and 16
+(DROPPED). Each becomes its old function OR an AND of nets, entered at input A
+of eco_abort_cone_119 and at input B1 of _16183_. Three registers are new. No
+start cell loses every load, because the nets that lose a load also feed the
+new spares.
+
+The estimate takes 25 of the 468 spares (ties aside) and leaves 443: 5 nand2_1,
+3 nor2_1, 4 inv_1, 1 inv_2, 1 a21oi_1, 2 o21ai_1, 1 mux2_1, 3 sdfrtp_1 and 5
+buf_2 for reach. They sit in clusters 6 (4 spares), 7 (7), 8 (6), 9 (5), 16 (2)
+and 18 (1), all in the south band. The estimated wire is 5,249 um, the longest
+connection 346 um and the highest load 88% of its driver's reach. st_dropped's
+cone needs two o21ai_1 where a cluster holds one, so it spans clusters 6, 7 and
+16 and takes three of the buf_2.
+
+Clock, reset and scan of the new registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+eco/metal_connect.tcl sources the patch into 1.3's final database. Each used
+spare flop takes the nearest leaf chosen by margin as in 1.3 (E2), on its
+clock's free branch, because none of the three is behind a bank gate in the
+patched netlist. RESET_B goes to the domain's reset net only where the patched
+RTL's register has a reset (M1). Each flop joins the chain of its clock where
+it adds the least wire and takes its successor's scan enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register (spare)
+     - Leaf, slew in hand (eco-03)
+     - RESET_B
+     - Scan, ahead of
+   * - u_seq.st_dropped (spare_7_sdfrtp_1)
+     - core_clk free branch leaf 33, 81.1 ps
+     - core reset (net1960)
+     - u_regs.cfg_first[9]
+   * - u_regs.status_hold_q[16] (spare_8_sdfrtp_1)
+     - core_clk free branch leaf 29, 78.4 ps
+     - its tie, since status_hold_q has no reset
+     - u_core_reset.stage1_q
+   * - u_regs.status_q[16] (spare_9_sdfrtp_1)
+     - host_clk leaf 8, 91.2 ps
+     - host reset (net1864)
+     - u_regs.hold_start_q[117]
+
+Two core_clk chains grow to 1,086 and 1,090 flops and the host_clk chain to
+435 (eco-03), and the record runs the scan flush again on the final netlist.
+
+Routing, timing and antennas without cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The nets whose pins changed lose their wires and are routed incrementally on
+met1 to met4, globally in the connect stage and in detail by
+eco/metal_route.tcl, with the router's antenna repair and diode insertion off.
+Timing and electrical faults may be mended only by routing again, by another
+spare, or by a spare buffer or inverter pair, and antennas only by lifting a
+net's long runs to a higher layer. The route stage stops on any antenna
+violation, and the record fails on any cell added, removed, resized or moved.
+
+Nothing had to be mended in eco-03. On global routes the 59 nets new or with
+changed pins left setup, hold and the clock figures at both corners as at the
+start, with no slew, capacitance or fanout violation. Detailed routing reached
+every pin with no antenna violation and changed the wires of seven
+neighbouring nets too. All 353,908 cells, fill included, kept their masters
+and places. eco/gds_layers.py compares every GDS layer with 1.3's, lists those
+that differ and fails if a base layer is among them.
+
+Sign-off
+~~~~~~~~
+
+signoff/valga_acq_metal.toml includes the block's limits unchanged. Its
+frozen table takes 1.3's final layout as the start:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/flow/results/sky130hd/valga_acq/abort/6_final.def"
+   keep = ["pins", "pin_order", "outline", "base_layers", "clock_tree"]
+   layers = ["met5"]
+   except = ["spare_7_sdfrtp_1", "spare_8_sdfrtp_1", "spare_9_sdfrtp_1"]
+
+Its own targets are those below, as goals or in the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (signoff-12)
+     - 1.4 target
+   * - function
+     - revision 2
+     - revision 3
+   * - frozen items, GDS layers that differ
+     -
+     - pins, pin order, outline, base layers, clock tree but the listed new
+       sinks, and met5 frozen, with only mcon, metal and via layers differing
+   * - cells added, removed, resized, moved
+     - 763, 90, 0, 0
+     - 0, 0, 0, 0
+   * - spares used, left
+     - 520 placed, none used
+     - counted with the estimate before the run
+   * - setup ss, hold ff, hold buffers
+     - +1.233 ns, +0.076 ns, 0.76%
+     - at least +1.088 ns, met, at most 1%
+   * - insertion, skew, ff share against ss, clock-pin slew
+     - 3.438 ns, 0.277 ns, 7.5% against 8.1%, 142.3 ps
+     - at most 3.7 ns and 0.35 ns, ff share not above ss, under 150 ps
+   * - power, clock power, typical, workload
+     - 92.50 mW, 11.16 mW
+     - at most 93.43 and 11.27 mW (within 1% of 1.3)
+   * - static IR drop
+     - 0.67%
+     - under 3%
+   * - sign-off
+     -
+     - SIGNOFF PASS for signoff/valga_acq_metal.toml under release bars
+       from a clean checkout, with all own scripts on the metal ECO layout

@@ -259,3 +259,17 @@ $(METAL_PICTURE): $(METAL_DEF) $(METAL_LAYOUT_DIR)/connect.tcl $(METAL_LAYOUT_DI
 	    $(OPENROAD) -exit -no_init eco/metal_picture.tcl > $(METAL_LAYOUT_DIR)/logs/metal_picture.log 2>&1 \
 	    || { tail -20 $(METAL_LAYOUT_DIR)/logs/metal_picture.log; exit 1; }
 	grep '^area' $(METAL_LAYOUT_DIR)/logs/metal_picture.log
+
+.PHONY: own-checks-metal
+own-checks-metal:
+	@$(MAKE) --no-print-directory own-checks $(METAL_CHECKS)
+
+# Unit benches of the copy
+# The unit benches' makefiles take the tool commands from beside the sources, so the copy's folder gets
+# the project's two command files before they run.
+.PHONY: dropped-unit
+dropped-unit: $(DROPPED_SRC)/design.json
+	mkdir -p $(DROPPED_SRC)/tools && cp tools/tools.mk tools/commands.mk $(DROPPED_SRC)/tools/
+	$(MAKE) --no-print-directory -C $(DROPPED_SRC) -f tb/unit/fft.mk unit-fft
+	$(MAKE) --no-print-directory -C $(DROPPED_SRC) -f tb/unit/ctrl.mk unit-ctrl
+	$(MAKE) --no-print-directory -C $(DROPPED_SRC) -f tb/unit/accum.mk unit-accum

@@ -150,8 +150,8 @@ macro_mw.sky130_sram_1kbyte_1rw1r_8x1024_8 = 4.0
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
 
 # Clock gate bench
-# The design's bench with a probe bound into every clock gate cell, and the abort cases in full. The
-# design's own bench stays at the ports and runs the abort cases in short form.
+# The design's bench with a probe bound into every clock gate cell, and the abort and dropped-command
+# cases in full. The design's own bench stays at the ports and runs both in short form.
 [[extra_bench]]
 top = "valga_acq_tb"
 files = ["build/dropped/src/tb/valga_model_pkg.sv", "build/dropped/src/tb/valga_acq_tb.sv", "build/dropped/src/tb/valga_gate_probe.sv",
@@ -159,7 +159,9 @@ files = ["build/dropped/src/tb/valga_model_pkg.sv", "build/dropped/src/tb/valga_
 timescale = "1ns/1ps"
 plusargs = ["+test=capture +sink=random +seed=11", "+test=reset_core +seed=12", "+test=abort_commands +sink=follow +seed=24",
     "+test=abort_capture +sink=random +seed=21", "+test=abort_search +sink=toggle +seed=22",
-    "+test=abort_records +sink=random +seed=23", "+test=abort_reset +seed=25"]
+    "+test=abort_records +sink=random +seed=23", "+test=abort_reset +seed=25",
+    "+test=dropped_commands +sink=random +seed=41", "+test=dropped_end +sink=random +seed=42",
+    "+test=dropped_progress +sink=random +seed=43"]
 
 # Metal-only change
 # Release 1.3's final layout is the start. The spare flops that the change clocks are new clock sinks;
