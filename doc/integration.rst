@@ -216,7 +216,7 @@ Programming a search
 A full search of a fresh snapshot goes as follows:
 
 1. Release both resets and wait until STATUS shows CORE_RESET clear. Read ID
-   (0x5641_4302 for release 1.3, revision 2) to check the block.
+   (0x5641_4303 for release 1.4, revision 3) to check the block.
 2. Write FIRST and COUNT. The reset values (0 and 1,021) search all 1,022
    code phases. To search phases 200 to 299, write FIRST = 200 and
    COUNT = 99.
@@ -235,15 +235,20 @@ A full search of a fresh snapshot goes as follows:
 
 To search the same snapshot again, for example with other START values,
 write CTRL = 0x2. A command written during a capture or search is dropped, and
-register writes made during a search take effect at the next command.
+register writes made during a search take effect at the next command. Once
+BUSY reads 0 after a command, DROPPED tells whether that command was taken
+(0) or dropped (1). This matters for a command written near the end of an
+operation, which is taken or dropped by a race that BUSY cannot show.
 
 To stop a capture or a search, write CTRL = 0x4 (ABORT). Once BUSY reads 0,
 within 2 us, ABORTED tells whether the abort took effect. An abort that
 arrives after the first record has been offered is ignored, so the fourteen
 records still come and DONE is set. The snapshot is kept unless the abort
 stopped its capture (SNAPSHOT then reads 0). The next command can be written
-right after the abort. Release 1.2 and earlier (revision 1) have no abort, and
-only core_rst_n stops a search there.
+right after the abort. It is taken if the abort took effect, and dropped, with
+DROPPED set, if the abort was ignored and the records are still going out.
+Release 1.2 and earlier (revision 1) have no abort, and only core_rst_n stops
+a search there.
 
 Pins
 ----
@@ -444,6 +449,37 @@ Liberty, synthesis and every layout step use that list, and
 netlist and the final DEF against it again. The same check runs under
 ``make signoff`` with the other own scripts, its log in
 build/checks/approved_cells.log.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 adds STATUS bit 16 DROPPED of revision 3 and changes nothing at
+the block's boundary: the pins, the ports, the outline, the supply grid, the
+placement of every cell, the clock tree but for three new sinks, and the port
+budgets are those of release 1.3.
+
+- Register map: STATUS bit 16 is DROPPED, and ID reads 0x5641_4303. Software
+  written for revision 2 runs unchanged and can ignore bit 16.
+- Erratum of revision 2: its specification says that a capture or search
+  command written right after an abort finds the core idle and is taken. That
+  holds only for an abort that takes effect. After an abort that is ignored
+  because the records have started, the command reaches the core while the
+  records still go out and is dropped, which a run on release 1.3's copy
+  confirmed (sim-03). Revision 2 gives no sign of it; revision 3 sets DROPPED.
+- The change is metal only. It was made on release 1.3's routed database with
+  25 of the 520 spare cells and no cell added, removed, resized or moved, so
+  only the contact-to-metal (mcon), metal (met1 to met4) and via (via to via3)
+  masks differ from release 1.3's; every base layer, via4 and met5 are
+  unchanged, as a layer by layer comparison of the two GDS files shows
+  (eco-03). The metal fill of met2 to met4 moved with the rerouted nets.
+- The timing views are rebuilt from the 1.4 layout (views-05). Against
+  release 1.3's views every port's slack is within 16 ps, but for
+  reg_rdata[3] and [11] to [14], which lose up to 61 ps of setup slack at ss
+  and keep at least 9.0 ns, because their registers share the host_clk leaf
+  that took a new sink. The mean core_clk insertion is unchanged to 1 ps, so a
+  chip balanced to release 1.3 needs no change.
+- The block draws 92.53 mW at typical on the workload run and its clock tree
+  11.17 mW (eco-03's sign-off run); the IR drop stays at 0.67%.
 
 Changes from release 1.2
 ------------------------

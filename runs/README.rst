@@ -276,3 +276,28 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck)
      - 389,815 um2 of cells, 26,856 cells, 47.0%
+   * - `sim-03 <sim-03.rst>`_
+     - release 1.4's DROPPED cases on the copy's RTL and its synthesis, every
+       1.3 case again, the long abort run
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - coverage 99.7% of lines, mutants 29 of 30 and 17 of 20
+   * - `eco-03 <eco-03.rst>`_
+     - the metal-only ECO on the release 1.3 database, to GDS
+     - +1.232 (ss)
+     - 0
+     - +0.076 (ff)
+     - 0 near the FFT, 1 gcell edge on the die as at the start
+     - 0 router violations, no antenna
+     - 25 spares used, 0 cells added, removed, resized or moved
+   * - `views-05 <views-05.rst>`_
+     - hand-off views of release 1.4 on the metal ECO layout
+     - not timed
+     - not timed
+     - not timed
+     - 0 (trial top-level route to every pin)
+     - 0 router violations in the trial top
+     - SPEF equal to sign-off's at every corner
