@@ -90,8 +90,8 @@ reason = "command and configuration held stable from before the request until th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.status_hold_q"]
-reason = "status held stable from before the request until the acknowledge; the host loads it on the synchronized request"
+from = ["u_regs.status_hold_q", "spare_8_sdfrtp_1"]
+reason = "status held stable from before the request until the acknowledge; the host loads it on the synchronized request. The spare flop spare_8_sdfrtp_1 holds bit 16 of the held status word since the metal-only change of release 1.4"
 
 [[crossing]]
 scheme = "reset"
