@@ -301,3 +301,12 @@ sign-off run and is written by that run (signoff run with --record).
      - 0 (trial top-level route to every pin)
      - 0 router violations in the trial top
      - SPEF equal to sign-off's at every corner
+   * - `signoff-14 <signoff-14.rst>`_
+     - release 1.4, the metal configuration, whole sign-off from a clean
+       checkout, PASS, figure record gained valga_acq_metal
+     - +1.233 (ss)
+     - 0
+     - +0.076 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 389,815 um2 of cells, 26,856 cells, 47.0%

@@ -29,3 +29,18 @@ valga_acq_eco,setup_slack_ns,1.23276
 valga_acq_eco,synth_cells,21875
 valga_acq_eco,timed_endpoints,40690
 valga_acq_eco,wire_length_um,1.27924e+06
+valga_acq_metal,bench_cycles,201176
+valga_acq_metal,bench_cycles_per_hypothesis,8192
+valga_acq_metal,cell_area_um2,389815
+valga_acq_metal,core_area_um2,4.39487e+06
+valga_acq_metal,die_area_um2,4.45977e+06
+valga_acq_metal,excepted_endpoints,2220
+valga_acq_metal,exceptions,15
+valga_acq_metal,hold_slack_ns,0.075743
+valga_acq_metal,max_delays_ns,12
+valga_acq_metal,period_ns,12.207
+valga_acq_metal,power_mw,92.5258
+valga_acq_metal,setup_slack_ns,1.23276
+valga_acq_metal,synth_cells,21750
+valga_acq_metal,timed_endpoints,40706
+valga_acq_metal,wire_length_um,1.28234e+06
