@@ -310,3 +310,12 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck)
      - 389,815 um2 of cells, 26,856 cells, 47.0%
+   * - `signoff-15 <signoff-15.rst>`_
+     - release 1.4, the metal configuration, whole sign-off with the release
+       bars from a clean checkout, PASS
+     - +1.233 (ss)
+     - 0
+     - +0.076 (ff)
+     - 0
+     - 0 (KLayout deck)
+     - 389,815 um2 of cells, 26,856 cells, 47.0%
