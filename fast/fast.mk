@@ -1,0 +1,67 @@
+# Release 2.0: the 98.304 MHz speed grade
+# The frozen design of release 1.2 with both ECO patches is copied into build/fast/src, with the
+# project's Makefile, flow, scripts and tool commands, and the grade's own patch is applied last. The
+# copy is then built by its own Makefile, whose results lie under build/fast/work. The grade's
+# targets are those of the copy with the prefix fast-, so make fast-place builds the copy's placed
+# design, and sign-off reads the copy's results through signoff/valga_acq_fast.toml.
+
+FAST_DIR := build/fast
+FAST_SRC := $(FAST_DIR)/src
+FAST_WORK := $(FAST_DIR)/work
+FAST_PATCH ?= fast/grade.patch
+FAST_COPY := rtl model tb tests constraints design.json flow scripts tools Makefile
+FAST_SOURCES = $(shell find $(FAST_COPY) -type f -not -path '*/__pycache__/*' | sort)
+FAST_RESULTS := $(FAST_WORK)/flow/results/sky130hd/$(TOP)
+FAST_PLACED_DEF := $(FAST_RESULTS)/base/3_3_place_gp.odb.def
+
+.PHONY: fast-src
+
+# Patched copy
+# The copy keeps its own description with paths from its root, for its own Makefile. Sign-off runs from
+# the project's root and reads build/fast/design.json, whose paths name the copy.
+fast-src: $(FAST_DIR)/design.json
+
+$(FAST_DIR)/stamps/src.sum: FORCE
+	$(call stamp,$(FAST_SOURCES) $(ABORT_PATCH) $(DROPPED_PATCH) $(FAST_PATCH) eco/netlist_design.py)
+
+$(FAST_DIR)/design.json: $(FAST_DIR)/stamps/src.sum
+	rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC) $(FAST_WORK)
+	cp -r $(FAST_COPY) $(FAST_SRC)/
+	patch -p1 --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(ABORT_PATCH)
+	patch -p1 --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(DROPPED_PATCH)
+	patch -p1 --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(FAST_PATCH)
+	ln -s ../work $(FAST_SRC)/build
+	cp $(FAST_SRC)/design.json $@.tmp
+	python3 eco/netlist_design.py $@.tmp $(FAST_SRC)/
+	mv $@.tmp $@
+
+# Stages of the copy
+FAST_STEPS := synth floorplan place cts groute route final eco picture clock-picture eq floorplan-check sim sim-gates \
+	unit views own-checks
+
+.PHONY: $(addprefix fast-,$(FAST_STEPS))
+
+$(addprefix fast-,$(FAST_STEPS)): fast-%: $(FAST_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(FAST_SRC) $* NUM_CORES=$(NUM_CORES)
+
+# Endpoints below a slack bound at the slow corner, grouped by unit and register, with each group's
+# worst path. FAST_REPORT_STAGE names the flow's database that is read, and the tree and global
+# routes are taken from 4_cts and 5_1_grt on.
+FAST_REPORT_STAGE ?= 3_5_place_dp
+FAST_REPORT_TREE = $(if $(filter 4_% 5_% 6_%,$(FAST_REPORT_STAGE)),1,0)
+FAST_REPORT_ROUTES = $(if $(filter 5_% 6_%,$(FAST_REPORT_STAGE)),1,0)
+FAST_REPORT_BOUND ?= 0.3
+FAST_REPORT_DIR := $(FAST_DIR)/reports
+
+.PHONY: fast-endpoints
+
+fast-endpoints: $(FAST_DIR)/design.json
+	@mkdir -p $(FAST_REPORT_DIR)
+	ENDPOINT_DB=$(FAST_RESULTS)/base/$(FAST_REPORT_STAGE).odb ENDPOINT_SDC=$(FAST_SRC)/constraints/$(TOP).func.sdc \
+	    ENDPOINT_SRAM_DIR=$(FAST_WORK)/flow/sram ENDPOINT_BOUND=$(FAST_REPORT_BOUND) ENDPOINT_THREADS=$(NUM_CORES) \
+	    ENDPOINT_TREE=$(FAST_REPORT_TREE) ENDPOINT_GLOBAL_ROUTES=$(FAST_REPORT_ROUTES) \
+	    ENDPOINT_PATHS=$(FAST_REPORT_DIR)/$(FAST_REPORT_STAGE).paths.txt \
+	    $(call router_script,fast/endpoints.tcl) > $(FAST_REPORT_DIR)/$(FAST_REPORT_STAGE).log 2>&1 \
+	    || { tail -20 $(FAST_REPORT_DIR)/$(FAST_REPORT_STAGE).log; exit 1; }
+	python3 fast/endpoint_groups.py $(FAST_REPORT_DIR)/$(FAST_REPORT_STAGE).paths.txt --bound $(FAST_REPORT_BOUND) \
+	    | tee $(FAST_REPORT_DIR)/$(FAST_REPORT_STAGE).groups.txt
