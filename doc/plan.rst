@@ -2166,3 +2166,218 @@ Its own targets are those below, as goals or in the project's own scripts.
      -
      - SIGNOFF PASS for signoff/valga_acq_metal.toml under release bars
        from a clean checkout, with all own scripts on the metal ECO layout
+
+Release 2.0: the 98.304 MHz speed grade
+---------------------------------------
+
+A full search of 1,022 hypotheses takes 8.37 M core cycles, 102.2 ms at 81.92
+MHz, and the cost per hypothesis is fixed in cycles, so only the clock can
+shorten it. Release 2.0 is a second speed grade of the block, with core_clk at
+98.304 MHz (10.172 ns), six times the sample rate, and a full search in 85.2
+ms. It is a new layout, with every mask new, that takes the place of the 1.4
+part: the same function (revision 3, ID 0x5641_4303), pins, pin order,
+outline, supply pins and port budgets. Release 1.4 stays the 81.92 MHz part,
+and its files stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.4, 81.92 MHz
+     - 2.0, 98.304 MHz
+   * - core_clk in functional mode
+     - 12.207 ns
+     - 10.172 ns, 0.37 ns setup and 50 ps hold uncertainty
+   * - host_clk, scan shift
+     - 20.0 ns, 50 ns
+     - unchanged
+   * - port budgets from the mean clock arrival
+     - 4.9, 6.1 and 9.0 ns
+     - unchanged
+   * - bound on crossings and asynchronous inputs
+     - 12.0 ns
+     - 10.0 ns, under one core_clk period
+   * - macros, spares
+     - seven SRAMs, 520 spares in 52 clusters
+     - the same, placed anew
+
+Source
+~~~~~~
+
+The grade is built in a copy, as the ECOs are. ``make fast-src`` copies
+release 1.2's files with the project's Makefile, flow, scripts and tool
+commands into build/fast/src, applies eco/abort.patch and eco/dropped.patch,
+and then fast/grade.patch, which holds the grade's own changes to the RTL, the
+constraints and the flow settings. The patch touches no file under tb/ or
+model/, so the locked bench and model judge the grade as they judged 1.4, with
+the bench's core period at 10.172 ns from the copy's description. The copy is
+built by its own Makefile into build/fast/work, and each of its targets is
+reached from the project's root with the prefix ``fast-`` (``make
+fast-place``). Sign-off reads the copy through signoff/valga_acq_fast.toml,
+which includes the grade's limits.
+
+Trial and expected paths
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial (fast-01) took the unchanged revision 3 RTL through synthesis and
+placement at 10.172 ns on release 1.2's floorplan. The list of paths to mend
+comes from release 1.4's routed sign-off, every endpoint under +2.3 ns at
+12.207 ns less the 2.035 ns of the shorter period, because the placed figures
+read kinder (fast-01 reads 0.7 to 1.3 ns above the routed ones).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Routed at 12.207 ns
+     - Expected at 10.172 ns
+     - Kind
+     - Fix
+   * - accumulator squarer, s2 to s3_square
+     - +1.233
+     - -0.80
+     - one stage of logic
+     - a squarer built as a squarer
+   * - accumulator read-add-write, read data round u_accum.u_ram to din0
+     - +1.328
+     - -0.71
+     - loop through the macro
+     - the macro turned so that din0 faces the logic
+   * - peak update into the slot ring
+     - +1.529
+     - -0.51
+     - loop
+     - the distance test formed a cycle ahead
+   * - stage 11 butterfly, delay 1
+     - +1.37 or more
+     - down to -0.67
+     - loop
+     - a faster structure inside the loop
+   * - stage 10 butterfly, delay 2
+     - +1.79
+     - -0.25
+     - loop
+     - a faster structure inside the loop
+   * - slot match into the accumulator's word address
+     - +1.85
+     - -0.19
+     - loop
+     - the match formed a cycle ahead from the next bin
+   * - res_ready into the 65 result registers' load enables
+     - +1.84
+     - -0.20
+     - port, cannot take a register
+     - the result registers in one cluster beside the pin
+   * - stage 9 delay into its butterfly, twiddle pipelines u_p3 and u_p5
+     - about +1.3 placed
+     - about -0.7
+     - pipelined
+     - retimed across the registers they have
+
+Every fix keeps the cycle timing that the locked bench checks. PROGRESS, the
+abort's decision edge and the 119-cycle boundary are checked to the cycle, so
+a register that moves such a latency is never used. A loop that cannot take a
+register gets look-ahead where an operand is known a cycle early (the bin and
+the next ring slot are), or a faster structure. A pipeline that already has
+registers is retimed across them. Useful skew from the scripted tree is the
+last resort, stated path by path, because it spends the fast corner's hold
+margin.
+
+Floorplan
+~~~~~~~~~
+
+The outline, pins, pin order and supply pins stay. Three changes move paths
+off the loop:
+
+- u_accum.u_ram goes back to R0, so that din0 faces the read-add-write logic
+  and dout1 faces north. The 1 mm round the macro then lies in the read path,
+  which starts after the falling edge (read data at about 5.7 ns) and must
+  reach the read-data register by about 9.4 ns. About 2.6 ns remain for a
+  buffer at each dout1 pin and 1 mm of buffered wire. The read-address pins
+  move with it and keep about 6.8 ns, and the peak detector's reads take the
+  same route.
+- The 65 result registers stand as one cluster beside the res_ready pin, so
+  that res_ready's enable spans about 150 um instead of 940 um. res_data then
+  runs up to 1 mm from its registers to its pins, inside about 2.1 ns of output
+  slack. The result stream is the one interface whose output registers no
+  longer sit at their pins.
+- The other macros keep their data-flow order, with port 1 facing the south
+  band.
+
+Timing budget at 10.172 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At ss the period loses 0.37 ns to uncertainty, about 1 ns to clock-to-output
+and scan-flop setup, and 5% of each path to derating, which leaves about 8.4
+ns of logic and wire per stage, against 10 ns at 81.92 MHz. SRAM read data
+follows the falling edge, which moves only 1.02 ns of the 2.035 ns, so the
+window from read data to its register shrinks by about 1 ns to about 3.7 ns.
+The SRAMs' minimum period (1.96 ns) and pulse width (0.98 ns) are far away.
+Hold does not depend on the period, but upsizing and useful skew move it, so
+hold is read at both corners after each change.
+
+Clock, power and spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The scripted tree of releases 1.1 and 1.2 (regions by data flow, the bank
+gates, the trims) is built again on the new placement, with its trims derived
+again. The power targets of release 1.2 hold at the same energy per cycle, so
+they scale with the clock: 100.0 mW and 13.0 mW at 81.92 MHz become 120.0 mW
+and 15.6 mW at 98.304 MHz. The 520 spares of release 1.3 are placed anew, 52
+clusters of ten with their inputs tied, outside the scan chains.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (signoff-14)
+     - 2.0 target
+   * - throughput
+     - 8,192 cycles per hypothesis
+     - at most 8,192 cycles, 85.2 ms per full search
+   * - setup ss, functional and scan
+     - +1.233 ns at 12.207 ns
+     - met at 10.172 ns and at 50 ns
+   * - hold ff and ss, hold buffers
+     - +0.076 ns, 0.76%
+     - met, at most 1% of standard-cell area
+   * - insertion, skew, ff share against ss, clock-pin slew
+     - 3.438 ns, 0.277 ns, 7.5% against 8.1%, 142.5 ps
+     - at most 3.7 ns and 0.35 ns, ff share not above ss, under 150 ps
+   * - power, clock power, typical, workload
+     - 92.53 mW, 11.17 mW
+     - at most 120.0 and 15.6 mW, with the energy per hypothesis against
+       1.4's 9.25 uJ
+   * - static IR drop
+     - 0.67%
+     - under 3%
+   * - starting utilization
+     - 46.06%
+     - counted as before, in the same outline
+   * - spares
+     - 520 in 52 clusters
+     - 520 in 52 clusters, inputs tied, outside the chains
+   * - function
+     - revision 3
+     - every locked bench run at 10.172 ns on the grade's RTL, its netlist
+       and the final netlist, with coverage and mutants
+   * - sign-off
+     -
+     - SIGNOFF PASS for signoff/valga_acq_fast.toml under the release bars
+       from a clean checkout, with the own scripts on the grade's layout
+
+Build and CI
+~~~~~~~~~~~~
+
+``make`` still builds release 1.2, and the ECO targets 1.3 and 1.4. The
+grade's targets build 2.0 from the same frozen files and patches. ``make
+signoff`` judges 1.4 until the grade passes under the release bars, and then
+the grade. CI runs the grade's lock, design, bench, coverage and mutant checks,
+its flow to global placement with the equivalence run, the early sign-off and
+the floorplan check, and the check that the grade's patch touches no file under
+tb/ or model/. The frozen releases keep their lock checks in CI. Their bench,
+coverage and mutant checks run under their own sign-off targets, since every
+file that those read is locked.
