@@ -65,3 +65,9 @@ fast-endpoints: $(FAST_DIR)/design.json
 	    || { tail -20 $(FAST_REPORT_DIR)/$(FAST_REPORT_STAGE).log; exit 1; }
 	python3 fast/endpoint_groups.py $(FAST_REPORT_DIR)/$(FAST_REPORT_STAGE).paths.txt --bound $(FAST_REPORT_BOUND) \
 	    | tee $(FAST_REPORT_DIR)/$(FAST_REPORT_STAGE).groups.txt
+
+# Early sign-off of the grade's placed design
+.PHONY: fast-early
+
+fast-early: fast-place
+	signoff run signoff/$(TOP)_fast.toml --early $(FAST_PLACED_DEF)

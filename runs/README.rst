@@ -319,3 +319,12 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck)
      - 389,815 um2 of cells, 26,856 cells, 47.0%
+   * - `fast-01 <fast-01.rst>`_
+     - release 2.0 trial, unchanged revision 3 RTL at 10.172 ns, global
+       placement on release 1.2's floorplan
+     - +0.455 (ideal clocks, after repair_design), -1.899 before it
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 22,088 cells synthesized, 47.0%
