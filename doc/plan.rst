@@ -2283,6 +2283,96 @@ registers is retimed across them. Useful skew from the scripted tree is the
 last resort, stated path by path, because it spends the fast corner's hold
 margin.
 
+RTL changes
+~~~~~~~~~~~
+
+Synthesis builds each path only as fast as its own layout estimate asks, and
+it does not keep the prefix adders written in the RTL: it maps them again as
+carry chains just fast enough for that estimate. A faster structure inside
+one stage therefore gains little by itself. What holds is logic taken out of
+a stage, work moved a cycle ahead, and adders whose prefix nets are kept
+(valga_prefix_adder's KEEP_TREE parameter, off by default, which puts a keep
+attribute on its generate and propagate nets).
+
+- Squarer. valga_squarer folds the symmetric partial products of each 11-bit
+  square into six rows and reduces them to a carry-save pair. Stage 3 adds
+  the real and imaginary pairs in carry-save form and registers the power as
+  sum and carry (s3_power_sum, s3_power_carry), and stage 4 keeps its one
+  23-bit adder and the saturation. The stages keep their number.
+- Slot match. The fourteen window tests of the stream match take the
+  position's next value and are registered (u_accum.in_window), so only the
+  choice of the lowest slot runs in the input cycle. This is exact because
+  the slot starts hold still from start to the end of a search; the
+  sequencer loads them only while idle. The service match is unchanged.
+- Slot ring. The seven eligibility flags of u_peak are registered with the
+  index from its next value. The history compares and nonzero tests are
+  formed on the slot that becomes the head while the ring turns, and every
+  response is compared with the head's best and second in 6-bit groups whose
+  results are registered and joined in the next cycle. The ring turns for a
+  record only after the last update, so it never turns between a window's
+  first response and its update. The ring keeps its registers, their names
+  and its one load enable, which the bank gate needs.
+- Twiddle pipelines. The ROM's second stage registers radix-8 Booth selects
+  in place of the magnitudes, and three times the input is formed ahead of
+  the input register, which leaves nine rows and four carry-save levels in
+  place of thirteen and five. The final adders keep their prefix trees. The
+  pipeline keeps its three registers.
+- Stages 6, 8 and 10 (delay 8, 4 and 2). valga_fft_bf2's LOOKAHEAD setting
+  takes the delay line's last register into the butterfly and adds the low
+  half of the sum and difference there, from the partner that the delay line
+  gives a cycle early. The butterfly then adds only the high half with the
+  registered carries. Each loop keeps its number of registers.
+- Stages 5, 7, 9 and 11. Their butterfly adders keep their prefix trees. A
+  delay-1 stage has no operand that is known a cycle early.
+
+With all changes in, each of the twelve transcripts of the locked design
+bench at 10.172 ns equals that of the unchanged RTL, cycle numbers included,
+the one failing run too (see Function below). The slacks below are from ``make
+fast-endpoints`` at placement with ideal clocks (3_5_place_dp), in the trial
+(fast-01) and with all changes in. Untouched paths move by up to 0.7 ns from
+one synthesis to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Trial (ns)
+     - With the changes (ns)
+   * - squarer, into the stage 3 register
+     - +0.455
+     - +1.805
+   * - accumulator stage 4, power
+     - above +0.9
+     - +1.482
+   * - slot match into s1_address, and the new in_window
+     - above +0.9
+     - +4.745, +1.570
+   * - slot ring, second
+     - above +0.9
+     - +2.196
+   * - twiddle pipelines, into sum and carry
+     - +0.502
+     - +1.534
+   * - twiddle pipelines, carry to out
+     - +0.632
+     - +5.264
+   * - stage 9, out and delay_in
+     - above +0.9
+     - +4.659
+   * - stage 10, out and delay_in
+     - +0.673
+     - +2.066
+   * - stage 11, out and delay_in
+     - above +0.9
+     - +4.567
+   * - res_ready into the result registers (floorplan)
+     - +0.659
+     - +0.618
+
+Synthesis grows from 22,088 to 24,343 cells (8,023 to 8,323 registers), and
+the standard-cell area by 15,173 um2, 5% of it. The prefix trees kept in the
+FFT take about 10,700 um2 of that.
+
 Floorplan
 ~~~~~~~~~
 
