@@ -85,8 +85,11 @@ own-check-scan_flush:
 
 # Four-state reset, on the RTL and on the netlist
 # Both start from X, take both resets for the specification's minimum length, make a few
-# register accesses and run a search of one hypothesis.
+# register accesses and run a search of one hypothesis, at the description's core period.
+CHECK_CORE_PERIOD ?= $(call design_list,[str(clock["period_ns"]) for clock in d["clocks"] if clock["port"] == "core_clk"])
+
 own-check-reset_unknowns:
+	@[ -n "$(CHECK_CORE_PERIOD)" ] || { echo "FAIL no core_clk period in design.json"; exit 1; }
 	@rm -rf $(CHECK_DIR)/reset && mkdir -p $(CHECK_DIR)/reset
 	@printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) \
 	    $(CHECK_RTL) scripts/reset_tb.sv > $(CHECK_DIR)/reset/rtl.f
@@ -94,10 +97,10 @@ own-check-reset_unknowns:
 	    $(CHECK_NETLIST) scripts/reset_tb.sv > $(CHECK_DIR)/reset/netlist.f
 	@for design in rtl netlist; do \
 	    log=$(CHECK_DIR)/reset/$$design.log; \
-	    timeout 600 $(call sim_run,$(CHECK_DIR)/reset/$$design.f,reset_tb,,$$log) \
+	    timeout 600 $(call sim_run,$(CHECK_DIR)/reset/$$design.f,reset_tb,+period_ns=$(CHECK_CORE_PERIOD),$$log) \
 	        || { grep -v warning $$log | tail -n 20; exit 1; }; \
 	    grep -qx 'RESET PASS' $$log || { grep -v warning $$log | tail -n 20; exit 1; }; \
-	    echo "$$design: $$(grep 'unknown values' $$log)"; \
+	    echo "$$design at $(CHECK_CORE_PERIOD) ns: $$(grep 'unknown values' $$log)"; \
 	done
 
 # Clock tree targets, on the extracted layout at the slow and fast corners

@@ -3,7 +3,6 @@
 
 module reset_tb;
 
-    localparam real CORE_PERIOD = 12.207;
     localparam real HOST_PERIOD = 20.0;
     localparam real RESET_LENGTH = 200.0;
     localparam int  SEARCH_CYCLES = 40000;
@@ -64,7 +63,16 @@ module reset_tb;
     );
 
     // Functional clocks
-    always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+    // The core period is the caller's, given as the design's bench takes it
+    real core_period = 0.0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+            $error("RESET FAIL: no core period, give +period_ns");
+            $finish;
+        end
+        forever #(core_period / 2) core_clk = ~core_clk;
+    end
 
     initial begin
         #(HOST_PERIOD / 3);
@@ -185,7 +193,8 @@ module reset_tb;
 
     // Watchdog
     initial begin
-        #(CORE_PERIOD * SEARCH_CYCLES * 4);
+        wait (core_period > 0.0);
+        #(core_period * SEARCH_CYCLES * 4);
         $error("RESET FAIL: time-out");
         $finish;
     end
