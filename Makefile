@@ -252,6 +252,7 @@ $(ECO_REPORT): $(ECO_DIR)/stamps/check.sum
 -include eco/picture.mk
 -include eco/metal.mk
 -include fast/fast.mk
+-include fast/bench.mk
 
 # Layout picture, of release 1.4's layout
 PICTURE := $(LAYOUT_DIR)/$(TOP).png

@@ -27,17 +27,19 @@ $(FAST_DIR)/stamps/src.sum: FORCE
 $(FAST_DIR)/design.json: $(FAST_DIR)/stamps/src.sum
 	rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC) $(FAST_WORK)
 	cp -r $(FAST_COPY) $(FAST_SRC)/
-	patch -p1 --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(ABORT_PATCH)
-	patch -p1 --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(DROPPED_PATCH)
-	patch -p1 --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(FAST_PATCH)
+	patch -p1 --forward --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(ABORT_PATCH)
+	patch -p1 --forward --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(DROPPED_PATCH)
+	patch -p1 --forward --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(FAST_PATCH)
 	ln -s ../work $(FAST_SRC)/build
 	cp $(FAST_SRC)/design.json $@.tmp
 	python3 eco/netlist_design.py $@.tmp $(FAST_SRC)/
 	mv $@.tmp $@
 
 # Stages of the copy
-FAST_STEPS := synth floorplan place cts groute route final eco picture clock-picture eq floorplan-check sim sim-gates \
-	unit views own-checks
+# The copy's own sim and sim-gates targets would run the bench at its default period; fast/bench.mk
+# runs it at the copy's.
+FAST_STEPS := synth floorplan place cts groute route final eco picture clock-picture eq floorplan-check unit views \
+	own-checks
 
 .PHONY: $(addprefix fast-,$(FAST_STEPS))
 

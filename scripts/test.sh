@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Checks of every landing: sign-off's function checks, the model, and the flow to global placement,
-# then the function checks of the abort ECO's patched copy and of the metal-only ECO's
+# Checks of every landing: the 98.304 MHz grade's function checks, model, flow to global placement
+# and early sign-off, and the lock checks of the frozen releases
 set -u
 cd "$(dirname "$0")/.."
 
@@ -20,24 +20,26 @@ step() {
     fi
 }
 
-step "sign-off lock, design, bench, coverage and mutants" signoff run signoff/valga_acq.toml --only lock,design,bench,coverage,mutants
-step "model self-check" python3 model/test_model.py
-step "unit benches" make unit
-step "clock gate bench in the simulator" make sim-gates
-step "synthesis" make synth
-step "layout to global placement" make place
-step "equivalence of the placed netlist" make eq
-step "early sign-off on the placed design" make early
-step "floorplan and scan targets" make floorplan-check
-step "abort patch applied to a copy of the frozen design" make abort-src
-step "sign-off of the abort ECO: lock, design, bench, coverage and mutants" \
-    signoff run signoff/valga_acq_eco.toml --only lock,design,bench,coverage,mutants
-step "model self-check of the patched copy" python3 build/abort/src/model/test_model.py
-step "dropped-command patch applied after the abort patch to a copy" make dropped-src
-step "sign-off of the metal-only ECO: lock, design, bench, coverage and mutants" \
-    signoff run signoff/valga_acq_metal.toml --only lock,design,bench,coverage,mutants
-step "model self-check of the copy with both patches" python3 build/dropped/src/model/test_model.py
-step "unit benches of the copy with both patches" make dropped-unit
+# Release 2.0, the 98.304 MHz grade: its copy, function checks, flow to global placement and sign-off's
+# early checks
+step "grade's patch leaves tb/ and model/ alone" python3 fast/untouched.py fast/grade.patch
+step "cases of that check, bad patches included" python3 fast/untouched_test.py
+step "grade's copy: frozen design, both ECO patches and the grade's patch" make fast-src
+step "sign-off of the grade: lock, design, bench, coverage and mutants" \
+    signoff run signoff/valga_acq_fast.toml --only lock,design,bench,coverage,mutants
+step "model self-check of the grade's copy" python3 build/fast/src/model/test_model.py
+step "unit benches of the grade's copy" make fast-unit
+step "grade's synthesis" make fast-synth
+step "grade's layout to global placement" make fast-place
+step "equivalence of the grade's placed netlist" make fast-eq
+step "early sign-off of the grade's placed design" make fast-early
+step "grade's floorplan and scan targets" make fast-floorplan-check
+
+# Frozen releases 1.2, 1.3 and 1.4: every file that their bench, coverage and mutant checks read is
+# locked, so those run under their own sign-off targets, and CI checks their locked files
+step "sign-off lock of release 1.2" signoff run signoff/valga_acq.toml --only lock
+step "sign-off lock of release 1.3" signoff run signoff/valga_acq_eco.toml --only lock
+step "sign-off lock of release 1.4" signoff run signoff/valga_acq_metal.toml --only lock
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

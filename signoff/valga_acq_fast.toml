@@ -164,6 +164,15 @@ plusargs = ["+test=capture +sink=random +seed=11", "+test=reset_core +seed=12", 
     "+test=dropped_commands +sink=random +seed=41", "+test=dropped_end +sink=random +seed=42",
     "+test=dropped_progress +sink=random +seed=43"]
 
+# Abort boundaries at the grade's clock ratio
+# The grade's own bench places the host clock edge of each abort, so that every offset from the search
+# command is reached, and checks the decision edge and PROGRESS against release 1.4's cycle timing.
+[[extra_bench]]
+top = "valga_fast_tb"
+files = ["fast/tb/valga_fast_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 # Targets of release 2.0 at 98.304 MHz
 # Insertion and skew as for releases 1.1 and 1.2, which the clock check also judges per branch and tap.
 # Power and clock power are release 1.2's targets at the same energy per cycle, scaled by 12.207/10.172.
