@@ -328,3 +328,12 @@ sign-off run and is written by that run (signoff run with --record).
      - not routed
      - not routed
      - 22,088 cells synthesized, 47.0%
+   * - `sim-04 <sim-04.rst>`_
+     - release 2.0, locked bench at 10.172 ns on the unchanged and the grade's
+       RTL, the grade's own bench, coverage and mutants for measurement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 24,343 cells synthesized
