@@ -2394,6 +2394,15 @@ off the loop:
 - The other macros keep their data-flow order, with port 1 facing the south
   band.
 
+The floorplan script turns u_accum.u_ram to R0 and fences the result
+handshake beside res_ready: res_ready's fan-out up to the registers it
+reaches, and the registers that drive res_valid and res_data, found by query
+(206 cells, 68 of them registers, in an exclusive region of about 71 by 71 um
+four rows above the core's edge). The scan swap keeps each swapped flop in its
+fence. The floorplan check expects R0 for the accumulator RAM and holds
+res_ready and its 65 registers within 200 um of half perimeter (142 um on the
+grade; 1,404 um on release 1.2's placement, which fails it).
+
 Timing budget at 10.172 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2411,10 +2420,38 @@ Clock, power and spares
 
 The scripted tree of releases 1.1 and 1.2 (regions by data flow, the bank
 gates, the trims) is built again on the new placement, with its trims derived
-again. The power targets of release 1.2 hold at the same energy per cycle, so
+again. Release 1.2's script built a wrong tree on the revision 3 netlist. About
+90 accumulator registers sit under the shorter macros of the middle row, which
+counted as the middle row's band because the band ran from the row's lowest
+macro. The accumulator gate's other registers then split into two regions of
+148, both under the least region size of 150, and with no larger region to
+join neither got a tap. Their 389 clock pins stayed on the gate's own output,
+which the builder never sees, and every ring tap behind it arrived at 12.5 ns.
+The grade's script changes four things:
+
+- A macro row's band is the range in which every macro of the row stands, so
+  logic under the shorter macros counts to the band below.
+- A small region joins the nearest region of its branch only while both stay
+  within the 700 um span and the size limit. A region of one leaf joins the
+  nearest whatever the distance, and any other keeps a tap of its own. No
+  sink is ever left on a gate's output (the script stops with FLW-0958 if one
+  is), and the script stops if the taps as built lie more than 2 ns apart
+  (FLW-0959).
+- The trim measures registers only, with the builder's non-default rules
+  applied first, groups taps by their latest one with bank taps only among
+  themselves, and runs up to 24 rounds. A trunk stage may detour further and
+  step down to clkinv_1.
+- The bank gates and their registers are found as before (2,590 ring
+  registers, 176 and 174 in the core's configuration copies). The power targets of release 1.2 hold at the same energy per cycle, so
 they scale with the clock: 100.0 mW and 13.0 mW at 81.92 MHz become 120.0 mW
 and 15.6 mW at 98.304 MHz. The 520 spares of release 1.3 are placed anew, 52
-clusters of ten with their inputs tied, outside the scan chains.
+clusters of ten with release 1.3's masters. flow/spares.tcl makes them once
+global placement and the scan stitch are done, so none joins a chain. Their
+inputs are tied, the 52 spare flops are left free for the tree builder, and
+the other 468 are kept from repair.
+
+The ECO stage repairs setup to zero with 30 ps in hand, where release 1.2's
+repaired it to the +1.088 ns of release 1.0.
 
 Targets
 ~~~~~~~

@@ -73,3 +73,19 @@ fast-endpoints: $(FAST_DIR)/design.json
 
 fast-early: fast-place
 	signoff run signoff/$(TOP)_fast.toml --early $(FAST_PLACED_DEF)
+
+# Sign-off of the grade
+# The command's verdict first, then the project's own scripts, which run whatever the verdict was: the
+# copy's own checks on its ECO layout (its floorplan, clock and scan targets are the grade's), and from
+# the project's root the gate bench on the grade's netlists.
+FAST_OWN_CHECKS ?= fast_netlists
+
+.PHONY: fast-signoff
+
+fast-signoff: $(FAST_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(FAST_SRC) eco $(patsubst $(FAST_WORK)/%,build/%,$(FAST_RESULTS))/base/2_floorplan.odb.def \
+	    NUM_CORES=$(NUM_CORES)
+	status=0; signoff run signoff/$(TOP)_fast.toml $(SIGNOFF_FLAGS) || status=1; \
+	    $(MAKE) --no-print-directory -C $(FAST_SRC) own-checks NUM_CORES=$(NUM_CORES) || status=1; \
+	    $(MAKE) --no-print-directory own-checks CHECK_DIR=build/checks_fast OWN_CHECKS="$(FAST_OWN_CHECKS)" || status=1; \
+	    exit $$status
