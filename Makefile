@@ -254,13 +254,16 @@ $(ECO_REPORT): $(ECO_DIR)/stamps/check.sum
 -include fast/fast.mk
 -include fast/bench.mk
 
-# Layout picture, of release 1.4's layout
+# Layout picture, of release 1.4's layout, or of the ECO stage's layout where the metal ECO's rules are
+# not included, as in the grade's copy
 PICTURE := $(LAYOUT_DIR)/$(TOP).png
+PICTURE_DEF := $(if $(METAL_DEF),$(METAL_DEF),$(ECO_DEF))
+PICTURE_GDS := $(if $(METAL_GDS),$(METAL_GDS),$(ECO_GDS))
 
 picture: $(PICTURE)
 
-$(PICTURE): $(METAL_GDS) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(METAL_DEF) PICTURE=$@ \
+$(PICTURE): $(PICTURE_GDS) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_DEF) PICTURE=$@ \
 	    $(OPENROAD) -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 
@@ -272,9 +275,9 @@ clock-picture: $(CLOCK_PICTURE)
 # The GUI draws the main view and the inset apart, and the compositor puts them together.
 CLOCK_PICTURE_PARTS := $(LAYOUT_DIR)/clock_picture
 
-$(CLOCK_PICTURE): $(METAL_GDS) flow/clock_picture.tcl flow/clock_picture.py
+$(CLOCK_PICTURE): $(PICTURE_GDS) flow/clock_picture.tcl flow/clock_picture.py
 	rm -rf $(CLOCK_PICTURE_PARTS) && mkdir -p $(CLOCK_PICTURE_PARTS)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(METAL_DEF) PICTURE_PARTS=$(CLOCK_PICTURE_PARTS) \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_DEF) PICTURE_PARTS=$(CLOCK_PICTURE_PARTS) \
 	    $(OPENROAD) -exit -no_init flow/clock_picture.tcl > $(LAYOUT_DIR)/clock_picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/clock_picture.log; exit 1; }
 	python3 flow/clock_picture.py $(CLOCK_PICTURE_PARTS) $@
@@ -377,13 +380,14 @@ clean:
 # stamp. The view scripts are no input of the layout, so they stay out of its stamps.
 FLOW_FILES := $(filter-out flow/views_%.tcl,$(FLOW_FILES))
 
-# The views are of release 1.4's layout, the metal-only ECO's, which make signoff judges. Those of
+# The views are of release 1.4's layout, the metal-only ECO's, which make signoff judges, and in the
+# grade's copy of the grade's own ECO layout (make fast-views). Those of
 # release 1.3 come with VIEW_DEF=$(ABORT_DEF) VIEW_GDS=$(ABORT_GDS) VIEW_RECORD=$(ABORT_LAYOUT_REPORT),
 # and those of release 1.2 with VIEW_DEF=$(ECO_DEF) VIEW_GDS=$(ECO_GDS) VIEW_RECORD=$(ECO_REPORT).
 VIEWS_DIR := build/views
-VIEW_DEF ?= $(METAL_DEF)
-VIEW_GDS ?= $(METAL_GDS)
-VIEW_RECORD ?= $(METAL_LAYOUT_REPORT)
+VIEW_DEF ?= $(PICTURE_DEF)
+VIEW_GDS ?= $(PICTURE_GDS)
+VIEW_RECORD ?= $(if $(METAL_LAYOUT_REPORT),$(METAL_LAYOUT_REPORT),$(ECO_REPORT))
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func scan
 VIEW_THREADS ?= 4

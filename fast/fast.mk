@@ -89,3 +89,10 @@ fast-signoff: $(FAST_DIR)/design.json
 	    $(MAKE) --no-print-directory -C $(FAST_SRC) own-checks NUM_CORES=$(NUM_CORES) || status=1; \
 	    $(MAKE) --no-print-directory own-checks CHECK_DIR=build/checks_fast OWN_CHECKS="$(FAST_OWN_CHECKS)" || status=1; \
 	    exit $$status
+
+# Hand-off views of the grade against sign-off's own output
+.PHONY: fast-views-signoff
+
+fast-views-signoff: $(FAST_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(FAST_SRC) views-signoff SIGNOFF_OUTPUT=$(abspath build/signoff/$(TOP)_fast) \
+	    NUM_CORES=$(NUM_CORES)
