@@ -337,3 +337,12 @@ sign-off run and is written by that run (signoff run with --record).
      - not routed
      - not routed
      - 24,343 cells synthesized
+   * - `fast-02 <fast-02.rst>`_
+     - release 2.0, first whole layout: grade RTL, new floorplan, spares,
+       mended tree script, ECO stage; sign-off's checks with ``--only``
+     - +0.875 (ss)
+     - 0
+     - +0.086 (ff)
+     - 3 edges (global route)
+     - 0 (KLayout deck)
+     - 24,222 cells, 46.43% starting utilization; skew 0.506 ns missed
