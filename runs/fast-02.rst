@@ -122,6 +122,11 @@ minutes). The worst setup paths are those the floorplan was changed for:
      - 0.76%
      - under 3%
 
+The kit's density rules (decks.density), run once on this layout in a
+configuration of their own with ``--only drc``, pass in 869 s with no marker.
+The deck bounds each metal's density from above over the whole die and has no
+minimum and no windows. They stay on in the grade's configuration.
+
 The project's own scripts in the copy pass but the clock check, which reads
 the same 0.506 ns (14.8% of the insertion at ss, 12.5% at ff): the taps range
 from 3.18 ns (the free branch's three small taps) to 3.67 ns (the search

@@ -106,6 +106,12 @@ from = ["core_rst_n", "host_rst_n"]
 modes = ["scan"]
 reason = "test_mode bypasses the reset synchronizers, so the pins reach every flop directly; the tester holds them inactive during shift"
 
+# Decks
+# The kit's density rules run too: they passed once on the grade's first layout (fast-02's layout,
+# 869 s, no marker), and bound each metal from above over the whole die.
+[decks]
+density = true
+
 # Power
 # The block's supply pins are its met5 straps, fed at both ends where the chip grid continues. Each
 # strap gets one point at the west and one at the east edge of the die, on its pin. The straps are
