@@ -2442,7 +2442,25 @@ The grade's script changes four things:
   themselves, and runs up to 24 rounds. A trunk stage may detour further and
   step down to clkinv_1.
 - The bank gates and their registers are found as before (2,590 ring
-  registers, 176 and 174 in the core's configuration copies). The power targets of release 1.2 hold at the same energy per cycle, so
+  registers, 176 and 174 in the core's configuration copies).
+
+On the grade's placement that tree still missed its skew (fast-02): the
+small regions near the gates get a leaf tree of one level (0.38 to 0.75 ns)
+while the bank-gated ones get three levels and a gate, so the taps start 1.3
+to 1.9 ns apart. The trim made that up with about 4 mm of detour wire, which
+extracts at 0.71 to 0.80 of the global router's estimate, and one tap ran away
+once its trunk had stepped down to clkinv_2. Three more changes close it:
+
+- Before the wire trim, a chain of clkbuf_2 delay cells stands at each early
+  tap, the count measured over up to three passes (111 cells), so that the
+  trim has only tenths of a nanosecond left to make up. Cell delays agree
+  within 0.02 ns between the estimate and extraction, where long wires do not.
+- A third stage is never sized below what its wire allows, and a late group
+  takes back its second stage's size steps before it moves that stage back.
+- The ECO stage's size trim, on extracted parasitics, may also resize the
+  delay cells and the bank gates, measures every tap behind the resized cell's
+  driver again (it had kept its siblings' old figures and read 0.265 ns where
+  a fresh session read 0.377 ns), and goes on past ties at the extremes. The power targets of release 1.2 hold at the same energy per cycle, so
 they scale with the clock: 100.0 mW and 13.0 mW at 81.92 MHz become 120.0 mW
 and 15.6 mW at 98.304 MHz. The 520 spares of release 1.3 are placed anew, 52
 clusters of ten with release 1.3's masters. flow/spares.tcl makes them once
