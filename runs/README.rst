@@ -346,3 +346,12 @@ sign-off run and is written by that run (signoff run with --record).
      - 3 edges (global route)
      - 0 (KLayout deck)
      - 24,222 cells, 46.43% starting utilization; skew 0.506 ns missed
+   * - `fast-03 <fast-03.rst>`_
+     - release 2.0, the clock tree: delay cells at the early taps, trunk
+       sizing within its wire, the ECO size trim measuring every sibling
+     - +0.841 (ss)
+     - 0
+     - +0.061 (ff)
+     - not read again
+     - not run
+     - skew 0.506 to 0.288 ns, insertion 3.430 to 3.654 ns
