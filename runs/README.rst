@@ -352,6 +352,6 @@ sign-off run and is written by that run (signoff run with --record).
      - +0.841 (ss)
      - 0
      - +0.061 (ff)
-     - not read again
-     - not run
+     - 1 edge (global route)
+     - 0 (router)
      - skew 0.506 to 0.288 ns, insertion 3.430 to 3.654 ns

@@ -113,5 +113,6 @@ from core_rst_n through the test-mode reset mux, whose input delay counts from
 the mean clock arrival and lost the 0.22 ns. Held as sign-off holds them, that
 endpoint has +4.33 ns.
 
-Sign-off's slack, clocks and electrical checks pass on this layout; the
-whole run is signoff-16.
+Global routing ends with an overflow of 1 on met3 (fast-02: 3 on met1) and the
+detailed route with 0 violations. Sign-off's slack, clocks and electrical
+checks pass on this layout; the whole run is signoff-16.
