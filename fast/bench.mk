@@ -71,3 +71,31 @@ ifeq ($(filter unit,$(FAST_STEPS)),)
 fast-unit: $(FAST_DIR)/design.json
 	$(MAKE) --no-print-directory -C $(FAST_SRC) unit NUM_CORES=$(NUM_CORES)
 endif
+
+# Peak detector unit bench of the grade, on the copy's RTL in both simulators
+# A run passes when the simulator ends without an error and the bench's last verdict is BENCH PASS.
+FAST_UNIT_PEAK_DIR := $(FAST_DIR)/unit_peak
+FAST_UNIT_PEAK_FILES = fast/tb/valga_peak_fast_tb.sv \
+	$(addprefix $(FAST_SRC)/rtl/,valga_prefix_adder.sv valga_peak.sv valga_greater.sv)
+FAST_UNIT_PEAK_JOBS ?= 4
+VERILATOR ?= verilator
+
+.PHONY: fast-unit-peak
+
+fast-unit-peak: $(FAST_DIR)/design.json
+	@rm -rf $(FAST_UNIT_PEAK_DIR) && mkdir -p $(FAST_UNIT_PEAK_DIR)
+	@for file in $(FAST_UNIT_PEAK_FILES); do \
+	    [ -s $$file ] || { echo "FAIL fast-unit-peak: no $$file"; exit 1; }; done
+	@printf '%s\n' $(abspath $(FAST_UNIT_PEAK_FILES)) > $(FAST_UNIT_PEAK_DIR)/files.f
+	@status=0; log=$(FAST_UNIT_PEAK_DIR)/sim.log; \
+	if $(call sim_run,$(FAST_UNIT_PEAK_DIR)/files.f,valga_peak_fast_tb,+seed=1,$$log) \
+	    && [ "$$(grep '^BENCH ' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "PASS simulator, $$log"; \
+	    else echo "FAIL simulator, $$log"; status=1; fi; \
+	log=$(FAST_UNIT_PEAK_DIR)/verilator.log; \
+	if $(VERILATOR) --binary --timing -j $(FAST_UNIT_PEAK_JOBS) --timescale 1ns/1ps -Wno-ZERODLY -Wno-MULTIDRIVEN \
+	        --top-module valga_peak_fast_tb -Mdir $(FAST_UNIT_PEAK_DIR)/verilator -f $(FAST_UNIT_PEAK_DIR)/files.f \
+	        > $(FAST_UNIT_PEAK_DIR)/verilator_build.log 2>&1 \
+	    && $(FAST_UNIT_PEAK_DIR)/verilator/Vvalga_peak_fast_tb +seed=1 > $$log 2>&1 \
+	    && [ "$$(grep '^BENCH ' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "PASS Verilator, $$log"; \
+	    else echo "FAIL Verilator, $$log"; status=1; fi; \
+	exit $$status

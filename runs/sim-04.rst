@@ -117,19 +117,35 @@ The bars are 26 of 30 and 14 of 20. The survivors on the grade's RTL:
   reload, as in release 1.4. Each was built as a scratch copy and ran all
   runs with the same results as the unmutated RTL.
 - u_peak.ring_shift stuck at 0 as the load condition of
-  head_history_nonzero, which then keeps its start value. From the all-ones
-  start of the mutant runs it gives the design's result in every case that a
-  search reaches, since it differs only at index 0 with a new best at
-  hypothesis 1,020 or 1,021 and a nonzero history.
+  head_history_nonzero, which then keeps its start value. It differs from the
+  design only at index 0 with a new best at hypothesis 1,020 or 1,021 and a
+  nonzero history, and only when the flag starts at 0 or X. The mutant runs
+  start every register at 1, where it equals the design.
 - Bit 8 of best[1] inverted in u_peak's response compare. It changes a record
   only when a window's first response arrives while another slot's update
   turns the ring and agrees with that slot's best in bits 12 to 23. A probe
   counted 312 such responses in the workload run, 4 of them equal in those
   bits, and the mutant still passes ``+test=abort_full`` (a full search of
-  1,022 hypotheses against the model, 8.43 M cycles). A crafted snapshot
-  could show it at the ports, and none was built.
+  1,022 hypotheses against the model, 8.43 M cycles).
 - u_fft_gate's test-enable pin stuck at 0. It shows only when test_mode
   forces the gate open in scan shift, which the netlist's scan flush covers.
+
+Both peak detector survivors are caught at the unit's ports.
+fast/tb/valga_peak_fast_tb.sv (``make fast-unit-peak``) drives valga_peak
+with crafted responses, back to back into the slots and with full searches
+whose best falls at index 1,020 or 1,021, and checks every record against a
+reference written in the bench from the interface's rules, with the read
+request order, 14 records, two edges from the last response to the first
+record and the abort's outcome on each side of the last response. It passes
+on the grade's valga_peak and on release 1.4's in the simulator and in
+Verilator (seeds 1 to 10 alike), and fails with 129 errors on a copy with the
+compare bit inverted and with 28 on a copy with the load condition stuck, the
+latter where the flag starts at 0 or X (the simulator, or Verilator's zero
+start). The locked unit bench of valga_peak catches both too (17 and 56 errors
+in the simulator). Sign-off's mutant check puts its mutants into the flat
+design and counts the benches of valga_acq alone, so no unit bench moves its
+figure; a port test at the top would need a snapshot crafted to place a
+window's first response against another slot's update, and none was built.
 
 Other findings
 --------------

@@ -29,6 +29,7 @@ step "sign-off of the grade: lock, design, bench, coverage and mutants" \
     signoff run signoff/valga_acq_fast.toml --only lock,design,bench,coverage,mutants
 step "model self-check of the grade's copy" python3 build/fast/src/model/test_model.py
 step "unit benches of the grade's copy" make fast-unit
+step "grade's peak detector unit bench, crafted responses" make fast-unit-peak
 step "grade's synthesis" make fast-synth
 step "grade's layout to global placement" make fast-place
 step "equivalence of the grade's placed netlist" make fast-eq
