@@ -29,6 +29,21 @@ valga_acq_eco,setup_slack_ns,1.23276
 valga_acq_eco,synth_cells,21875
 valga_acq_eco,timed_endpoints,40690
 valga_acq_eco,wire_length_um,1.27924e+06
+valga_acq_fast,bench_cycles,201263
+valga_acq_fast,bench_cycles_per_hypothesis,8192
+valga_acq_fast,cell_area_um2,405835
+valga_acq_fast,core_area_um2,4.39487e+06
+valga_acq_fast,die_area_um2,4.45977e+06
+valga_acq_fast,excepted_endpoints,2234
+valga_acq_fast,exceptions,15
+valga_acq_fast,hold_slack_ns,0.061222
+valga_acq_fast,max_delays_ns,10
+valga_acq_fast,period_ns,10.172
+valga_acq_fast,power_mw,108.798
+valga_acq_fast,setup_slack_ns,0.841269
+valga_acq_fast,synth_cells,24336
+valga_acq_fast,timed_endpoints,41944
+valga_acq_fast,wire_length_um,1.37541e+06
 valga_acq_metal,bench_cycles,201176
 valga_acq_metal,bench_cycles_per_hypothesis,8192
 valga_acq_metal,cell_area_um2,389815
