@@ -44,8 +44,8 @@ Clocks
      - Source
      - Notes
    * - core_clk
-     - 81.92 MHz (12.207 ns)
-     - the packer's clock, five times fs
+     - 81.92 MHz (12.207 ns); 98.304 MHz (10.172 ns) for the release 2.0 grade
+     - the packer's clock, five times fs; six times fs for the grade
      - the sample bus and the result stream are synchronous to it
    * - host_clk
      - 50 MHz (20.0 ns)
@@ -75,6 +75,10 @@ out), is:
      - ss 1.60 V 100 C
      - tt 1.80 V 25 C
      - ff 1.95 V -40 C
+   * - core_clk, release 2.0 grade
+     - 3.65 ns
+     - 2.01 ns
+     - 1.34 ns
    * - core_clk, release 1.2
      - 3.44 ns
      - 1.90 ns
@@ -87,6 +91,10 @@ out), is:
      - 4.69 ns
      - 2.58 ns
      - 1.70 ns
+   * - host_clk, release 2.0 grade
+     - 1.90 ns
+     - 1.04 ns
+     - 0.69 ns
    * - host_clk, release 1.2
      - 2.03 ns
      - 1.12 ns
@@ -449,6 +457,42 @@ Liberty, synthesis and every layout step use that list, and
 netlist and the final DEF against it again. The same check runs under
 ``make signoff`` with the other own scripts, its log in
 build/checks/approved_cells.log.
+
+The 98.304 MHz grade, release 2.0
+---------------------------------
+
+Release 2.0 is a second speed grade of the block with core_clk at 98.304 MHz
+(10.172 ns), six times the sample rate, in place of 81.92 MHz. A full search
+of 1,022 hypotheses then takes 85.2 ms instead of 102.2 ms. Release 1.4 stays
+the 81.92 MHz part. The grade is a new layout of the same function, so every
+mask is new, but it takes the place of the 1.4 part unchanged at its
+boundary.
+
+- Software and function: revision 3, ID 0x5641_4303, the same register map,
+  and every latency the same number of core_clk cycles (8,192 cycles per
+  hypothesis, the first record 10,920 cycles after a search command's
+  crossing). Only the time per cycle changes. A crossing takes 1.97 core
+  cycles per host cycle instead of 1.64, which the specification's rules
+  cover.
+- Pins, pin order, outline, supply pins and the met5 grid are those of
+  release 1.4, and so are the port budgets in ns (4.9, 6.1 and 9.0 ns from
+  the mean clock arrival). The crossings are bounded at 10.0 ns, under one
+  core_clk period.
+- The clock insertion rises to 3.65 ns at ss (table above), so the chip's
+  core_clk tree must be balanced to the grade's views, not to 1.4's.
+- The result stream's 65 output registers no longer sit at their pins. They
+  stand together beside res_ready at the south edge (about x = 600 to 670
+  um), so that res_ready's load enable stays short, and res_data runs up to
+  1 mm from them to its pins. At ss res_data keeps at least 1.39 ns of setup
+  slack and res_ready 0.86 ns against the 6.1 ns budget (views-06).
+- Port slacks at ss against 1.4's views: the core_clk ports lose the 2.035 ns
+  of the shorter period and up to 1.06 ns more (res_data), the host_clk ports
+  move within -0.63 and +0.21 ns and keep at least 8.26 ns (views-06).
+- The block draws 108.80 mW at typical on the workload run and its clock tree
+  13.91 mW (signoff-16), against 92.53 and 11.17 mW for 1.4. Per hypothesis
+  that is 9.07 uJ against 9.25 uJ. The static IR drop is 0.76%.
+- The 520 spare cells stand in new places, 52 clusters of ten with the same
+  masters, inputs tied and outside the chains.
 
 Changes from release 1.3
 ------------------------

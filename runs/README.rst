@@ -355,3 +355,21 @@ sign-off run and is written by that run (signoff run with --record).
      - 1 edge (global route)
      - 0 (router)
      - skew 0.506 to 0.288 ns, insertion 3.430 to 3.654 ns
+   * - `views-06 <views-06.rst>`_
+     - release 2.0, hand-off views of the grade, compared with signoff-16 and
+       with release 1.4's views
+     - +0.862 (res_ready, ss)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - all view checks pass
+   * - `signoff-16 <signoff-16.rst>`_
+     - release 2.0, the grade's configuration, whole sign-off with --record
+       and the density rules, OPEN on the locked runs' pending rows
+     - +0.841 (ss)
+     - 0
+     - +0.061 (ff)
+     - 0
+     - 0 (KLayout deck, density included)
+     - 405,835 um2 of cells, 29,045 cells placed
