@@ -7,9 +7,10 @@ were found before design work began, rows P1 to P4 in a later reading of
 the plan, rows C1 to C6 in the review of the plan's designed clock tree for
 release 1.1, rows G1 to G4 in the review of the release 1.2 plan to gate
 the registers that hold, and rows E1 to E6 in the review of the release 1.3
-plan to add the abort as an ECO (E6 gathers its minor findings), and rows M1
+plan to add the abort as an ECO (E6 gathers its minor findings), rows M1
 to M5 in the review of the release 1.4 plan to add DROPPED as a metal-only
-ECO. Each fix is part of the plan or of the interface specification.
+ECO, and rows S1 to S4 in the review of the release 2.0 plan for the 98.304
+MHz grade. Each fix is part of the plan or of the interface specification.
 
 The last column names the bench runs, the sign-off checks and the run
 records that cover each row. Bench runs are named by their plusargs
@@ -549,3 +550,63 @@ run under release bars from a clean checkout (signoff-15).
 The review did not check the router's settings for a change restricted to
 existing cells, nor how sign-off's base_layers item treats filler under
 rerouted nets.
+
+
+Release 2.0, the 98.304 MHz grade
+---------------------------------
+
+The review of the plan for the 98.304 MHz grade worked the recorded slacks
+through the shorter period and found three serious faults and one minor,
+S1 to S4. It did not check the twiddle pipelines' retiming, the scan chains'
+order after the floorplan change, or the power and IR figures at the new
+clock. The rows are covered by the trial (fast-01), the grade's function runs
+(sim-04), its layouts (fast-02, fast-03), its views (views-06) and its
+sign-off run (signoff-16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The loops that cannot take a register miss at 10.172 ns, and an
+       expected list built from placed figures left them out: the stage 10
+       and 11 butterflies, the slot match and the slot ring's update read
+       -0.19 to -0.67 ns from their routed slacks.
+     - serious
+     - The expected list comes from release 1.4's routed sign-off. Each loop
+       gets a fix that keeps its latency: look-ahead for the slot match and
+       the slot ring, the low half of the butterfly sum a cycle ahead in
+       stages 6, 8 and 10, kept prefix trees in stages 5 to 11.
+     - fast-01 (list by unit), the plan's table of slacks before and after,
+       signoff-16 (setup +0.841 ns at ss)
+   * - S2
+     - res_ready misses its 6.1 ns budget by about 0.20 ns: its enable runs
+       about 940 um to the result registers, and a register would make the
+       source send record 0 twice.
+     - serious
+     - The 65 result registers stand in one fence beside the res_ready pin,
+       and res_data runs to its pins inside its output slack; the plan and
+       the integration notes say so.
+     - The floorplan check (142 um), signoff-16 (res_ready to res_data
+       +0.862 ns, the second worst path), views-06 (res_ready +0.862 ns,
+       res_data at least +1.391 ns)
+   * - S3
+     - The accumulator RAM cannot turn both data edges to its logic, so the
+       read-add-write loop went round the macro (-0.71 ns).
+     - serious
+     - u_accum.u_ram at R0, din0 facing the logic, so the 1 mm lies in the
+       read path.
+     - signoff-16 (power to din0 +0.841 ns, the worst path at ss)
+   * - S4
+     - CI would exceed its 20 minutes and not check the grade's layout.
+     - minor
+     - CI runs the grade's lock, design, bench, coverage and mutant checks,
+       its flow to global placement, the equivalence run, the early
+       sign-off and the floorplan check; the frozen releases keep their lock
+       checks and run the rest under their own sign-off targets.
+     - The CI log's steps and time in two fresh clones (README)

@@ -31,7 +31,9 @@ valga_acq_fast.
    FAIL fast_netlists, 371 s
        22 passed, 2 failed
 
-Every check of the layout passes: timing at all corners and both modes, the
+The worst setup paths at ss are the two that the floorplan was changed for,
+u_accum.power to u_accum.u_ram's din0 (+0.841 ns) and res_ready to the result
+registers (+0.862 ns). Every check of the layout passes: timing at all corners and both modes, the
 clocks, electrical rules, equivalence and the RTL check, crossings, grid, IR
 drop, routing, antenna, LVS and DRC with the density rules. The four open
 checks are the rows of signoff/pending: the locked bench's abort and capture-
