@@ -2373,6 +2373,33 @@ Synthesis grows from 22,088 to 24,343 cells (8,023 to 8,323 registers), and
 the standard-cell area by 15,173 um2, 5% of it. The prefix trees kept in the
 FFT take about 10,700 um2 of that.
 
+Function
+~~~~~~~~
+
+The locked bench and model judge the grade, with the bench's core period at
+10.172 ns from the copy's description, and one of its runs cannot do so at
+this clock ratio (sim-04). The bench marks each command's crossing at the
+first core edge after a host edge, and lands an abort at a chosen offset from
+the search command by trying again with a wait of 0 to 10 host cycles. At
+1.966 core cycles per host cycle that wait moves the crossing's phase by at
+most 0.34 of a cycle, so a series of attempts stays on one parity and never
+lands 10,793 or 10,913. The run ``test=abort seed=13`` then infers the
+boundary a cycle early and fails, and the capture-end sweep of
+``test=registers seed=9``, whose leads were set for 1.64 cycles per host cycle,
+drops no command in the simulator and on the RTL as Yosys reads it. The
+design's boundaries are those of release 1.4 wherever the bench does land
+(PROGRESS 1 at 10,795 and 0 at 10,794, records from 10,914). The locked runs
+stay as they are, open in signoff/pending with this reason, so the grade's
+bench, gatesim, coverage and mutant checks stay open, and the grade cannot
+pass under the release bars while they do.
+
+The grade's own bench, fast/tb/valga_fast_tb.sv, places each abort's host
+edge to the picosecond and checks the decision edge, PROGRESS and the
+119-cycle boundary for one and two hypotheses at any clock ratio. A unit
+bench of the peak detector with crafted responses, fast/tb/valga_peak_fast_tb.sv,
+catches the two mutants of the slot ring's new logic that sign-off's mutant
+check leaves alive.
+
 Floorplan
 ~~~~~~~~~
 
