@@ -373,3 +373,12 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck, density included)
      - 405,835 um2 of cells, 29,045 cells placed
+   * - `signoff-17 <signoff-17.rst>`_
+     - release 2.0, the grade's configuration under the release bars from a
+       clean checkout, FAIL on the locked runs that cannot land their offsets
+     - +0.841 (ss)
+     - 0
+     - +0.061 (ff)
+     - 0
+     - 0 (KLayout deck, density included)
+     - layout equal to signoff-16's
