@@ -1,14 +1,16 @@
 # Release 2.0: the 98.304 MHz speed grade
-# The frozen design of release 1.2 with both ECO patches is copied into build/fast/src, with the
-# project's Makefile, flow, scripts and tool commands, and the grade's own patch is applied last. The
-# copy is then built by its own Makefile, whose results lie under build/fast/work. The grade's
-# targets are those of the copy with the prefix fast-, so make fast-place builds the copy's placed
-# design, and sign-off reads the copy's results through signoff/valga_acq_fast.toml.
+# The frozen design of release 1.2 with both ECO patches and the bench's command placement is copied
+# into build/fast/src, with the project's Makefile, flow, scripts and tool commands, and the grade's own
+# patch is applied last. The copy is then built by its own Makefile, whose results lie under
+# build/fast/work. The grade's targets are those of the copy with the prefix fast-, so make fast-place
+# builds the copy's placed design, and sign-off reads the copy's results through
+# signoff/valga_acq_fast.toml.
 
 FAST_DIR := build/fast
 FAST_SRC := $(FAST_DIR)/src
 FAST_WORK := $(FAST_DIR)/work
 FAST_PATCH ?= fast/grade.patch
+FAST_BENCH_PATCH ?= fast/placement.patch
 FAST_COPY := rtl model tb tests constraints design.json flow scripts tools Makefile
 FAST_SOURCES = $(shell find $(FAST_COPY) -type f -not -path '*/__pycache__/*' | sort)
 FAST_RESULTS := $(FAST_WORK)/flow/results/sky130hd/$(TOP)
@@ -22,13 +24,14 @@ FAST_PLACED_DEF := $(FAST_RESULTS)/base/3_3_place_gp.odb.def
 fast-src: $(FAST_DIR)/design.json
 
 $(FAST_DIR)/stamps/src.sum: FORCE
-	$(call stamp,$(FAST_SOURCES) $(ABORT_PATCH) $(DROPPED_PATCH) $(FAST_PATCH) eco/netlist_design.py)
+	$(call stamp,$(FAST_SOURCES) $(ABORT_PATCH) $(DROPPED_PATCH) $(FAST_BENCH_PATCH) $(FAST_PATCH) eco/netlist_design.py)
 
 $(FAST_DIR)/design.json: $(FAST_DIR)/stamps/src.sum
 	rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC) $(FAST_WORK)
 	cp -r $(FAST_COPY) $(FAST_SRC)/
 	patch -p1 --forward --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(ABORT_PATCH)
 	patch -p1 --forward --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(DROPPED_PATCH)
+	patch -p1 --forward --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(FAST_BENCH_PATCH)
 	patch -p1 --forward --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(FAST_PATCH)
 	ln -s ../work $(FAST_SRC)/build
 	cp $(FAST_SRC)/design.json $@.tmp

@@ -178,6 +178,7 @@ def main():
     parser = argparse.ArgumentParser(description="Fails when a patch touches a file under a locked folder")
     parser.add_argument("patch")
     parser.add_argument("--locked", action="append", help="a locked folder (default: tb and model)")
+    parser.add_argument("--only", help="the one file that the patch may touch, locked or not")
     args = parser.parse_args()
     locked = tuple(args.locked) if args.locked else LOCKED
     try:
@@ -188,6 +189,15 @@ def main():
     except (OSError, PatchError) as error:
         print("UNTOUCHED FAIL %s: %s" % (args.patch, error))
         return 1
+
+    # A patch of one locked file, which has a check of its own
+    if args.only:
+        others = [name for name in files if name != posixpath.normpath(args.only)]
+        if others or not files:
+            print("UNTOUCHED FAIL %s touches %s, not %s alone" % (args.patch, ", ".join(others) or "nothing", args.only))
+            return 1
+        print("UNTOUCHED PASS %s: %s alone" % (args.patch, args.only))
+        return 0
     folders = " or ".join(folder + "/" for folder in locked)
     if found:
         for path, number in found:

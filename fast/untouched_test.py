@@ -171,6 +171,11 @@ class Unreadable(unittest.TestCase):
         self.assertIn("UNTOUCHED FAIL", result.stdout)
 
 
+def run_only(patch):
+    return subprocess.run([sys.executable, SCRIPT, patch, "--only", "tb/valga_acq_tb.sv"], capture_output=True,
+                          text=True)
+
+
 class Good(unittest.TestCase):
     def test_rtl_change(self):
         self.assertEqual(untouched.locked_names(RTL_CHANGE), [])
@@ -189,6 +194,22 @@ class Good(unittest.TestCase):
             text = handle.read()
         self.assertEqual(untouched.locked_names(text), [])
         self.assertTrue(untouched.touched(text))
+
+
+class OneFile(unittest.TestCase):
+    def test_placement_patch(self):
+        result = run_only(os.path.join(FOLDER, "placement.patch"))
+        self.assertEqual(result.returncode, 0, result.stdout)
+
+    def test_second_file(self):
+        with tempfile.NamedTemporaryFile("w", suffix=".patch", delete=False) as handle:
+            handle.write(RTL_CHANGE.replace("rtl/valga_accum.sv", "tb/valga_acq_tb.sv") + TB_CHANGE)
+        try:
+            result = run_only(handle.name)
+        finally:
+            os.unlink(handle.name)
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertIn("tb/x.sv", result.stdout)
 
 
 if __name__ == "__main__":

@@ -24,7 +24,12 @@ step() {
 # early checks
 step "grade's patch leaves tb/ and model/ alone" python3 fast/untouched.py fast/grade.patch
 step "cases of that check, bad patches included" python3 fast/untouched_test.py
-step "grade's copy: frozen design, both ECO patches and the grade's patch" make fast-src
+step "bench's command placement touches tb/valga_acq_tb.sv alone" \
+    python3 fast/untouched.py fast/placement.patch --only tb/valga_acq_tb.sv
+step "bench's command placement against the locked bench" python3 fast/bench_compare.py --tb tb/valga_acq_tb.sv \
+    --patches eco/abort.patch eco/dropped.patch --placement fast/placement.patch
+step "cases of that comparison, changed measuring lines included" python3 fast/bench_compare_test.py
+step "grade's copy: frozen design, both ECO patches, the command placement and the grade's patch" make fast-src
 step "sign-off of the grade: lock, design, bench, coverage and mutants" \
     signoff run signoff/valga_acq_fast.toml --only lock,design,bench,coverage,mutants
 step "model self-check of the grade's copy" python3 build/fast/src/model/test_model.py
