@@ -32,6 +32,8 @@ step "cases of that comparison, changed measuring lines included" python3 fast/b
 step "grade's copy: frozen design, both ECO patches, the command placement and the grade's patch" make fast-src
 step "sign-off of the grade: lock, design, bench, coverage and mutants" \
     signoff run signoff/valga_acq_fast.toml --only lock,design,bench,coverage,mutants
+step "grade's own bench in the simulator, with the history flag assertion" \
+    make -s -f fast/scratch/scratch.mk scratch-run COPY=build/fast/src PERIODS=10.172 RUNNERS=simulator
 step "model self-check of the grade's copy" python3 build/fast/src/model/test_model.py
 step "unit benches of the grade's copy" make fast-unit
 step "grade's peak detector unit bench, crafted responses" make fast-unit-peak

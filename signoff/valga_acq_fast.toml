@@ -1,6 +1,7 @@
 include = "signoff/valga_acq_fast.limits.toml"
-# The copy of the frozen design with both ECO patches and the grade's own, made by make fast-src, whose
-# description names the copy
+# The copy of the frozen design with both ECO patches, the bench's command placement and the grade's own
+# patch, made by make fast-src, whose description names the copy. Its bench is the revision 3 bench with
+# the command placement corrected, which judges the grade.
 design = "build/fast/design.json"
 
 [files]
@@ -170,9 +171,11 @@ plusargs = ["+test=capture +sink=random +seed=11", "+test=reset_core +seed=12", 
     "+test=dropped_commands +sink=random +seed=41", "+test=dropped_end +sink=random +seed=42",
     "+test=dropped_progress +sink=random +seed=43"]
 
-# Abort boundaries at the grade's clock ratio
-# The grade's own bench places the host clock edge of each abort, so that every offset from the search
-# command is reached, and checks the decision edge and PROGRESS against release 1.4's cycle timing.
+# Absolute boundaries at the grade's clock ratio
+# The grade's own bench places the host clock edge of each abort and of each search after a capture, so
+# that every offset is reached, and checks the decision edge, PROGRESS and the capture-end drop boundary
+# against release 1.4's cycle timing, and that the peak detector reads its unreset history flag only
+# after loading it.
 [[extra_bench]]
 top = "valga_fast_tb"
 files = ["fast/tb/valga_fast_tb.sv"]

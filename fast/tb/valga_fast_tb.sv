@@ -1,4 +1,4 @@
-// Abort boundaries of valga_acq at its ports, landed to the cycle at any clock ratio
+// Abort and capture-end boundaries of valga_acq at its ports, landed to the cycle at any clock ratio
 `timescale 1ns/1ps
 
 module valga_fast_tb;
@@ -15,17 +15,27 @@ module valga_fast_tb;
   localparam bit [31:0] ABORT = 32'h4;
 
   // Cycle timing of release 1.4, from the search command's crossing mark
-  localparam int FIRST_RECORD = 10920;
-  localparam int DECISION_LEAD = 7;
-  localparam int RECORD_LATENCY = 119;
-  localparam int HYPOTHESIS_CYCLES = 8192;
+  localparam longint FIRST_RECORD = 10920;
+  localparam longint DECISION_LEAD = 7;
+  localparam longint RECORD_LATENCY = 119;
+  localparam longint HYPOTHESIS_CYCLES = 8192;
   localparam int SLOTS = 14;
+
+  // Cycle timing of release 1.4 at the end of a capture: a command whose crossing mark is at most this
+  // many cycles after the last word's acceptance is dropped, and one a cycle later is taken
+  localparam longint CAPTURE_END_DROPPED = 0;
+  localparam int WORDS = 1024;
 
   localparam real HOST_PERIOD = 20.0;
   localparam real RESET_LENGTH = 200.0;
   localparam int ACK_LIMIT = 64;
   localparam int PROGRESS_UNSET = -1;
   localparam int PROGRESS_MISSED = -2;
+
+  // Host edges from a write's first edge to the one after its acknowledge, which starts the crossing
+  localparam int CROSSING_HOST_EDGES = 2;
+  localparam int CAPTURE_SETTLE = 8;
+  localparam longint LAST_WORD_LEAD = 16;
 
   logic        smp_valid = 1'b0;
   logic        smp_ready;
@@ -118,9 +128,16 @@ module valga_fast_tb;
     end
   end
 
+  // Cycle count, read at an edge before it moves on. The edge that reads rise_cycle was at rise_time.
   longint core_cycle = 0;
-  always @(posedge core_clk)
+  longint rise_cycle = 0;
+  realtime rise_time = 0.0;
+
+  always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
+    rise_cycle = core_cycle;
+    rise_time = $realtime;
+  end
 
   // Crossing mark
   // As in the design's bench: the first core_clk edge after the host_clk edge that follows a write's
@@ -153,9 +170,18 @@ module valga_fast_tb;
     valid_before = (res_valid === 1'b1);
   end
 
-  // Sample bus, a word in every cycle
+  // Sample bus, new data in every cycle, each accepted word counted at its edge
+  int words_seen = 0;
+  longint word_cycle = 0;
+
   always @(negedge core_clk)
     smp_data = $urandom;
+
+  always @(posedge core_clk)
+    if (smp_valid === 1'b1 && smp_ready === 1'b1) begin
+      words_seen++;
+      word_cycle = core_cycle;
+    end
 
   // Register port, four-phase
   // A write with a placed edge raises reg_req just before that host edge.
@@ -265,7 +291,7 @@ module valga_fast_tb;
         fail($sformatf("%s: %0d records, DONE %0d, ABORTED %0d", label, records_seen, status[2], status[15]));
     end
     else begin
-      progress = status[14:4];
+      progress = int'(status[14:4]);
       if (status[2] || !status[15])
         fail($sformatf("%s: no record, DONE %0d, ABORTED %0d", label, status[2], status[15]));
     end
@@ -297,6 +323,129 @@ module valga_fast_tb;
       fail($sformatf("abort %0d cycles after a search of %0d hypotheses gave %s, expected %s", offset, count + 1,
                      progress == PROGRESS_UNSET ? "records" : $sformatf("PROGRESS %0d", progress),
                      expected == PROGRESS_UNSET ? "records" : $sformatf("PROGRESS %0d", expected)));
+  endtask
+
+  // Nonzero history flag of the peak detector
+  // head_history_nonzero has no reset and is loaded at every ring turn. A ring update selects it in place
+  // of a history compare whenever the index makes value_zero or value_one ineligible, and uses the result
+  // unless the hypothesis is the search's first. Every such update must follow a ring turn since the core's
+  // reset. Whether the window is a new best is left out, so the check does not depend on the data. It names
+  // only signals that release 1.4's peak detector has too, so it compiles on both. It is left out wherever
+  // FUNCTIONAL is defined (the netlist runs, and sign-off's builds, whose mutant runs flatten the design), so
+  // it runs in the simulator on the RTL.
+`ifndef FUNCTIONAL
+`define HISTORY_FLAG_CHECK
+`endif
+
+`ifdef HISTORY_FLAG_CHECK
+  bit history_flag_loaded = 1'b0;
+  int history_flag_reads = 0;
+
+  always @(posedge dut.u_peak.clk or negedge dut.u_peak.rst_n)
+    if (dut.u_peak.rst_n !== 1'b1)
+      history_flag_loaded <= 1'b0;
+    else begin
+      if (dut.u_peak.update === 1'b1 && dut.u_peak.index_zero !== 1'b1
+          && (dut.u_peak.zero_eligible !== 1'b1 || dut.u_peak.one_eligible !== 1'b1)) begin
+        history_flag_reads++;
+        if (!history_flag_loaded)
+          fail($sformatf("peak detector: ring update at cycle %0d reads head_history_nonzero before a ring turn",
+                         core_cycle));
+      end
+      if (dut.u_peak.ring_shift === 1'b1)
+        history_flag_loaded <= 1'b1;
+    end
+`endif
+
+  // End of a capture
+  // The capture's last word is offered in the cycle that last_word_at names while the search command is
+  // written, by a process of its own, because Verilator's coverage build does not compile a fork in this task.
+  longint last_word_at = -1;
+
+  always @(negedge core_clk)
+    if (last_word_at >= 0 && smp_valid === 1'b1) begin
+      smp_valid = 1'b0;
+      last_word_at = -1;
+    end
+    else if (last_word_at >= 0 && core_cycle == last_word_at)
+      smp_valid = 1'b1;
+
+  // The bench holds the sample bus, so the capture's last word is accepted at an edge of its choice, and the
+  // search command's crossing mark lands a chosen number of cycles after that word. Gives STATUS once BUSY
+  // reads 0, and the search's first record from its crossing mark if records came.
+  task automatic capture_end(input longint target, output bit [31:0] status, output longint first_record);
+    longint last_cycle;
+    longint search_cross;
+    longint offset;
+    realtime last_time;
+    realtime first_edge;
+    string label;
+    int marked;
+
+    label = $sformatf("search command %0d cycles after the last word of a capture", target);
+    records_seen = 0;
+    offer_seen = 1'b0;
+    marked = marks;
+    write(ADDR_CTRL, CAPTURE);
+    wait (marks > marked);
+
+    // Every word but the last, once the command has reached the core
+    repeat (CAPTURE_SETTLE) @(negedge core_clk);
+    words_seen = 0;
+    smp_valid = 1'b1;
+    while (words_seen < WORDS - 1)
+      @(negedge core_clk);
+    smp_valid = 1'b0;
+
+    // The last word, and the search command with the host edge after its acknowledge placed a quarter of a
+    // core period ahead of the target edge. That edge is then the crossing mark at any clock ratio.
+    last_cycle = rise_cycle + LAST_WORD_LEAD;
+    last_time = rise_time + real'(LAST_WORD_LEAD) * core_period;
+    first_edge = last_time + (real'(target) - 0.25) * core_period - real'(CROSSING_HOST_EDGES) * HOST_PERIOD;
+    marked = marks;
+    last_word_at = last_cycle;
+    write(ADDR_CTRL, SEARCH, first_edge);
+    wait (marks > marked);
+    wait (last_word_at < 0);
+    search_cross = cross_cycle;
+    offset = search_cross - word_cycle;
+    if (words_seen != WORDS || word_cycle != last_cycle)
+      fail($sformatf("%s: %0d words, the last at cycle %0d instead of %0d", label, words_seen, word_cycle,
+                     last_cycle));
+    if (offset != target)
+      fail($sformatf("%s: the command crossed %0d cycles after the last word", label, offset));
+
+    wait_idle(label);
+    repeat (4) @(negedge host_clk);
+    read(ADDR_STATUS, status);
+    first_record = offer_seen ? first_offer_cycle - search_cross : -1;
+    $display("capture end, search command %0d cycles after the last word: DROPPED %0d, %0d records", offset,
+             status[16], records_seen);
+  endtask
+
+  // One point against release 1.4's boundary. DROPPED must tell the two sides apart once BUSY reads 0.
+  task automatic expect_capture_end(input longint offset);
+    bit [31:0] status;
+    longint first_record;
+    string label;
+
+    label = $sformatf("search command %0d cycles after the last word of a capture", offset);
+    capture_end(offset, status, first_record);
+    if (!status[1])
+      fail($sformatf("%s: SNAPSHOT reads 0", label));
+    if (offset <= CAPTURE_END_DROPPED) begin
+      if (!status[16] || records_seen != 0)
+        fail($sformatf("%s: DROPPED %0d and %0d records, expected a dropped command", label, status[16],
+                       records_seen));
+    end
+    else begin
+      if (status[16] || records_seen != SLOTS || !status[2] || status[15])
+        fail($sformatf("%s: DROPPED %0d, %0d records, DONE %0d, ABORTED %0d, expected a search", label,
+                       status[16], records_seen, status[2], status[15]));
+      if (first_record != FIRST_RECORD)
+        fail($sformatf("%s: first record %0d cycles after the search command, expected %0d", label,
+                       first_record, FIRST_RECORD));
+    end
   endtask
 
   // Run
@@ -347,6 +496,19 @@ module valga_fast_tb;
     expect_point(1, progress_bound + HYPOTHESIS_CYCLES - 1, 1);
     expect_point(1, progress_bound, 1);
     expect_point(1, progress_bound - 1, 0);
+
+    // Search commands about the end of a capture, two on each side, so that DROPPED changes at every point
+    write(ADDR_COUNT, 32'd0);
+    expect_capture_end(CAPTURE_END_DROPPED - 1);
+    expect_capture_end(CAPTURE_END_DROPPED + 2);
+    expect_capture_end(CAPTURE_END_DROPPED);
+    expect_capture_end(CAPTURE_END_DROPPED + 1);
+
+`ifdef HISTORY_FLAG_CHECK
+    $display("peak detector: %0d ring updates with an ineligible history value", history_flag_reads);
+    if (history_flag_reads == 0)
+      fail("peak detector: no ring update with an ineligible history value");
+`endif
 
     $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0)
