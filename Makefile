@@ -50,7 +50,7 @@ GROUTE_DB := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTED_DB := $(FLOW_RESULTS)/5_route.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place cts groute route final eco picture clock-picture eq early floorplan-check signoff signoff-abort signoff-frozen test unit sim clean FORCE
+.PHONY: synth floorplan place cts groute route final eco picture clock-picture eq early floorplan-check signoff signoff-metal signoff-abort signoff-frozen test unit sim clean FORCE
 FORCE:
 
 # Content stamps
@@ -253,6 +253,7 @@ $(ECO_REPORT): $(ECO_DIR)/stamps/check.sum
 -include eco/metal.mk
 -include fast/fast.mk
 -include fast/bench.mk
+-include fast/compare.mk
 
 # Layout picture, of release 1.4's layout, or of the ECO stage's layout where the metal ECO's rules are
 # not included, as in the grade's copy
@@ -317,12 +318,15 @@ floorplan-check: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	    $(foreach lef,$(PLATFORM_LEFS) $(wildcard $(LAYOUT_DIR)/sram/*.lef),--lef $(lef))
 
 # The command's verdict first, then the project's own scripts, which run whatever the verdict was.
-# SIGNOFF_FLAGS passes options such as --record or --release. make signoff judges release 1.4, the
-# metal-only ECO, with the own scripts on its layout; signoff-abort judges release 1.3 and
-# signoff-frozen release 1.2, each as it was signed off.
+# SIGNOFF_FLAGS passes options such as --record or --release. make signoff judges release 2.0, the
+# grade (fast-signoff in fast/fast.mk); signoff-metal judges release 1.4, the metal-only ECO, with the
+# own scripts on its layout, signoff-abort release 1.3 and signoff-frozen release 1.2, each as it was
+# signed off.
 SIGNOFF_FLAGS ?=
 
-signoff: metal-eco $(DROPPED_NETLIST) $(FLOORPLAN_DEF)
+signoff: fast-signoff
+
+signoff-metal: metal-eco $(DROPPED_NETLIST) $(FLOORPLAN_DEF)
 	status=0; signoff run signoff/$(TOP)_metal.toml $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) --no-print-directory own-checks $(METAL_CHECKS) || status=1; exit $$status
 

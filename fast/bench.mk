@@ -55,6 +55,14 @@ own-check-fast_netlists: $(FAST_DIR)/design.json
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
+# The grade's own bench on the copy's RTL in the simulator, where its history flag assertion is compiled in
+.PHONY: own-check-fast_bench
+
+own-check-fast_bench: $(FAST_DIR)/design.json
+	$(MAKE) --no-print-directory -f fast/scratch/scratch.mk scratch-run COPY=$(FAST_SRC) RUNNERS=simulator \
+	    PERIODS="$$(python3 -c 'import json, sys; print(*[c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c.get("port") == "core_clk"])' $(FAST_SRC)/design.json)" \
+	    SCRATCH_DIR=$(FAST_DIR)/checks/fast_bench
+
 # Four-state reset on the copy's RTL and final netlist, by the copy's own check at the copy's period
 FAST_RESET_NETLIST ?= $(FAST_NETLISTS_FINAL)
 

@@ -80,8 +80,8 @@ fast-early: fast-place
 # Sign-off of the grade
 # The command's verdict first, then the project's own scripts, which run whatever the verdict was: the
 # copy's own checks on its ECO layout (its floorplan, clock and scan targets are the grade's), and from
-# the project's root the gate bench on the grade's netlists.
-FAST_OWN_CHECKS ?= fast_netlists
+# the project's root the gate bench on the grade's netlists and the grade's own bench with its assertion.
+FAST_OWN_CHECKS ?= fast_netlists fast_bench
 
 .PHONY: fast-signoff
 
