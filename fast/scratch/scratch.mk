@@ -56,3 +56,28 @@ scratch-run:
 	done; \
 	echo "$(NAME) on $(COPY): $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# The design's bench on a scratch copy made by scratch-run, in the simulator, one line of plusargs per run.
+# DESIGN_BENCH names the bench, so that the corrected bench and the locked one can both be tried.
+DESIGN_BENCH ?= build/fast/src/tb/valga_acq_tb.sv
+DESIGN_RUNS ?= +test=abort +sink=random +seed=13|+test=registers +sink=random +seed=9|+test=dropped_end +sink=random +seed=42|+test=dropped_progress +sink=random +seed=43
+
+.PHONY: scratch-design
+
+scratch-design:
+	@copy=$(abspath $(SCRATCH_DIR)); \
+	[ -s $$copy/valga_fast_tb.f ] || { echo "FAIL no scratch copy at $$copy (run scratch-run first)"; exit 1; }; \
+	[ -s $(DESIGN_BENCH) ] || { echo "FAIL no bench $(DESIGN_BENCH)"; exit 1; }; \
+	grep -v 'valga_fast_tb.sv$$' $$copy/valga_fast_tb.f > $$copy/design.f && \
+	    echo $(abspath $(dir $(DESIGN_BENCH)))/valga_model_pkg.sv >> $$copy/design.f && \
+	    echo $(abspath $(DESIGN_BENCH)) >> $$copy/design.f || exit 1; \
+	passed=0; failed=0; index=0; \
+	while read -r run; do for period in $(PERIODS); do \
+	    index=$$((index + 1)); log=$$copy/design.$$index.$$period.log; \
+	    timeout 1800 $(call sim_run,$$copy/design.f,valga_acq_tb,$$run +period_ns=$$period,$$log); status=$$?; \
+	    if [ $$status -eq 0 ] && ! grep -q '^BENCH FAIL' $$log && [ "$$(grep '^BENCH ' $$log | tail -n 1)" = "BENCH PASS" ]; \
+	    then verdict=PASS; passed=$$((passed + 1)); else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    echo "$$verdict $(NAME) design bench $$run $$period ns: $$(grep '^BENCH ' $$log | tail -n 1), $$log"; \
+	done; done < <(tr '|' '\n' <<< '$(DESIGN_RUNS)'); \
+	echo "$(NAME) on $(COPY), design bench $(DESIGN_BENCH): $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
