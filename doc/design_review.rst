@@ -9,8 +9,9 @@ release 1.1, rows G1 to G4 in the review of the release 1.2 plan to gate
 the registers that hold, and rows E1 to E6 in the review of the release 1.3
 plan to add the abort as an ECO (E6 gathers its minor findings), rows M1
 to M5 in the review of the release 1.4 plan to add DROPPED as a metal-only
-ECO, and rows S1 to S4 in the review of the release 2.0 plan for the 98.304
-MHz grade. Each fix is part of the plan or of the interface specification.
+ECO, rows S1 to S4 in the review of the release 2.0 plan for the 98.304
+MHz grade, and rows B1 to B5 in the review of the plan to correct the bench's
+command placement for the grade. Each fix is part of the plan or of the interface specification.
 
 The last column names the bench runs, the sign-off checks and the run
 records that cover each row. Bench runs are named by their plusargs
@@ -610,3 +611,73 @@ sign-off run (signoff-16).
        sign-off and the floorplan check; the frozen releases keep their lock
        checks and run the rest under their own sign-off targets.
      - The CI log's steps and time in two fresh clones (README)
+
+Release 2.0, the bench's command placement
+------------------------------------------
+
+The locked bench could not land its PROGRESS and capture-end sweeps at the
+grade's clock ratio (sim-04), and the plan to correct its command placement
+was reviewed in turn. The review worked the sweeps through both ratios and
+found five serious faults, B1 to B5. It did not check the gate-level runs'
+timing with a stretched host phase, nor the scan and reset tests' use of the
+host clock generator. The rows are covered by the comparison on release 1.4's
+RTL and the grade's runs (sim-05) and the grade's sign-off runs (signoff-18,
+signoff-19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A bench patch of the grade's own would change the judge in the change
+       that needs it, with no check on it, while the documents said the
+       locked bench judges the grade.
+     - serious
+     - The correction is one patch of tb/valga_acq_tb.sv alone, checked in CI,
+       proven against the locked bench on 1.4's RTL at 12.207 ns before the
+       grade relies on it. The README and the plan say which bench judges
+       which release.
+     - sim-05 (side-by-side runs), CI's one-file and comparison steps, seen to
+       fail on doctored patches
+   * - B2
+     - Coverage and mutant bars on the grade's RTL cannot show that the
+       corrected bench is not weaker: its mutant draw differs from 1.4's, so
+       five lost catches would still pass.
+     - serious
+     - On 1.4's RTL, the same draw and seed for both benches, every caught
+       mutant caught again row by row, uncovered items a subset, transcripts
+       equal outside the sweeps, every random_range call kept in order.
+     - sim-05 (``make fast-signoff-compare``, ``make fast-bench-compare``)
+   * - B3
+     - The locked sweeps test relative boundaries, so a copy that moves the
+       capture-end boundary, or the decision edge and the PROGRESS boundary
+       together, passes them.
+     - serious
+     - The grade's own bench holds the absolute boundaries and gains a
+       capture-end case on both sides. Every scratch copy must fail the
+       corrected bench or the grade's own bench.
+     - sim-05 (scratch copies in fast/scratch at both periods)
+   * - B4
+     - A guard on the patch text that rejects removed checking calls lets
+       through a patch that sets the achieved offset to its aim or changes a
+       bound, a condition or a message.
+     - serious
+     - CI compares the patched bench with the locked one and allows changes
+       only in the host clock generator, the sweeps' start lines and one
+       placement check after each measuring line. The bench fails a placed
+       command that misses its aim.
+     - fast/bench_compare.py and its 13 cases, CI
+   * - B5
+     - At a ratio of exactly 2 a placed edge keeps its phase, and an aim at
+       mid-cycle puts host edges on core_clk's falling edges, so results
+       depend on event order.
+     - serious
+     - A placed edge falls a quarter of a core period from the nearest
+       core_clk edge, and the bench fails a placement within 1 ns of either
+       edge or one started too late to be stretched onto its aim.
+     - sim-05 (10.0 ns runs in every build, the guard seen to fail)

@@ -466,7 +466,8 @@ Release 2.0 is a second speed grade of the block with core_clk at 98.304 MHz
 of 1,022 hypotheses then takes 85.2 ms instead of 102.2 ms. Release 1.4 stays
 the 81.92 MHz part. The grade is a new layout of the same function, so every
 mask is new, but it takes the place of the 1.4 part unchanged at its
-boundary.
+boundary. It is signed off (signoff-18, and signoff-19 under the release bars
+from a clean checkout).
 
 - Software and function: revision 3, ID 0x5641_4303, the same register map,
   and every latency the same number of core_clk cycles (8,192 cycles per

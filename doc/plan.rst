@@ -2207,10 +2207,12 @@ Source
 The grade is built in a copy, as the ECOs are. ``make fast-src`` copies
 release 1.2's files with the project's Makefile, flow, scripts and tool
 commands into build/fast/src, applies eco/abort.patch and eco/dropped.patch,
-and then fast/grade.patch, which holds the grade's own changes to the RTL, the
-constraints and the flow settings. The patch touches no file under tb/ or
-model/, so the locked bench and model judge the grade as they judged 1.4, with
-the bench's core period at 10.172 ns from the copy's description. The copy is
+the bench's command placement (fast/placement.patch, see Function), and then
+fast/grade.patch, which holds the grade's own changes to the RTL, the
+constraints and the flow settings. The grade's patch touches no file under
+tb/ or model/, so the model and the bench judge the grade as they judged 1.4,
+with the bench's core period at 10.172 ns from the copy's description and its
+command placement corrected. The copy is
 built by its own Makefile into build/fast/work, and each of its targets is
 reached from the project's root with the prefix ``fast-`` (``make
 fast-place``). Sign-off reads the copy through signoff/valga_acq_fast.toml,
@@ -2376,29 +2378,102 @@ FFT take about 10,700 um2 of that.
 Function
 ~~~~~~~~
 
-The locked bench and model judge the grade, with the bench's core period at
-10.172 ns from the copy's description, and one of its runs cannot do so at
-this clock ratio (sim-04). The bench marks each command's crossing at the
-first core edge after a host edge, and lands an abort at a chosen offset from
-the search command by trying again with a wait of 0 to 10 host cycles. At
-1.966 core cycles per host cycle that wait moves the crossing's phase by at
-most 0.34 of a cycle, so a series of attempts stays on one parity and never
-lands 10,793 or 10,913. The run ``test=abort seed=13`` then infers the
-boundary a cycle early and fails, and the capture-end sweep of
-``test=registers seed=9``, whose leads were set for 1.64 cycles per host cycle,
-drops no command in the simulator and on the RTL as Yosys reads it. The
-design's boundaries are those of release 1.4 wherever the bench does land
-(PROGRESS 1 at 10,795 and 0 at 10,794, records from 10,914). The locked runs
-stay as they are, open in signoff/pending with this reason, so the grade's
-bench, gatesim, coverage and mutant checks stay open, and the grade cannot
-pass under the release bars while they do.
+The locked model and the revision 3 bench judge the grade, with the bench's
+core period at 10.172 ns from the copy's description. As locked, the bench
+cannot do so at this clock ratio (sim-04). It marks each command's crossing at
+the first core edge after a host edge, and its host clock runs free at 20 ns.
+An abort is landed at a chosen offset from the search command by trying again
+with a wait of 0 to 10 host cycles. At 1.64 core cycles per host cycle each
+host cycle moves the crossing's phase by 0.64 of a cycle, so a few attempts
+reach every offset. At 1.966 the wait moves it by at most 0.34 of a cycle, a
+series of attempts stays on one parity, and the run ``test=abort seed=13``
+never lands 10,793 or 10,913, infers the boundary a cycle early and fails. The
+capture-end sweep of ``test=registers seed=9``, whose leads of 2 to 5 cycles
+were set for 1.64 cycles per host cycle, drops no command in the simulator and
+on the RTL as Yosys reads it. The design's boundaries are those of release 1.4
+wherever the bench does land.
 
-The grade's own bench, fast/tb/valga_fast_tb.sv, places each abort's host
-edge to the picosecond and checks the decision edge, PROGRESS and the
-119-cycle boundary for one and two hypotheses at any clock ratio. A unit
+A host clock that is asynchronous to core_clk may take any phase, so we
+correct the bench's command placement rather than the design, the seeds or the
+run list. The correction is one patch of the bench, fast/placement.patch,
+applied after the two ECO patches in the grade's copy. It changes only when a
+command's transfer starts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Purpose
+   * - host clock generator: the low phase before the rising edge that follows
+       the next write's acknowledge can be stretched to a chosen time
+       (``place_crossing``), never shortened
+     - a command crosses at a chosen core_clk edge at any clock ratio, with every
+       host phase at least 10 ns
+   * - the placed edge is aimed a quarter of a core period ahead of the marking
+       core_clk edge, and the bench fails a placed edge within 1 ns of a core_clk
+       rising or falling edge, or one that would need a low phase shorter than
+       10 ns
+     - no result depends on the order of events between the two clocks, at a
+       ratio of exactly 2 too, and a command that starts too late cannot land
+       silently off its aim
+   * - the guard reads core_clk's edges from its waveform, and the mark's time
+       comes from a process that waits only while a command crosses
+     - no new process waits on every core_clk edge, so the four-state
+       simulator orders the bench's own processes as before and every run
+       that calls neither sweep keeps its transcript
+   * - PROGRESS sweep (``abort_at_offset_body``): the abort's write starts
+       8 host periods ahead of its target, and its edge is aimed from the
+       search command's crossing time and the target offset
+     - the abort lands on its target at the first attempt at any ratio
+   * - capture-end sweep (``test_dropped_end``): from a core_clk edge, the last
+       word is offered so that it is taken at a chosen later edge, and the
+       search is aimed to cross 4 - lead cycles after it
+     - the quick sweep's leads of 2 to 5 put two crossings on each side of the
+       drop boundary, and the full sweep's -3 to 8 seven and five
+   * - ``placed_check`` after each sweep's measuring line prints the aim and
+       the landed offset and fails where they differ
+     - a placement that misses shows as a failure, not as a moved boundary
+
+The lines that measure where a command landed (the crossing mark, the achieved
+offset, the hit test), every check, expected value, run, seed, attempt count
+and message stay as locked, and every random_range call stays in order. CI
+compares the patched bench with the locked one (fast/bench_compare.py) and
+allows differences only in the host clock generator, the two sweeps' start
+lines and the one placement check after each measuring line. The comparison
+fails on a patch that changes a measuring line, a message, a bound or a draw,
+or writes a measured value (fast/bench_compare_test.py), and the patch may
+touch tb/valga_acq_tb.sv alone.
+
+The corrected bench was run against the locked one on release 1.4's RTL at
+12.207 ns, where the locked bench passes, before the grade relied on it
+(sim-05). Releases 1.2, 1.3 and 1.4 stay signed off with the locked bench,
+which is valid at their ratio. The grade is judged by the corrected bench.
+
+The grade's own bench, fast/tb/valga_fast_tb.sv, holds the specification's
+absolute boundaries, which the locked sweeps test only relative to each other:
+the first record, the decision edge, the 119-cycle PROGRESS boundary for one
+and two hypotheses, and the capture-end drop boundary on both sides. A unit
 bench of the peak detector with crafted responses, fast/tb/valga_peak_fast_tb.sv,
 catches the two mutants of the slot ring's new logic that sign-off's mutant
 check leaves alive.
+
+The peak detector's head_history_nonzero has no reset, and that no record
+reads it before its first load was first reasoned from the code. The flag is
+loaded at every ring turn and selected by a ring update whose index makes a
+history value ineligible (indices 1 to 3, 1,020 and 1,021), unless the
+hypothesis is the search's first. The grade's own bench now asserts at every
+such update that a ring turn has come since the core's reset. The assertion
+names only signals that 1.4's peak detector has too, and it is compiled
+wherever FUNCTIONAL is not defined: in the simulator on the RTL (``make
+fast-bench-sim``, the own check fast_bench, CI), not in sign-off's builds,
+whose mutant runs flatten the design.
+
+The run ``test=random_reset seed=7`` passes in sign-off's two-state build and
+fails in the four-state simulator at 10.172 ns. A search after one of its
+resets reads capture memory that was never written, which the specification
+leaves undefined, and the bench holds the records in two-state form, so the X
+bits compare as a mismatch. The correction does not touch it, and it stays a
+known miss of the bench in that simulator.
 
 Floorplan
 ~~~~~~~~~
@@ -2534,8 +2609,10 @@ Targets
      - 520 in 52 clusters, inputs tied, outside the chains
    * - function
      - revision 3
-     - every locked bench run at 10.172 ns on the grade's RTL, its netlist
-       and the final netlist, with coverage and mutants
+     - every run of the revision 3 bench with its command placement
+       corrected, proven against the locked bench on 1.4, at 10.172 ns on the
+       grade's RTL, its netlist and the final netlist, with coverage and
+       mutants
    * - sign-off
      -
      - SIGNOFF PASS for signoff/valga_acq_fast.toml under the release bars
@@ -2547,9 +2624,11 @@ Build and CI
 ``make`` still builds release 1.2, and the ECO targets 1.3 and 1.4. The
 grade's targets build 2.0 from the same frozen files and patches. ``make
 signoff`` judges 1.4 until the grade passes under the release bars, and then
-the grade. CI runs the grade's lock, design, bench, coverage and mutant checks,
-its flow to global placement with the equivalence run, the early sign-off and
-the floorplan check, and the check that the grade's patch touches no file under
-tb/ or model/. The frozen releases keep their lock checks in CI. Their bench,
-coverage and mutant checks run under their own sign-off targets, since every
-file that those read is locked.
+the grade, since signoff-19; ``make signoff-metal`` keeps judging 1.4. CI runs the grade's lock, design, bench, coverage and mutant checks,
+its own bench in the simulator, its flow to global placement with the
+equivalence run, the early sign-off and the floorplan check, the check that
+the grade's patch touches no file under tb/ or model/, and the checks that the
+command placement patch touches tb/valga_acq_tb.sv alone and differs from the
+locked bench only where it may. The frozen releases keep their lock checks
+in CI. Their bench, coverage and mutant checks run under their own sign-off
+targets, since every file that those read is locked.

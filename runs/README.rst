@@ -382,3 +382,23 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck, density included)
      - layout equal to signoff-16's
+   * - `sim-05 <sim-05.rst>`_
+     - release 2.0, the bench's command placement: locked and corrected bench
+       side by side on 1.4's RTL, the grade's runs at 10.172 and 10.0 ns,
+       scratch copies that move a boundary
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 22 of 22 runs equal outside the sweeps in three builds; mutants and
+       uncovered items the same row by row
+   * - `signoff-18 <signoff-18.rst>`_
+     - release 2.0 with the corrected bench, whole sign-off with --record,
+       SIGNOFF PASS, own scripts 11 of 11
+     - +0.841 (ss)
+     - 0
+     - +0.061 (ff)
+     - 0
+     - 0 (KLayout deck, density included)
+     - layout equal to signoff-16's
