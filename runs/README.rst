@@ -402,3 +402,12 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck, density included)
      - layout equal to signoff-16's
+   * - `signoff-19 <signoff-19.rst>`_
+     - release 2.0 under the release bars from a clean checkout of 24d2592
+       with ``make signoff``, SIGNOFF PASS, own scripts 11 of 11
+     - +0.841 (ss)
+     - 0
+     - +0.061 (ff)
+     - 0
+     - 0 (KLayout deck, density included)
+     - layout equal to signoff-18's
