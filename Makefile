@@ -254,6 +254,7 @@ $(ECO_REPORT): $(ECO_DIR)/stamps/check.sum
 -include fast/fast.mk
 -include fast/bench.mk
 -include fast/compare.mk
+-include compact/compact.mk
 
 # Layout picture, of release 1.4's layout, or of the ECO stage's layout where the metal ECO's rules are
 # not included, as in the grade's copy

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Checks of every landing: the 98.304 MHz grade's function checks, model, flow to global placement
-# and early sign-off, and the lock checks of the frozen releases
+# and early sign-off, the compact derivative's copy, flow to global placement and early sign-off, and
+# the lock checks of the frozen releases
 set -u
 cd "$(dirname "$0")/.."
 
@@ -42,6 +43,21 @@ step "grade's layout to global placement" make fast-place
 step "equivalence of the grade's placed netlist" make fast-eq
 step "early sign-off of the grade's placed design" make fast-early
 step "grade's floorplan and scan targets" make fast-floorplan-check
+
+# Release 3.0, the compact derivative: its changes, copy, flow to global placement, equivalence, early
+# sign-off, floorplan targets and the power grid over the outline's band
+step "derivative's changes leave rtl/, tb/, model/ and constraints/ alone" \
+    python3 fast/untouched.py compact/layout.patch --locked rtl --locked tb --locked model --locked constraints
+step "cases of that check, a changed constraints file included" python3 compact/untouched_test.py
+step "derivative's copy: frozen design, both ECO patches and the derivative's changes" make compact-src
+step "sign-off lock and design of the derivative" signoff run signoff/valga_acq_compact.toml --only lock,design
+step "derivative's spare check, an uncovered region included" python3 build/compact/src/scripts/check_spares_test.py
+step "derivative's synthesis" make compact-synth
+step "derivative's layout to global placement" make compact-place
+step "equivalence of the derivative's placed netlist" make compact-eq
+step "early sign-off of the derivative's placed design" make compact-early
+step "derivative's floorplan and scan targets" make compact-floorplan-check
+step "derivative's power grid at every outline of its band" make compact-grid-sweep
 
 # Frozen releases 1.2, 1.3 and 1.4: every file that their bench, coverage and mutant checks read is
 # locked, so those run under their own sign-off targets, and CI checks their locked files

@@ -1,0 +1,99 @@
+# Release 3.0: the compact derivative
+# The frozen design of release 1.2 with both ECO patches is copied into build/compact/src, with the
+# project's Makefile, flow, scripts and tool commands, and the derivative's own changes to the flow
+# settings and layout scripts are applied last. The copy is then built by its own Makefile, whose
+# results lie under build/compact/work. The derivative's targets are those of the copy with the
+# prefix compact-, so make compact-place builds the copy's placed design, and sign-off reads the
+# copy's results through signoff/valga_acq_compact.toml.
+
+COMPACT_DIR := build/compact
+COMPACT_SRC := $(COMPACT_DIR)/src
+COMPACT_WORK := $(COMPACT_DIR)/work
+COMPACT_PATCH ?= compact/layout.patch
+COMPACT_COPY := rtl model tb tests constraints design.json flow scripts tools Makefile
+COMPACT_SOURCES = $(shell find $(COMPACT_COPY) -type f -not -path '*/__pycache__/*' | sort)
+COMPACT_RESULTS := $(COMPACT_WORK)/flow/results/sky130hd/$(TOP)
+COMPACT_PLACED_DEF := $(COMPACT_RESULTS)/base/3_3_place_gp.odb.def
+
+.PHONY: compact-src
+
+# Patched copy
+# The copy keeps its own description with paths from its root, for its own Makefile. Sign-off runs from
+# the project's root and reads build/compact/design.json, whose paths name the copy.
+compact-src: $(COMPACT_DIR)/design.json
+
+$(COMPACT_DIR)/stamps/src.sum: FORCE
+	$(call stamp,$(COMPACT_SOURCES) $(ABORT_PATCH) $(DROPPED_PATCH) $(COMPACT_PATCH) eco/netlist_design.py)
+
+$(COMPACT_DIR)/design.json: $(COMPACT_DIR)/stamps/src.sum
+	rm -rf $(COMPACT_SRC) && mkdir -p $(COMPACT_SRC) $(COMPACT_WORK)
+	cp -r $(COMPACT_COPY) $(COMPACT_SRC)/
+	patch -p1 --forward --batch --no-backup-if-mismatch -d $(COMPACT_SRC) < $(ABORT_PATCH)
+	patch -p1 --forward --batch --no-backup-if-mismatch -d $(COMPACT_SRC) < $(DROPPED_PATCH)
+	patch -p1 --forward --batch --no-backup-if-mismatch -d $(COMPACT_SRC) < $(COMPACT_PATCH)
+	ln -s ../work $(COMPACT_SRC)/build
+	cp $(COMPACT_SRC)/design.json $@.tmp
+	python3 eco/netlist_design.py $@.tmp $(COMPACT_SRC)/
+	mv $@.tmp $@
+
+# Stages of the copy
+COMPACT_STEPS := synth floorplan place cts groute route final eco picture clock-picture eq floorplan-check views \
+	own-checks sim sim-gates
+
+.PHONY: $(addprefix compact-,$(COMPACT_STEPS))
+
+$(addprefix compact-,$(COMPACT_STEPS)): compact-%: $(COMPACT_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(COMPACT_SRC) $* NUM_CORES=$(NUM_CORES)
+
+# Early sign-off of the derivative's placed design
+.PHONY: compact-early
+
+compact-early: compact-place
+	signoff run signoff/$(TOP)_compact.toml --early $(COMPACT_PLACED_DEF)
+
+# Power grid at every outline of the band
+# The derivative's floorplan and grid scripts are run on its netlist at each row count from 64% to 66%
+# starting utilization, and met5 is held to its spacing, with a VDD and a VSS strap serving the strip
+# above the north row. GRID_PDN names another grid script, such as release 1.4's
+# (build/dropped/src/flow/pdn.tcl), which fails at 455 rows.
+GRID_ROWS ?= 453 454 455 456 457 458 459 460
+GRID_PDN ?= $(COMPACT_SRC)/flow/pdn.tcl
+GRID_DIR ?= $(COMPACT_DIR)/grid_sweep
+GRID_THREADS := 2
+GRID_SETTING = $(shell sed -n 's/^export $(1) *= *//p' $(COMPACT_SRC)/flow/config.mk)
+
+.PHONY: compact-grid-sweep
+
+compact-grid-sweep: compact-floorplan
+	@rm -rf $(GRID_DIR) && mkdir -p $(GRID_DIR)
+	@pids=; for rows in $(GRID_ROWS); do \
+	    { ROWS=$$rows THREADS=$(GRID_THREADS) PDN=$(GRID_PDN) FLOORPLAN=$(COMPACT_SRC)/flow/floorplan.tcl \
+	        NETLIST=$(COMPACT_WORK)/synth/$(TOP).v SRAM_DIR=$(COMPACT_WORK)/flow/sram CELL_LIB=$(CELL_LIB) \
+	        PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd MACRO_PLACE_HALO="$(call GRID_SETTING,MACRO_PLACE_HALO)" \
+	        FLOORPLAN_CHANNEL=$(call GRID_SETTING,FLOORPLAN_CHANNEL) FLOORPLAN_NORTH_GAP=$(call GRID_SETTING,FLOORPLAN_NORTH_GAP) \
+	        FLOORPLAN_ROW_GAP=$(call GRID_SETTING,FLOORPLAN_ROW_GAP) \
+	        timeout 900 $(call router_script,compact/grid_sweep.tcl) > $(GRID_DIR)/rows_$$rows.log 2>&1; } & \
+	    pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done
+	@passed=0; for rows in $(GRID_ROWS); do \
+	    line=$$(grep -E "^rows $$rows: (pass|FAIL), " $(GRID_DIR)/rows_$$rows.log | tail -n 1); \
+	    [ -n "$$line" ] || line="rows $$rows: FAIL, no verdict (see $(GRID_DIR)/rows_$$rows.log)"; \
+	    echo "$$line"; case "$$line" in *": pass, "*) passed=$$((passed + 1));; esac; \
+	done; echo "$$passed of $(words $(GRID_ROWS)) row counts pass"; [ $$passed -eq $(words $(GRID_ROWS)) ]
+
+# Sign-off of the derivative
+# The command's verdict first, then the copy's own scripts on its ECO layout, which run whatever the
+# verdict was.
+.PHONY: compact-signoff compact-views-signoff
+
+compact-signoff: $(COMPACT_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(COMPACT_SRC) eco $(patsubst $(COMPACT_WORK)/%,build/%,$(COMPACT_RESULTS))/base/2_floorplan.odb.def \
+	    NUM_CORES=$(NUM_CORES)
+	status=0; signoff run signoff/$(TOP)_compact.toml $(SIGNOFF_FLAGS) || status=1; \
+	    $(MAKE) --no-print-directory -C $(COMPACT_SRC) own-checks NUM_CORES=$(NUM_CORES) || status=1; \
+	    exit $$status
+
+# Hand-off views of the derivative against sign-off's own output
+compact-views-signoff: $(COMPACT_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(COMPACT_SRC) views-signoff SIGNOFF_OUTPUT=$(abspath build/signoff/$(TOP)_compact) \
+	    NUM_CORES=$(NUM_CORES)
