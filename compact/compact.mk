@@ -54,8 +54,8 @@ compact-early: compact-place
 # Power grid at every outline of the band
 # The derivative's floorplan and grid scripts are run on its netlist at each row count from 64% to 66%
 # starting utilization, and met5 is held to its spacing, with a VDD and a VSS strap serving the strip
-# above the north row. GRID_PDN names another grid script, such as release 1.4's
-# (build/dropped/src/flow/pdn.tcl), which fails at 455 rows.
+# above the north row. GRID_PDN names another grid script, such as the frozen flow/pdn.tcl of
+# releases 1.2 to 1.4, which fails at 455 rows.
 GRID_ROWS ?= 453 454 455 456 457 458 459 460
 GRID_PDN ?= $(COMPACT_SRC)/flow/pdn.tcl
 GRID_DIR ?= $(COMPACT_DIR)/grid_sweep
@@ -69,7 +69,7 @@ compact-grid-sweep: compact-floorplan
 	@pids=; for rows in $(GRID_ROWS); do \
 	    { ROWS=$$rows THREADS=$(GRID_THREADS) PDN=$(GRID_PDN) FLOORPLAN=$(COMPACT_SRC)/flow/floorplan.tcl \
 	        NETLIST=$(COMPACT_WORK)/synth/$(TOP).v SRAM_DIR=$(COMPACT_WORK)/flow/sram CELL_LIB=$(CELL_LIB) \
-	        PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd MACRO_PLACE_HALO="$(call GRID_SETTING,MACRO_PLACE_HALO)" \
+	        PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd TAP_CELL_NAME=sky130_fd_sc_hd__tapvpwrvgnd_1 MACRO_PLACE_HALO="$(call GRID_SETTING,MACRO_PLACE_HALO)" \
 	        FLOORPLAN_CHANNEL=$(call GRID_SETTING,FLOORPLAN_CHANNEL) FLOORPLAN_NORTH_GAP=$(call GRID_SETTING,FLOORPLAN_NORTH_GAP) \
 	        FLOORPLAN_ROW_GAP=$(call GRID_SETTING,FLOORPLAN_ROW_GAP) \
 	        timeout 900 $(call router_script,compact/grid_sweep.tcl) > $(GRID_DIR)/rows_$$rows.log 2>&1; } & \
@@ -97,3 +97,24 @@ compact-signoff: $(COMPACT_DIR)/design.json
 compact-views-signoff: $(COMPACT_DIR)/design.json
 	$(MAKE) --no-print-directory -C $(COMPACT_SRC) views-signoff SIGNOFF_OUTPUT=$(abspath build/signoff/$(TOP)_compact) \
 	    NUM_CORES=$(NUM_CORES)
+
+# Endpoints below a slack bound at the slow corner, grouped by unit and register, with each group's
+# worst path, on the flow's database COMPACT_REPORT_STAGE, by the grade's endpoint report
+COMPACT_REPORT_STAGE ?= 3_5_place_dp
+COMPACT_REPORT_TREE = $(if $(filter 4_% 5_% 6_%,$(COMPACT_REPORT_STAGE)),1,0)
+COMPACT_REPORT_ROUTES = $(if $(filter 5_% 6_%,$(COMPACT_REPORT_STAGE)),1,0)
+COMPACT_REPORT_BOUND ?= 1.5
+COMPACT_REPORT_DIR := $(COMPACT_DIR)/reports
+
+.PHONY: compact-endpoints
+
+compact-endpoints: $(COMPACT_DIR)/design.json
+	@mkdir -p $(COMPACT_REPORT_DIR)
+	ENDPOINT_DB=$(COMPACT_RESULTS)/base/$(COMPACT_REPORT_STAGE).odb ENDPOINT_SDC=$(COMPACT_SRC)/constraints/$(TOP).func.sdc \
+	    ENDPOINT_SRAM_DIR=$(COMPACT_WORK)/flow/sram ENDPOINT_BOUND=$(COMPACT_REPORT_BOUND) ENDPOINT_THREADS=4 \
+	    ENDPOINT_TREE=$(COMPACT_REPORT_TREE) ENDPOINT_GLOBAL_ROUTES=$(COMPACT_REPORT_ROUTES) \
+	    ENDPOINT_PATHS=$(COMPACT_REPORT_DIR)/$(COMPACT_REPORT_STAGE).paths.txt \
+	    $(call router_script,fast/endpoints.tcl) > $(COMPACT_REPORT_DIR)/$(COMPACT_REPORT_STAGE).log 2>&1 \
+	    || { tail -20 $(COMPACT_REPORT_DIR)/$(COMPACT_REPORT_STAGE).log; exit 1; }
+	python3 fast/endpoint_groups.py $(COMPACT_REPORT_DIR)/$(COMPACT_REPORT_STAGE).paths.txt --bound $(COMPACT_REPORT_BOUND) \
+	    | tee $(COMPACT_REPORT_DIR)/$(COMPACT_REPORT_STAGE).groups.txt

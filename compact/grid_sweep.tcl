@@ -14,7 +14,7 @@ proc verdict {rows status text} {
   exit [expr {$status ne "pass"}]
 }
 
-# Floorplan, macros and grid
+# Floorplan, macros, taps and grid
 if {[catch {
   read_lef $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
   read_lef $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
@@ -33,6 +33,7 @@ if {[catch {
   source $::env(PLATFORM_DIR)/make_tracks.tcl
 
   source $::env(FLOORPLAN)
+  source [file join [file dirname $::env(FLOORPLAN)] tapcell.tcl]
   source $::env(PDN)
   pdngen
 } message]} {
