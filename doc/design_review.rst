@@ -10,8 +10,10 @@ the registers that hold, and rows E1 to E6 in the review of the release 1.3
 plan to add the abort as an ECO (E6 gathers its minor findings), rows M1
 to M5 in the review of the release 1.4 plan to add DROPPED as a metal-only
 ECO, rows S1 to S4 in the review of the release 2.0 plan for the 98.304
-MHz grade, and rows B1 to B5 in the review of the plan to correct the bench's
-command placement for the grade. Each fix is part of the plan or of the interface specification.
+MHz grade, rows B1 to B5 in the review of the plan to correct the bench's
+command placement for the grade, and rows D1 to D5 in the review of the
+release 3.0 plan for the compact derivative. Each fix is part of the plan or
+of the interface specification.
 
 The last column names the bench runs, the sign-off checks and the run
 records that cover each row. Bench runs are named by their plusargs
@@ -681,3 +683,73 @@ signoff-19).
        core_clk edge, and the bench fails a placement within 1 ns of either
        edge or one started too late to be stretched onto its aim.
      - sim-05 (10.0 ns runs in every build, the guard seen to fail)
+
+Release 3.0, the compact derivative
+-----------------------------------
+
+The plan for the compact derivative, the same block in a 2:1 outline from
+65% starting utilization, was reviewed before its layout began. The review
+recomputed the outline, the rows, the pins, the IR drop, the clock reach and
+the power goal, which held, and found five faults, three of them serious. It
+did not check the scan chains' order on the new floorplan, the clock tree's
+regions or the hold repair at the fast corner; the layout runs read them
+(compact-01, compact-02).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With 457 rows the south band is about 0.60 mm2 and would hold most of
+       the standard cells at 51 to 58%, above the placement density of 0.5,
+       and the placer would push FFT and peak logic through the 60 um gaps.
+     - serious
+     - The peak detector and its slot ring move east of the north row, above
+       u_accum.u_ram; the channel between the rows is sized from what it
+       holds and the rest goes to the south band; density is budgeted band
+       by band, the south band at most 50% with no overflow.
+     - compact-01 and compact-02: south band 23.0%, channel 43.5%, peak
+       region 54.1% after repair; no gcell edge with more wires than tracks;
+       the channel was widened to 100 um when its wires detoured
+   * - D2
+     - Spares only in the south band and the channel leave logic north-east
+       of the middle row 477 um from the nearest cluster, three times an x1
+       gate's 150 um reach.
+     - serious
+     - The register file stays under its pins; the spares cover every region
+       with logic and the spares script and an own check hold every logic
+       cell within 150 um of a cluster.
+     - compact-01 (64 clusters, worst reach 145.3 um), own check spares on
+       the final layout (signoff-20), its case with one region's clusters
+       taken out (scripts/check_spares_test.py, CI)
+   * - D3
+     - The north strip's met5 pair was placed for release 1.4's height alone
+       and at 453 to 456 rows meets a regular strap of the other net or
+       leaves a gap under met5's spacing.
+     - serious
+     - The pair is placed from the regular straps in the strip, or only the
+       missing net's strap is added, and the grid is built and checked at
+       every row count of the band.
+     - make compact-grid-sweep, 8 of 8 row counts, release 1.4's script
+       failing at 453 to 457 rows (compact-01); DRC and LVS (signoff-20)
+   * - D4
+     - At the pin pitch the register port's pins lie under u_delay128 and
+       u_accum.u_ram, and a register file north-east of the middle row would
+       send about 300 signals round the row beside the accumulator's loop.
+     - minor
+     - The register file stays in the south band under its pins.
+     - compact-01 and compact-02 (its cells at median x 1,922 um, under the
+       pins from 1,302 to 2,228 um), floorplan check regions
+   * - D5
+     - The sample bus runs 1.1 to 1.9 mm, not 0.9 mm, and u_delay1024's write
+       route through the north gap was left out of the wire budgets.
+     - minor
+     - Both are budgeted by name in the plan's table of long wires, and the
+       north gap is sized from the wires it carries.
+     - compact-01 (placed slack of each long wire by name), signoff-20
+
