@@ -458,6 +458,48 @@ netlist and the final DEF against it again. The same check runs under
 ``make signoff`` with the other own scripts, its log in
 build/checks/approved_cells.log.
 
+The compact derivative, release 3.0
+-----------------------------------
+
+Release 3.0 is the lower-cost part: the same block in a smaller outline,
+2,507.84 um by 1,253.92 um (3.145 mm2) in place of 2,986.56 um by 1,493.28 um
+(4.46 mm2). Its outline is sized from 65% starting utilization, a target of
+the derivative's own; releases 1.4 and 2.0 keep the specification's 46%
+outline. It is a new layout of the 81.92 MHz part, so every mask is new.
+
+- Software and function: revision 3, ID 0x5641_4303, the RTL of release 1.4
+  byte for byte, and every latency the same number of core_clk cycles.
+- Clocks and budgets: core_clk 12.207 ns, host_clk 20 ns, scan shift 50 ns,
+  the port budgets of 4.9, 6.1 and 9.0 ns from the mean clock arrival and the
+  12.0 ns bound on the crossings, all as for release 1.4.
+- Pins: the same 197 pins in the same order, all on the south edge, now
+  12.18 um apart from x = 60.03 um (smp_valid) to 2,447.89 um (scan_out[7]).
+  core_clk is at x = 474.03 um, the result stream from 498.41 um (res_valid)
+  to 1,290.53 um (res_data[63]), the register port from 1,302.49 um (reg_req)
+  to 2,204.09 um (reg_rdata[31]) and host_clk at 2,216.51 um. The hand-off
+  LEF gives each pin's shape.
+- Supply: the met5 straps run out to the west and east edges as supply pins,
+  3.2 um wide, the first VSS strap centred 32.64 um above the south edge,
+  VSS every 108.8 um and VDD 54.4 um above each VSS strap, up to 1,229.44 um
+  for VSS and 1,175.04 um for VDD, with one more VDD strap at 1,240.66 um.
+  The chip grid must feed them at both edges, as for release 1.4.
+- Clock: core_clk's insertion is 4.03 ns at ss with 0.41 ns of skew
+  (signoff-21), against 3.44 and 0.28 ns for release 1.4, because the slot
+  ring stands in the corner farthest from the clock pin. The chip's core_clk
+  tree must be balanced to the derivative's own views. host_clk arrives at
+  about 1.9 ns.
+- Port slacks at ss against release 1.4's views: the sample bus keeps at
+  least 4.56 ns (1.4: 4.72 ns), res_data 3.13 ns (1.4: 3.84 ns), res_ready
+  2.28 ns (1.4: 1.48 ns) and the register port 8.33 ns (1.4: 8.49 ns), all
+  against the same budgets (make compact-views).
+- Power: 94.24 mW at typical on the workload run and 11.47 mW of clock power
+  (signoff-21), 1.8% and 2.7% over release 1.4, and 0.66% of static IR drop.
+  Those miss the derivative's goal of release 1.4's power, and the derivative
+  is not signed off.
+- The 640 spare cells stand in 64 clusters of ten with release 1.4's
+  masters, inputs tied and outside the chains, every logic cell within
+  150 um of a cluster.
+
 The 98.304 MHz grade, release 2.0
 ---------------------------------
 

@@ -2632,3 +2632,245 @@ command placement patch touches tb/valga_acq_tb.sv alone and differs from the
 locked bench only where it may. The frozen releases keep their lock checks
 in CI. Their bench, coverage and mutant checks run under their own sign-off
 targets, since every file that those read is locked.
+
+Release 3.0: the compact derivative
+-----------------------------------
+
+The block's outline was sized from 46% starting utilization, and more than
+half of its 4.39 mm2 core holds no cell: the seven SRAMs take 1.63 mm2 and the
+standard cells about 0.39 mm2. Release 3.0 is the lower-cost part, the same
+block in a 2:1 outline sized from 65% starting utilization. It has the
+function of release 1.4 (revision 3, ID 0x5641_4303, the same RTL byte for
+byte), its clocks, pins, pin order and port budgets, and a new layout with
+every mask new. Releases 1.4 and 2.0 keep the specification's 46% outline; the
+derivative's outline is a target of its own, set in
+signoff/valga_acq_compact.limits.toml (die area at most 3.2 mm2, and release
+1.4's 92.53 mW of power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.4, 81.92 MHz part
+     - 3.0, compact derivative
+   * - function, clocks, port budgets
+     - revision 3, 12.207, 20.0 and 50 ns, 4.9, 6.1 and 9.0 ns
+     - the same
+   * - outline
+     - 2,986.56 by 1,493.28 um (4.46 mm2), 46%
+     - 2,507.84 by 1,253.92 um (3.145 mm2), 64.99%
+   * - pins
+     - 197 on the south edge in the fabric's order
+     - the same order, 12.18 um apart on the shorter edge
+   * - macros
+     - two rows, north row the capture RAMs
+     - two rows, u_delay1024 joins the north row
+   * - spares
+     - 520 in 52 clusters
+     - 640 in 64 clusters, every logic cell within 150 um
+
+Source
+~~~~~~
+
+The derivative is built in a copy, as the grade is. ``make compact-src``
+copies release 1.2's files with the project's Makefile, flow, scripts and tool
+commands into build/compact/src, applies eco/abort.patch and
+eco/dropped.patch, and then compact/layout.patch, which holds the derivative's
+own changes to the flow settings and layout scripts. It takes the grade's
+mends of the tree script, the ECO stage's trim, the result-register fence and
+the spares script, but not fast/grade.patch, which holds the grade's RTL. The
+patch touches no file under rtl/, tb/, model/ or constraints/, which CI checks
+with fast/untouched.py. The copy is built into build/compact/work by its own
+Makefile, each of its targets is reached with the prefix ``compact-`` (``make
+compact-place``), and sign-off reads it through
+signoff/valga_acq_compact.toml. The copy's synthesized netlist equals release
+1.4's (build/dropped/synth) byte for byte.
+
+Outline
+~~~~~~~
+
+The core is sized on the floorplan database after the scan swap and the
+taps, as in release 1.0, with the spare cells that placement adds. The
+copy's netlist gives 352,050 um2 of standard cells after the swap, the 640
+spares 4,946 um2 and the macros 1,629,026 um2, and taps take 1.64% of the
+core outside the macros, so 65% asks for a core of 3.091 mm2. Whole rows and
+sites give 457 rows of 2.72 um by 5,407 sites of 0.46 um, 3.092 mm2 at
+64.99% (64.83% on the floorplan alone). 456 rows would give 65.26% and 458
+rows 64.68%. The die is exactly 2:1, 2,507.84 by 1,253.92 um or 3.145 mm2,
+under the 3.2 mm2 of the limits, and the core origin stays at (10.12, 5.44).
+The flow prints each derived figure and the floorplan check holds it: the
+core against the die, whole rows and sites, the row count nearest 65%, the
+gaps and the pin pitch (compact-01).
+
+Floorplan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Size (compact-02)
+   * - north row, west to east
+     - u_capture.u_ram0 and u_ram1 (R0), u_fft.u_delay1024 (MX)
+     - top at 1,222.10 um, north gap 26.38 um
+   * - middle row, west to east
+     - u_fft.u_delay512, u_delay256, u_delay128 (MX), u_accum.u_ram (R0)
+     - 253.56 to 670.10 um, 124.4 um channel west of u_accum.u_ram
+   * - channel between the rows
+     - capture read side, wipeoff, stage 1, the delays' write sides
+     - 105.54 um
+   * - east of the north row
+     - peak detector with its slot ring, fenced for global placement
+     - (2,071.84, 777.92) to (2,497.34, 1,248.48)
+   * - south band
+     - sample-bus port registers, stages 2 to 11, squares and
+       read-add-write, result registers, register file under its pins
+     - 243.12 um, 0.605 mm2
+
+Each row holds its macros with a 60 um channel between each pair and at its
+west end. A row that does not fit stops the floorplan script; no macro moves
+to another row. The middle row needs 2,422.4 um of the 2,487.2 um core, and
+the 64.8 um it leaves widen the channel west of u_accum.u_ram to 124.4 um,
+because that channel carries the wires between the south band, the
+accumulator and the peak detector. At 60 um it was the router's worst
+crowding (compact-01).
+
+The channel between the rows was first sized from its cells alone, at 70 um.
+It took 0.059 mm2 at 39% with the wires along it, and detailed routing sent
+nets of 230 um round detours of over 3 mm, which left 100 nets over the
+transition limit (compact-02). At 100 um (105.5 um on the grid) it holds
+43.5%, and the south band, 34.5 um lower, 23.0%, well under the 50% bar.
+
+The peak detector and the logic that feeds it alone are fenced east of the
+north row for global placement, and the fence is released before the first
+legalization, since the detailed placer would otherwise push the repair and
+tree buffers among the ring's registers out of it. A fence that also held
+FFT stages 2 to 11 and the accumulator in the south band made the crowding
+worse, and was withdrawn (compact-01). The register file finds its place
+under its pins without a fence.
+
+Spares
+~~~~~~
+
+Every logic cell must lie within 150 um of a spare cluster, the straight
+distance from the cell's centre to the cluster's centre, which is the reach
+that release 1.4 measured for an x1 gate against the 1.0 ns transition
+limit. A routed wire runs up to 1.4 times as far, so a connection near the
+edge of the reach takes the cluster's buf_2 along, as release 1.4's ECO did.
+The spares script chooses cluster points by a greedy cover of the logic with
+a repair pass, and stops the flow if the clusters leave a cell out of reach.
+On this floorplan the cover needs 60 clusters at a planning radius of 145 um
+(52 left 7 to 23 cells out of reach), so the derivative has 64 clusters of
+ten, 640 spares, the last four where the logic is densest. The own check
+scripts/check_spares.py holds the final layout to the reach, the ties and
+the chains, and fails on a layout with one region's clusters taken out.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the block's: met4 straps of 1.6 um at 55.2 um, met5 straps of
+3.2 um at 108.8 um fed at the west and east edges, each SRAM's ring joined
+from met5. L and H are 2,508 and 1,254 um, and L over H is 2 as before, so
+the straps' drop of the plan's estimate stays about 10 mV for the even share
+and 18 mV at the worst point. The strip above the north row needs a VDD and
+a VSS met5 strap of its own. The script takes the regular straps that lie
+wholly in the strip and adds only the missing net's strap, or a pair, at the
+middle of the widest room that keeps one met5 pitch (3.4 um) from the
+regular straps, since the router's grid builder drops a closer strap and
+puts a short one in its place. ``make compact-grid-sweep`` builds the grid at
+every row count from 453 to 460 and holds met5 to its spacing and the strip
+to both nets; release 1.4's script fails it at 453 to 457 rows (compact-01).
+At 457 rows the regular VSS strap at 1,229.44 um serves the strip and VDD is
+added at 1,240.66 um.
+
+Clock tree
+~~~~~~~~~~
+
+The tree script is release 1.4's with the grade's mends (delay cells at early
+taps, the trunk trim bounded by its wire), and two changes for this
+floorplan. A row's band ends at its east end, so that the sinks beside and
+above a shorter row form regions of their own; the slot ring's registers east
+of the north row had been split across the north row's band and the strip
+above it. And the bank gates of the slot ring and of the two configuration
+copies stand beside the search gates at the root and drive trunks of their
+own, in place of a copy of the gate at each region. The slot ring lies about
+2.8 mm of wire from the root, and a gate with its builder level there added
+about 0.6 ns to the ring's arrival. Five structures were tried (compact-01):
+none brings the slot ring's taps under about 3.9 ns at ss, so the trim aligns
+every tap near it and the insertion stays over the 3.7 ns target: 4.026 ns
+with 0.405 ns of skew (signoff-21). Both stand in signoff/pending with the
+power goals, which the longer trunks and the 1.67 m of wire (1.26 m in
+release 1.4) miss by 1.8%.
+
+Timing repair
+~~~~~~~~~~~~~
+
+Hold is repaired behind the tree with 50 ps in hand, and the flow's own
+repair after global routing is left out: it added over 1,000 hold buffers to
+inputs that already met hold. The ECO stage repairs setup, hold, slew and
+load on the extracted parasitics, as before.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (signoff-14)
+     - 3.0 target
+   * - die area, starting utilization
+     - 4.46 mm2, 46%
+     - at most 3.20 mm2, 65% plus or minus 1% counted as before
+   * - throughput
+     - 8,192 cycles per hypothesis
+     - at most 8,192
+   * - setup ss, functional and scan
+     - +1.233 ns at 12.207 ns
+     - met at 12.207 ns and at 50 ns
+   * - hold ff and ss, hold buffers
+     - +0.076 ns, 0.76%
+     - met, at most 1% of standard-cell area
+   * - port budgets
+     - met
+     - met, each port register beside its pin
+   * - insertion, skew, fast-corner share, clock-pin slew
+     - 3.438 ns, 0.277 ns, 7.5% against 8.1%, 142.5 ps
+     - at most 3.7 ns and 0.35 ns, the fast corner's share not above the
+       slow corner's, under 150 ps
+   * - power, clock power, typical, workload
+     - 92.53 mW, 11.17 mW
+     - at most 92.53 mW and 11.17 mW
+   * - static IR drop
+     - 0.67%
+     - under 3%
+   * - wire length
+     - 1.26 m
+     - recorded
+   * - spares
+     - 520 in 52 clusters
+     - every logic cell within 150 um of a cluster, inputs tied, outside
+       the chains
+   * - function
+     - revision 3
+     - every locked bench run at 12.207 ns on the derivative's netlist and
+       final netlist; equivalence to revision 3
+   * - DRC with the density rules, LVS, antennas, approved cells
+     - clean
+     - clean
+
+Build and CI
+~~~~~~~~~~~~
+
+``make`` still builds release 1.2, the ECO targets 1.3 and 1.4 and the
+grade's targets 2.0. The derivative's targets build 3.0 from the same frozen
+files and patches in build/compact. ``make compact-signoff`` runs sign-off on
+the derivative with its own scripts, and ``make compact-views`` and
+``make compact-views-signoff`` give its hand-off views. ``make signoff``
+judges the derivative only once it passes under the release bars; until
+then it keeps judging release 2.0. CI adds the check that the derivative's
+patch touches no file under rtl/, tb/, model/ or constraints/ with its cases,
+the derivative's lock and design checks, the spares check's cases, its flow
+to global placement with the equivalence run, the early sign-off, the
+floorplan check and the grid sweep.

@@ -411,3 +411,42 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck, density included)
      - layout equal to signoff-18's
+   * - `compact-01 <compact-01.rst>`_
+     - release 3.0, trial of the compact derivative: synthesis, outline at
+       457 rows, placement, tree and global route; grid sweep; tree
+       structures
+     - +0.223 (placed, ideal clocks)
+     - 0
+     - not timed
+     - 965 to 2,874 edges over adjusted capacity by trial, none short of
+       tracks in the kept floorplan
+     - not routed
+     - 64.99% of 3.092 mm2 with the spares; die 3.145 mm2
+   * - `compact-02 <compact-02.rst>`_
+     - release 3.0, whole layout to the ECO stage; channel between the rows
+       widened to 100 um, hold margin and repair changes
+     - +1.033 (ss, ECO record)
+     - 0
+     - +0.003 (ff, ECO record)
+     - 973 edges over adjusted capacity, none short of tracks
+     - 0
+     - 396,313 um2 of cells, hold buffers 0.43%
+   * - `signoff-20 <signoff-20.rst>`_
+     - release 3.0, first whole sign-off with --record, FAIL: electrical (2
+       transition misses) and goals; own clock and spares checks fail
+     - +1.033 (ss)
+     - 0
+     - +0.003 (ff)
+     - 0
+     - 0 (KLayout deck, density included)
+     - 396,313 um2 of cells, 64.98%
+   * - `signoff-21 <signoff-21.rst>`_
+     - release 3.0, record run on the final layout, FAIL on the insertion,
+       skew, power and clock power goals only (pending), own scripts 10 of
+       11
+     - +1.039 (ss)
+     - 0
+     - +0.050 (ff)
+     - 0
+     - 0 (KLayout deck, density included)
+     - 396,982 um2 of cells, 64.98%
