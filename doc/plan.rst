@@ -2658,7 +2658,7 @@ signoff/valga_acq_compact.limits.toml (die area at most 3.2 mm2, and release
      - the same
    * - outline
      - 2,986.56 by 1,493.28 um (4.46 mm2), 46%
-     - 2,507.84 by 1,253.92 um (3.145 mm2), 64.99%
+     - 2,507.84 by 1,253.92 um (3.145 mm2), 64.98%
    * - pins
      - 197 on the south edge in the fabric's order
      - the same order, 12.18 um apart on the shorter edge
@@ -2692,11 +2692,11 @@ Outline
 The core is sized on the floorplan database after the scan swap and the
 taps, as in release 1.0, with the spare cells that placement adds. The
 copy's netlist gives 352,050 um2 of standard cells after the swap, the 640
-spares 4,946 um2 and the macros 1,629,026 um2, and taps take 1.64% of the
+spares 4,885 um2 and the macros 1,629,026 um2, and taps take 1.64% of the
 core outside the macros, so 65% asks for a core of 3.091 mm2. Whole rows and
 sites give 457 rows of 2.72 um by 5,407 sites of 0.46 um, 3.092 mm2 at
-64.99% (64.83% on the floorplan alone). 456 rows would give 65.26% and 458
-rows 64.68%. The die is exactly 2:1, 2,507.84 by 1,253.92 um or 3.145 mm2,
+64.98% (64.83% on the floorplan alone). 456 rows would give 65.25% and 458
+rows 64.71% (floorplan check, signoff-21). The die is exactly 2:1, 2,507.84 by 1,253.92 um or 3.145 mm2,
 under the 3.2 mm2 of the limits, and the core origin stays at (10.12, 5.44).
 The flow prints each derived figure and the floorplan check holds it: the
 core against the die, whole rows and sites, the row count nearest 65%, the

@@ -421,7 +421,7 @@ sign-off run and is written by that run (signoff run with --record).
      - 965 to 2,874 edges over adjusted capacity by trial, none short of
        tracks in the kept floorplan
      - not routed
-     - 64.99% of 3.092 mm2 with the spares; die 3.145 mm2
+     - 64.98% of 3.092 mm2 with the spares; die 3.145 mm2
    * - `compact-02 <compact-02.rst>`_
      - release 3.0, whole layout to the ECO stage; channel between the rows
        widened to 100 um, hold margin and repair changes

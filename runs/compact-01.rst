@@ -22,7 +22,7 @@ the floorplan check counts:
    * - standard cells after the scan swap
      - 352,050
    * - spare cells, 64 clusters (placed after global placement)
-     - 4,946
+     - 4,885
    * - taps
      - 23,261
    * - macros
@@ -30,8 +30,8 @@ the floorplan check counts:
    * - core, 457 rows by 5,407 sites
      - 3,091,714
 
-That is 64.99% with the spares and 64.83% on the floorplan alone. 456 rows
-would give 65.26% and 458 rows 64.68%, so 457 rows is the outline nearest
+That is 64.98% with the spares and 64.83% on the floorplan alone. 456 rows
+would give 65.25% and 458 rows 64.71%, so 457 rows is the outline nearest
 65%: die 2,507.84 by 1,253.92 um (3.145 mm2, under the 3.2 mm2 of the
 limits), core (10.12, 5.44) to (2,497.34, 1,248.48). The flow prints the
 derived figures and the floorplan check holds them (119 of 119 on the
@@ -49,7 +49,10 @@ placed design):
    [INFO FLW-0907] 197 pins on the south edge, 12.18 um apart.
    [INFO FLW-0936] peak_detector: 3556 cells, 101596 um2 with scan flops, fenced in (2071.84, 777.92) to (2497.34, 1248.48), 51% full.
 
-The floorplan check fails on a wrong outline: with the settings of a 470-row
+The flow settings' derivation (flow/config.mk in the patch) counts the spares
+at 4,946 um2, scaled from 52 clusters, and so gives 64.99%; the floorplan
+check counts them from the cells' LEF. The floorplan check fails on a wrong
+outline: with the settings of a 470-row
 outline it fails the die setting, the die area (3.324 mm2), the row count,
 the utilization (61.41%), the sizing (469 rows nearest) and the north gap;
 with a die that is not 2:1 it fails the aspect, the die, the area and the
