@@ -489,9 +489,12 @@ outline. It is a new layout of the 81.92 MHz part, so every mask is new.
   tree must be balanced to the derivative's own views. host_clk arrives at
   about 1.9 ns.
 - Port slacks at ss against release 1.4's views: the sample bus keeps at
-  least 4.56 ns (1.4: 4.72 ns), res_data 3.13 ns (1.4: 3.84 ns), res_ready
-  2.28 ns (1.4: 1.48 ns) and the register port 8.33 ns (1.4: 8.49 ns), all
-  against the same budgets (make compact-views).
+  least 4.51 ns (1.4: 4.72 ns), res_data 3.29 ns (1.4: 3.84 ns), res_ready
+  2.53 ns (1.4: 1.48 ns) and the register port 8.31 ns (1.4: 8.49 ns), all
+  against the same budgets. The views come from ``make compact-views``: their
+  parasitics equal sign-off's at each corner, and the scan models lie within
+  13 ps of sign-off's port slacks (``make compact-views-signoff`` on
+  signoff-21's output).
 - Power: 94.24 mW at typical on the workload run and 11.47 mW of clock power
   (signoff-21), 1.8% and 2.7% over release 1.4, and 0.66% of static IR drop.
   Those miss the derivative's goal of release 1.4's power, and the derivative
