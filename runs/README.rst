@@ -450,3 +450,13 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck, density included)
      - 396,982 um2 of cells, 64.98%
+   * - `signoff-22 <signoff-22.rst>`_
+     - release 3.0 under the release bars from a clean checkout of 3ada5f6,
+       FAIL on the four pending goals and the figure record; figures equal
+       signoff-21's
+     - +1.039 (ss)
+     - 0
+     - +0.050 (ff)
+     - 0
+     - 0 (KLayout deck, density included)
+     - 396,982 um2 of cells, 64.98%
