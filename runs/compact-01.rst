@@ -167,6 +167,11 @@ fails at 453 to 457 rows, 455 among them, and passes at 458 to 460:
    rows 457: FAIL, strip 1227.10-1248.48, met5 in strip: VDD 1234.36-1235.95 short of the die edges, VSS 1239.59-1242.79, VSS 1227.84-1231.04; no VDD strap ...
    rows 457: pass, strip 1227.10-1248.48, met5 in strip: VDD 1239.06-1242.26, VSS 1227.84-1231.04
 
+A row that does not fit stops the floorplan script rather than moving a
+macro to the other row: at 440 rows (``make compact-grid-sweep
+GRID_ROWS=440``) it ends with ``[ERROR FLW-0902] The middle row needs 2422.44
+um, the core is 2394.76 um wide.``
+
 The router's grid builder drops a met5 strap that comes closer than one met5
 pitch (3.4 um) to a strap of the other net and puts a short one in its
 place, so the old pair does not short but leaves the strip's VDD without a
