@@ -72,3 +72,10 @@ wires extracted before its repair: the repair and rerouting moved
 core_clk_free_gate_tap_1 (34 registers) to 4.30 ns against the slot ring's
 3.90 ns. The four goals and the own clock check stand in signoff/pending
 with their causes; the derivative is not signed off.
+
+One more fix was tried for the skew and not kept: an ECO trim that leaves
+the size of every cell driving more than 400 um of wire, since a resized
+cell's nets are routed again and a long trunk may take another way. Its own
+measure ended at 0.390 ns, and the clock check read 0.407 ns of skew and
+3.981 ns of insertion at ss, the fast corner's share 9.0% against 10.2%. The
+skew did not move, so the layout stays that of this run.
