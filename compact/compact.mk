@@ -6,7 +6,10 @@
 # prefix compact-, so make compact-place builds the copy's placed design, and sign-off reads the
 # copy's results through signoff/valga_acq_compact.toml.
 
-COMPACT_DIR := build/compact
+COMPACT_DIR ?= build/compact
+# Floorplan candidate of the copy's flow settings, or another one in a folder of its own, such as
+# make compact-groute COMPACT_CANDIDATE=A COMPACT_DIR=build/compact_A
+COMPACT_CANDIDATE ?=
 COMPACT_SRC := $(COMPACT_DIR)/src
 COMPACT_WORK := $(COMPACT_DIR)/work
 COMPACT_PATCH ?= compact/layout.patch
@@ -43,7 +46,8 @@ COMPACT_STEPS := synth floorplan place cts groute route final eco picture clock-
 .PHONY: $(addprefix compact-,$(COMPACT_STEPS))
 
 $(addprefix compact-,$(COMPACT_STEPS)): compact-%: $(COMPACT_DIR)/design.json
-	$(MAKE) --no-print-directory -C $(COMPACT_SRC) $* NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory -C $(COMPACT_SRC) $* NUM_CORES=$(NUM_CORES) \
+	    $(if $(COMPACT_CANDIDATE),FLOORPLAN_CANDIDATE=$(COMPACT_CANDIDATE))
 
 # Early sign-off of the derivative's placed design
 .PHONY: compact-early
@@ -118,3 +122,6 @@ compact-endpoints: $(COMPACT_DIR)/design.json
 	    || { tail -20 $(COMPACT_REPORT_DIR)/$(COMPACT_REPORT_STAGE).log; exit 1; }
 	python3 fast/endpoint_groups.py $(COMPACT_REPORT_DIR)/$(COMPACT_REPORT_STAGE).paths.txt --bound $(COMPACT_REPORT_BOUND) \
 	    | tee $(COMPACT_REPORT_DIR)/$(COMPACT_REPORT_STAGE).groups.txt
+
+# Floorplan candidates side by side
+include compact/candidates.mk
