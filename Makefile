@@ -319,13 +319,13 @@ floorplan-check: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	    $(foreach lef,$(PLATFORM_LEFS) $(wildcard $(LAYOUT_DIR)/sram/*.lef),--lef $(lef))
 
 # The command's verdict first, then the project's own scripts, which run whatever the verdict was.
-# SIGNOFF_FLAGS passes options such as --record or --release. make signoff judges release 2.0, the
-# grade (fast-signoff in fast/fast.mk); signoff-metal judges release 1.4, the metal-only ECO, with the
-# own scripts on its layout, signoff-abort release 1.3 and signoff-frozen release 1.2, each as it was
-# signed off.
+# SIGNOFF_FLAGS passes options such as --record or --release. make signoff judges release 3.1, the
+# compact derivative (compact-signoff in compact/compact.mk); fast-signoff judges release 2.0, the
+# grade, signoff-metal release 1.4, the metal-only ECO, with the own scripts on its layout,
+# signoff-abort release 1.3 and signoff-frozen release 1.2, each as it was signed off.
 SIGNOFF_FLAGS ?=
 
-signoff: fast-signoff
+signoff: compact-signoff
 
 signoff-metal: metal-eco $(DROPPED_NETLIST) $(FLOORPLAN_DEF)
 	status=0; signoff run signoff/$(TOP)_metal.toml $(SIGNOFF_FLAGS) || status=1; \

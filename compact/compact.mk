@@ -64,14 +64,16 @@ GRID_ROWS ?= 453 454 455 456 457 458 459 460
 GRID_PDN ?= $(COMPACT_SRC)/flow/pdn.tcl
 GRID_DIR ?= $(COMPACT_DIR)/grid_sweep
 GRID_THREADS := 2
-GRID_SETTING = $(shell sed -n 's/^export $(1) *= *//p' $(COMPACT_SRC)/flow/config.mk)
+GRID_SETTING = $(shell sed -n 's/^export $(1) *?\{0,1\}= *//p' $(COMPACT_SRC)/flow/config.mk)
 
 .PHONY: compact-grid-sweep
 
 compact-grid-sweep: compact-floorplan
 	@rm -rf $(GRID_DIR) && mkdir -p $(GRID_DIR)
 	@pids=; for rows in $(GRID_ROWS); do \
+	    mkdir -p $(GRID_DIR)/rows_$$rows; \
 	    { ROWS=$$rows THREADS=$(GRID_THREADS) PDN=$(GRID_PDN) FLOORPLAN=$(COMPACT_SRC)/flow/floorplan.tcl \
+	        FLOORPLAN_CANDIDATE=$(call GRID_SETTING,FLOORPLAN_CANDIDATE) RESULTS_DIR=$(GRID_DIR)/rows_$$rows \
 	        NETLIST=$(COMPACT_WORK)/synth/$(TOP).v SRAM_DIR=$(COMPACT_WORK)/flow/sram CELL_LIB=$(CELL_LIB) \
 	        PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd TAP_CELL_NAME=sky130_fd_sc_hd__tapvpwrvgnd_1 MACRO_PLACE_HALO="$(call GRID_SETTING,MACRO_PLACE_HALO)" \
 	        FLOORPLAN_CHANNEL=$(call GRID_SETTING,FLOORPLAN_CHANNEL) FLOORPLAN_NORTH_GAP=$(call GRID_SETTING,FLOORPLAN_NORTH_GAP) \

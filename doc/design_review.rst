@@ -11,8 +11,9 @@ plan to add the abort as an ECO (E6 gathers its minor findings), rows M1
 to M5 in the review of the release 1.4 plan to add DROPPED as a metal-only
 ECO, rows S1 to S4 in the review of the release 2.0 plan for the 98.304
 MHz grade, rows B1 to B5 in the review of the plan to correct the bench's
-command placement for the grade, and rows D1 to D5 in the review of the
-release 3.0 plan for the compact derivative. Each fix is part of the plan or
+command placement for the grade, rows D1 to D5 in the review of the
+release 3.0 plan for the compact derivative, and rows F1 to F5 in the review
+of the derivative's new floorplan for release 3.1. Each fix is part of the plan or
 of the interface specification.
 
 The last column names the bench runs, the sign-off checks and the run
@@ -713,9 +714,11 @@ regions or the hold repair at the fast corner; the layout runs read them
        u_accum.u_ram; the channel between the rows is sized from what it
        holds and the rest goes to the south band; density is budgeted band
        by band, the south band at most 50% with no overflow.
-     - compact-01 and compact-02: south band 23.0%, channel 43.5%, peak
-       region 54.1% after repair; no gcell edge with more wires than tracks;
-       the channel was widened to 100 um when its wires detoured
+     - compact-01 and compact-02, as measured with the slot ring out of the
+       band: south band 23.0%, channel 43.5%, peak region 54.1% after repair;
+       no gcell edge with more wires than tracks; the channel was widened to
+       100 um when its wires detoured. Release 3.1 fences the units by region
+       instead (rows F4)
    * - D2
      - Spares only in the south band and the channel leave logic north-east
        of the middle row 477 um from the nearest cluster, three times an x1
@@ -753,3 +756,59 @@ regions or the hold repair at the fast corner; the layout runs read them
        north gap is sized from the wires it carries.
      - compact-01 (placed slack of each long wire by name), signoff-20
 
+   * - F1
+     - A spread of tap midpoints at global routing does not predict the
+       register skew: release 3.0's taps lay 0.275 ns apart on global routes,
+       while its trim and sign-off read 0.360 and 0.355 ns on extracted
+       wires.
+     - serious
+     - The bar at global routing reads register arrivals as sign-off takes
+       them: mean at most 3.6 ns, latest less earliest at most 0.30 ns, the
+       fast corner's share not above the slow corner's.
+     - compact-03 (candidate report, section 2; B at 3.217 ns mean and
+       0.378 ns spread, a miss taken to the ECO stage's trim), the clock
+       check on the final layout (signoff-23)
+   * - F2
+     - The ECO stage's trim was judged before the cells it resized lost their
+       wires to the reroute, which moved release 3.0's skew from 0.275 to
+       0.405 ns.
+     - serious
+     - After each trim the changed nets are routed, the layout extracted and
+       measured again, until two passes agree within 20 ps or the stage
+       fails; the check step and the clock check read the last pass within
+       20 ps.
+     - the ECO record's passes (3.0's layout: 0.274 judged, 0.407 measured,
+       then 0.298 and 0.298 ns; 3.1: 0.290 judged, 0.294 measured in pass
+       1), FLW-985 seen to fire at a bound of one pass, the clock check
+       (signoff-23)
+   * - F3
+     - The trim never reads hold, while one size step on a third stage over
+       200 um adds about 33 ps at ff and 3.0's ff hold stood at +0.003 to
+       +0.050 ns.
+     - serious
+     - A trim step that takes any register's hold slack below 30 ps at ff or
+       ss is refused, and a hold repair on data nets alone follows each trim.
+     - the refusals seen with the floor raised to 0.15 ns on 3.0's layout
+       (FLW-983), hold at both corners in signoff-23
+   * - F4
+     - The south band cannot hold the flop stages and the ring together near
+       the pins: in B and C both fall at x up to 1,291 um, and the flop
+       stages' delays and the peak detector fill 52% of that before any
+       other logic.
+     - serious
+     - Density is budgeted by region along the data flow, each region's area
+       and cells derived and printed before the run, at most 45% placed and
+       50% after repair; the flop stages are fenced under u_delay128's read
+       port, the register file under its pins, and the peak detector is
+       left to wrap round u_accum.u_ram west of the result pins.
+     - compact-03 (fences at 42% and 40%, flop stages 43.2% placed and
+       45.1% after repair; C's peak detector did not fit at 42%)
+   * - F5
+     - Moving the ring saves almost no power: its bank gate opens in under
+       0.2% of cycles, and the load that switches every cycle is the FFT and
+       the free branch, with the rest at about 3.6 mW per metre of wire.
+     - minor
+     - The FFT's data path takes the shortest wire first, and candidates are
+       ranked on the clock by ungated branch and on the FFT's data wire.
+     - compact-03 (B: FFT data wire 1.23 mW against 3.0's 1.44, 1.964 m of
+       global routes against 2.253 m, 90.73 mW scaled), power in signoff-23

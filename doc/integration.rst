@@ -458,47 +458,55 @@ netlist and the final DEF against it again. The same check runs under
 ``make signoff`` with the other own scripts, its log in
 build/checks/approved_cells.log.
 
-The compact derivative, release 3.0
+The compact derivative, release 3.1
 -----------------------------------
 
-Release 3.0 is the lower-cost part: the same block in a smaller outline,
+Release 3.1 is the lower-cost part: the same block in a smaller outline,
 2,507.84 um by 1,253.92 um (3.145 mm2) in place of 2,986.56 um by 1,493.28 um
 (4.46 mm2). Its outline is sized from 65% starting utilization, a target of
 the derivative's own; releases 1.4 and 2.0 keep the specification's 46%
 outline. It is a new layout of the 81.92 MHz part, so every mask is new.
+Release 3.1 replaces release 3.0 (commit 3ada5f6), which has the same
+outline, pins, supply pins, function and budgets but another floorplan, and
+which was not signed off.
 
 - Software and function: revision 3, ID 0x5641_4303, the RTL of release 1.4
   byte for byte, and every latency the same number of core_clk cycles.
 - Clocks and budgets: core_clk 12.207 ns, host_clk 20 ns, scan shift 50 ns,
   the port budgets of 4.9, 6.1 and 9.0 ns from the mean clock arrival and the
   12.0 ns bound on the crossings, all as for release 1.4.
-- Pins: the same 197 pins in the same order, all on the south edge, now
-  12.18 um apart from x = 60.03 um (smp_valid) to 2,447.89 um (scan_out[7]).
-  core_clk is at x = 474.03 um, the result stream from 498.41 um (res_valid)
-  to 1,290.53 um (res_data[63]), the register port from 1,302.49 um (reg_req)
-  to 2,204.09 um (reg_rdata[31]) and host_clk at 2,216.51 um. The hand-off
-  LEF gives each pin's shape.
-- Supply: the met5 straps run out to the west and east edges as supply pins,
-  3.2 um wide, the first VSS strap centred 32.64 um above the south edge,
-  VSS every 108.8 um and VDD 54.4 um above each VSS strap, up to 1,229.44 um
-  for VSS and 1,175.04 um for VDD, with one more VDD strap at 1,240.66 um.
-  The chip grid must feed them at both edges, as for release 1.4.
-- Clock: core_clk's insertion is 4.03 ns at ss with 0.41 ns of skew
-  (signoff-21), against 3.44 and 0.28 ns for release 1.4, because the slot
-  ring stands in the corner farthest from the clock pin. The chip's core_clk
-  tree must be balanced to the derivative's own views. host_clk arrives at
-  about 1.9 ns.
-- Port slacks at ss against release 1.4's views: the sample bus keeps at
-  least 4.51 ns (1.4: 4.72 ns), res_data 3.29 ns (1.4: 3.84 ns), res_ready
-  2.53 ns (1.4: 1.48 ns) and the register port 8.31 ns (1.4: 8.49 ns), all
-  against the same budgets. The views come from ``make compact-views``: their
-  parasitics equal sign-off's at each corner, and the scan models lie within
-  13 ps of sign-off's port slacks (``make compact-views-signoff`` on
-  signoff-21's output).
-- Power: 94.24 mW at typical on the workload run and 11.47 mW of clock power
-  (signoff-21), 1.8% and 2.7% over release 1.4, and 0.66% of static IR drop.
-  Those miss the derivative's goal of release 1.4's power, and the derivative
-  is not signed off.
+- Pins: unchanged from release 3.0, the same 197 pins in the same order, all
+  on the south edge, 12.18 um apart from x = 60.03 um (smp_valid) to
+  2,447.89 um (scan_out[7]). core_clk is at x = 474.03 um, the result stream
+  from 498.41 um (res_valid) to 1,290.53 um (res_data[63]), the register port
+  from 1,302.49 um (reg_req) to 2,204.09 um (reg_rdata[31]) and host_clk at
+  2,216.51 um. The hand-off LEF gives each pin's shape.
+- Supply: unchanged from release 3.0. The met5 straps run out to the west and
+  east edges as supply pins, 3.2 um wide, the first VSS strap centred 32.64 um
+  above the south edge, VSS every 108.8 um and VDD 54.4 um above each VSS
+  strap, up to 1,229.44 um for VSS and 1,175.04 um for VDD, with one more VDD
+  strap at 1,240.66 um. The chip grid must feed them at both edges.
+- Macros: the north row holds u_capture.u_ram0 and u_ram1 (R0) and
+  u_fft.u_delay1024 (MX), as in 3.0. The middle row is reversed from 3.0:
+  u_accum.u_ram at its west end, then u_delay128, u_delay256 and u_delay512,
+  all MX, from (70.12, 272.60) to (2,436.96, 670.10) um. The hand-off LEF
+  gives the obstructions.
+- Clock: core_clk's insertion is 3.02 ns at ss with 0.24 ns of skew
+  (signoff-23), against 4.03 and 0.41 ns for release 3.0 and 3.44 and 0.28 ns
+  for release 1.4. The chip's core_clk tree must be balanced to the
+  derivative's own views. host_clk arrives at about 1.8 ns.
+- Port slacks at ss: the sample bus keeps at least 4.23 ns (3.0: 4.51 ns,
+  1.4: 4.72 ns), res_data 3.60 ns (3.0: 3.29 ns), res_ready 2.56 ns (3.0:
+  2.53 ns) and the register port 8.16 ns (3.0: 8.31 ns), all against the same
+  budgets. Every data input whose first cell stood more than 100 um from its
+  pin has a buffer beside the pin, 48 in all, which keeps the sample bus and
+  the register port's models within 20 ps of the netlist. The views come from
+  ``make compact-views``: their parasitics equal sign-off's at each corner,
+  and the scan models lie within sign-off's port slacks as
+  ``make compact-views-signoff`` checks on signoff-23's output.
+- Power: 91.94 mW at typical on the workload run and 9.88 mW of clock power
+  (signoff-23), against 94.24 and 11.47 mW for release 3.0 and 92.53 and
+  11.17 mW for release 1.4.
 - The 640 spare cells stand in 64 clusters of ten with release 1.4's
   masters, inputs tied and outside the chains, every logic cell within
   150 um of a cluster.

@@ -2800,7 +2800,7 @@ about 0.6 ns to the ring's arrival. Five structures were tried (compact-01):
 none brings the slot ring's taps under about 3.9 ns at ss, so the trim aligns
 every tap near it and the insertion stays over the 3.7 ns target: 4.026 ns
 with 0.405 ns of skew (signoff-21). Both stand in signoff/pending with the
-power goals, which the longer trunks and the 1.67 m of wire (1.26 m in
+power goals, which the longer trunks and the 1.67 m of wire (1.28 m in
 release 1.4) miss by 1.8%.
 
 Timing repair
@@ -2846,7 +2846,7 @@ Targets
      - 0.67%
      - under 3%
    * - wire length
-     - 1.26 m
+     - 1.282 m
      - recorded
    * - spares
      - 520 in 52 clusters
@@ -2874,3 +2874,139 @@ patch touches no file under rtl/, tb/, model/ or constraints/ with its cases,
 the derivative's lock and design checks, the spares check's cases, its flow
 to global placement with the equivalence run, the early sign-off, the
 floorplan check and the grid sweep.
+
+Release 3.1: the compact derivative re-floorplanned
+---------------------------------------------------
+
+Release 3.0 met every check of its configuration but its insertion, skew,
+power and clock power goals, and the cause lay in its floorplan: the FFT's
+flop stages spread over the south band, the channel and the north gap, the
+slot ring stood about 2.8 mm of wire from the clock pin, and 1.675 m of
+routed wire in 29% less area than release 1.4 cost about 3.6 mW a metre.
+Release 3.1 is a new floorplan and layout of the same derivative. The RTL,
+constraints, model and benches, the outline, the 197 pins at their places,
+the supply straps, the locked limits and the sign-off configuration with its
+goals stay those of release 3.0. Release 3.0 stays buildable from its commit
+(3ada5f6), and the head's derivative targets build 3.1.
+
+Floorplan
+~~~~~~~~~
+
+We drew the floorplan from the data flow and from the load that switches
+every cycle. The FFT and the free branch switch every cycle, so the FFT's
+data takes the shortest wire and its registers stand nearest the clock pin;
+the slot ring's bank gate opens in under 0.2% of cycles, so its place matters
+to the insertion but hardly to the power. Three candidates went through the
+tree and global routing on the fixed outline and were compared side by side
+(compact-03):
+
+- A keeps release 3.0's rows and fences the peak detector in the south band
+  beside the result pins.
+- B reverses the middle row: u_accum.u_ram at its west end above the clock
+  and result pins, then u_delay128, u_delay256 and u_delay512, so that the
+  data runs east along the north row and back west along the middle row.
+- C puts the four delays in the middle row, running west towards the clock
+  pin, and the capture RAMs and u_accum.u_ram in the north row.
+
+B was chosen. It reads into the south band from every delay and from the
+accumulator RAM (all MX), so each stage's read side and the flop stages sit
+below their macros, and its wire at global routing is 13% under 3.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Size
+   * - north row, west to east
+     - u_capture.u_ram0 and u_ram1 (R0), u_fft.u_delay1024 (MX)
+     - 775.64 to 1,222.10 um, north gap 26.38 um
+   * - middle row, west to east
+     - u_accum.u_ram, u_fft.u_delay128, u_delay256, u_delay512 (all MX)
+     - 253.56 to 670.10 um, 124.4 um channel west of u_delay128
+   * - channel between the rows
+     - capture read side, wipeoff, stages 1 and 2, the delays' write sides
+     - 105.54 um
+   * - south band, west to east
+     - peak detector round u_accum.u_ram, result registers beside
+       res_ready, flop stages 5 to 11 fenced under u_delay128's read port,
+       stages 3 and 4, the register file fenced under its pins
+     - 243.12 um, 0.605 mm2
+   * - north row's band
+     - no register: the north gap, the row's side channels and the area
+       east of the row
+     - soft blockages over the gap and the east area
+
+Density is budgeted by region along the data flow. The floorplan script
+derives each fence from the cells it must hold, the unit's named cells with
+scan flops and the logic behind them alone, and sizes it at 42% (40% for the
+register file, which the port buffers and the sequencer join), so that the
+region stays under 45% placed and 50% after repair. The flop stages' 104,075
+um2 take x = 581.9 to 1,601.3 um and read 43.2% placed and 45.1% after the
+tree's repair; the register file's 23,807 um2 take x = 2,018.9 to 2,264.1 um.
+The fences hold for global placement alone and are released before the spare
+cells. In C the flop stages, the peak detector and the register file did not
+fit in the south band at 42%, which is the crowding that the review foresaw
+for a band holding both the flop stages and the ring.
+
+No register stands in the north row's band. Global placement still puts the
+registers that drive a north-row macro's side pins there, so after global
+placement each register whose centre lies above the row's lowest keep-out
+(770.64 um) moves into the channel below it and reaches its pins by wire. In
+B that is 328 registers, mostly stage 1's ring address registers beside
+u_delay1024.
+
+Each loop from a macro's dout1 round to its din0 is budgeted by name in the
+candidate report. In B the read-add-write keeps +1.58 ns placed and the
+slot ring's read of u_accum.read_data takes 4.6 mm of global routes (7.3 mm
+in 3.0).
+
+Clock
+~~~~~
+
+The scripted tree is built on B's floorplan with its regions, bank gates and
+trims derived again. Four mends came from B's trials. Regions hold at most
+450 sinks, since taps of 558 and 560 sinks needed a third builder level. Each
+SRAM clock pin is a region of its own before the small regions join, because
+a macro's two pins stand on opposite faces and, grouped, they took a channel
+region's builder tree across the middle row. A region of at most 28 sinks
+joins the region with the sink nearest to its own and within the 700 um
+region span where one exists, never another small region: chains of them had
+joined stage 1's channel region with pins a millimetre away and delayed the
+whole tree by 0.4 ns. And a tap that the builder leaves unbuffered with more
+than 8 sinks gets a clkbuf_8 leaf. The in-flow trim weights the fast corner 3
+to 1. At global routing the registers then arrive at 3.139 ns on average with
+0.218 ns between the earliest and the latest (compact-03).
+
+The ECO stage's trim is judged on routed wires. After each trim the changed
+nets are routed, the layout is written and extracted at both RC corners and
+the taps are measured again, and passes repeat, at most four, until the skew
+measured agrees with the skew judged within 20 ps at ss and scaled from ff,
+or the stage fails. A trim step that takes any register's hold slack under
+30 ps at ss or ff is refused, and a hold repair on data nets alone follows
+each trim. The check step fails if the final layout reads more than 20 ps
+from the last pass. On 3.1 the trim settled in two passes: the first judged
+0.223 ns scaled from ff and measured 0.272 ns once routed, the second judged
+and measured 0.227 ns, with 0.242 ns at ss.
+
+Ports
+~~~~~
+
+The register file's fence stands at the band's east end, and repair then
+rebuffered the register port's inputs beside it, so reg_wdata's pins drove up
+to 490 um of wire and the hand-off model's port slacks strayed 33 ps from the
+netlist's. Centring the fence under its pins cost 0.14 m of wire and 3 mW
+(compact-03), so the ports got buffers instead: in its first pass the ECO
+stage gives every data input (reg_, smp_ and res_) whose first cell stands
+more than 100 um from its pin a buf_4 two rows above the pin, 48 on 3.1.
+
+Spares
+~~~~~~
+
+The spares script plans its cover 15 um inside the 150 um reach, which on B
+needs 63 clusters; the derivative keeps 64 clusters of ten, 640 spares, the
+last where the logic is densest. A repair buffer can still land beyond the
+reach after the spares are placed, so the ECO stage moves any such cell
+towards its nearest cluster until it stands 5 um inside the reach. On an
+earlier tree of B it moved one buffer by 7.4 um; on 3.1's layout no cell
+needed it.

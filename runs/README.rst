@@ -431,6 +431,15 @@ sign-off run and is written by that run (signoff run with --record).
      - 973 edges over adjusted capacity, none short of tracks
      - 0
      - 396,313 um2 of cells, hold buffers 0.43%
+   * - `compact-03 <compact-03.rst>`_
+     - release 3.1, floorplan candidates A, B and C to global routing side by
+       side, B's tree mended, B through the ECO stage
+     - +1.42 (placed, read-add-write); +1.508 (ss, ECO record)
+     - 0
+     - +0.060 (ff, ECO record)
+     - 8 tracks over adjusted capacity, none short of tracks
+     - 0
+     - 387,843 um2 of cells, hold buffers 0.00%
    * - `signoff-20 <signoff-20.rst>`_
      - release 3.0, first whole sign-off with --record, FAIL: electrical (2
        transition misses) and goals; own clock and spares checks fail
@@ -460,3 +469,11 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck, density included)
      - 396,982 um2 of cells, 64.98%
+   * - `signoff-23 <signoff-23.rst>`_
+     - release 3.1, record run, SIGNOFF PASS, own scripts 11 of 11
+     - +1.509 (ss)
+     - 0
+     - +0.060 (ff)
+     - 0
+     - 0 (KLayout deck, density included)
+     - 387,843 um2 of cells, 64.98%

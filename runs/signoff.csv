@@ -16,19 +16,19 @@ valga_acq,timed_endpoints,40588
 valga_acq,wire_length_um,1.25556e+06
 valga_acq_compact,bench_cycles,201176
 valga_acq_compact,bench_cycles_per_hypothesis,8192
-valga_acq_compact,cell_area_um2,396982
+valga_acq_compact,cell_area_um2,387843
 valga_acq_compact,core_area_um2,3.09171e+06
 valga_acq_compact,die_area_um2,3.14463e+06
 valga_acq_compact,excepted_endpoints,2220
 valga_acq_compact,exceptions,15
-valga_acq_compact,hold_slack_ns,0.0495
+valga_acq_compact,hold_slack_ns,0.059565
 valga_acq_compact,max_delays_ns,12
 valga_acq_compact,period_ns,12.207
-valga_acq_compact,power_mw,94.2366
-valga_acq_compact,setup_slack_ns,1.0395
+valga_acq_compact,power_mw,91.9446
+valga_acq_compact,setup_slack_ns,1.50938
 valga_acq_compact,synth_cells,21750
 valga_acq_compact,timed_endpoints,40704
-valga_acq_compact,wire_length_um,1.67482e+06
+valga_acq_compact,wire_length_um,1.41981e+06
 valga_acq_eco,bench_cycles,201176
 valga_acq_eco,bench_cycles_per_hypothesis,8192
 valga_acq_eco,cell_area_um2,389815
