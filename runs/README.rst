@@ -477,3 +477,13 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - 0 (KLayout deck, density included)
      - 387,843 um2 of cells, 64.98%
+   * - `signoff-24 <signoff-24.rst>`_
+     - release 3.1 under the release bars from a clean checkout of 454bd62,
+       SIGNOFF PASS with the figure record, own scripts 11 of 11; DEF and
+       netlist equal signoff-23's
+     - +1.509 (ss)
+     - 0
+     - +0.060 (ff)
+     - 0
+     - 0 (KLayout deck, density included)
+     - 387,843 um2 of cells, 64.98%
