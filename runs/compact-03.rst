@@ -332,7 +332,9 @@ The floorplan check passes 143 of 143 on B's floorplan and placement, and
 the grid sweep (``make compact-grid-sweep``) passes 8 of 8 row counts from
 453 to 460 with B's floorplan. On A's
 and C's databases it fails 11 and 14 items (rows, orientations, channels,
-fences; C also registers in the north row's band). Sign-off's figures for this
+fences; C also registers in the north row's band), and on B's placement with
+u_capture.abort_q moved to y = 1,230 um it fails the north gap and the north
+row's band (141 passed, 2 failed). Sign-off's figures for this
 layout are in signoff-23.
 
 What was not measured
