@@ -30,3 +30,11 @@ run (signoff-23) wrote, and every one agrees. The clone's final DEF and
 netlist are byte for byte those of signoff-23's build, and the GDS records
 are equal but for the dates in its 630 library and structure records. Release
 3.1 is commit 454bd62 (tag v3.1).
+
+The same command from a clean clone of 6c3a67b (the head after the release's
+comment, record and README changes), on a replaced machine with every build
+made afresh, took 25 min 17 s and gave SIGNOFF PASS with 30 checks, the
+figure record's 17 of 17 included, the same figures line and the copy's own
+scripts 11 of 11 (the clock check's 8.0% and 7.5%, the worst reach 137.5 um).
+That build was not compared byte for byte with signoff-23's, which this
+machine no longer holds.
