@@ -1,10 +1,11 @@
-# Release 3.0: the compact derivative
+# Release 3.1: the compact derivative
 # The frozen design of release 1.2 with both ECO patches is copied into build/compact/src, with the
-# project's Makefile, flow, scripts and tool commands, and the derivative's own changes to the flow
-# settings and layout scripts are applied last. The copy is then built by its own Makefile, whose
-# results lie under build/compact/work. The derivative's targets are those of the copy with the
-# prefix compact-, so make compact-place builds the copy's placed design, and sign-off reads the
-# copy's results through signoff/valga_acq_compact.toml.
+# project's Makefile, flow, scripts and tool commands, and the derivative's own files then take the
+# place of the frozen files at the same paths: compact/Makefile, compact/flow/ and compact/scripts/
+# hold its Makefile, flow settings, layout scripts and check scripts. The copy is then built by its
+# own Makefile, whose results lie under build/compact/work. The derivative's targets are those of the
+# copy with the prefix compact-, so make compact-place builds the copy's placed design, and sign-off
+# reads the copy's results through signoff/valga_acq_compact.toml.
 
 COMPACT_DIR ?= build/compact
 # Floorplan candidate of the copy's flow settings, or another one in a folder of its own, such as
@@ -12,32 +13,50 @@ COMPACT_DIR ?= build/compact
 COMPACT_CANDIDATE ?=
 COMPACT_SRC := $(COMPACT_DIR)/src
 COMPACT_WORK := $(COMPACT_DIR)/work
-COMPACT_PATCH ?= compact/layout.patch
 COMPACT_COPY := rtl model tb tests constraints design.json flow scripts tools Makefile
 COMPACT_SOURCES = $(shell find $(COMPACT_COPY) -type f -not -path '*/__pycache__/*' | sort)
+COMPACT_FILES = $(shell find compact/Makefile compact/flow compact/scripts -type f -not -path '*/__pycache__/*' | sort)
+COMPACT_LOCKED := rtl tb model constraints
 COMPACT_RESULTS := $(COMPACT_WORK)/flow/results/sky130hd/$(TOP)
 COMPACT_PLACED_DEF := $(COMPACT_RESULTS)/base/3_3_place_gp.odb.def
 
-.PHONY: compact-src
+.PHONY: compact-src compact-untouched compact-changes
 
 # Patched copy
 # The copy keeps its own description with paths from its root, for its own Makefile. Sign-off runs from
-# the project's root and reads build/compact/design.json, whose paths name the copy.
+# the project's root and reads build/compact/design.json, whose paths name the copy. An ECO patch
+# that touched a file the derivative replaces would be lost in the copy, so that stops it.
 compact-src: $(COMPACT_DIR)/design.json
 
 $(COMPACT_DIR)/stamps/src.sum: FORCE
-	$(call stamp,$(COMPACT_SOURCES) $(ABORT_PATCH) $(DROPPED_PATCH) $(COMPACT_PATCH) eco/netlist_design.py)
+	$(call stamp,$(COMPACT_SOURCES) $(ABORT_PATCH) $(DROPPED_PATCH) $(COMPACT_FILES) eco/netlist_design.py)
 
 $(COMPACT_DIR)/design.json: $(COMPACT_DIR)/stamps/src.sum
 	rm -rf $(COMPACT_SRC) && mkdir -p $(COMPACT_SRC) $(COMPACT_WORK)
 	cp -r $(COMPACT_COPY) $(COMPACT_SRC)/
-	patch -p1 --forward --batch --no-backup-if-mismatch -d $(COMPACT_SRC) < $(ABORT_PATCH)
-	patch -p1 --forward --batch --no-backup-if-mismatch -d $(COMPACT_SRC) < $(DROPPED_PATCH)
-	patch -p1 --forward --batch --no-backup-if-mismatch -d $(COMPACT_SRC) < $(COMPACT_PATCH)
+	for patch in $(ABORT_PATCH) $(DROPPED_PATCH); do \
+	    python3 fast/untouched.py $$patch $(foreach file,$(COMPACT_FILES),--locked $(file:compact/%=%)) || exit 1; \
+	    patch -p1 --forward --batch --no-backup-if-mismatch -d $(COMPACT_SRC) < $$patch || exit 1; \
+	done
+	for file in $(COMPACT_FILES:compact/%=%); do \
+	    mkdir -p $(COMPACT_SRC)/$$(dirname $$file) && cp -p compact/$$file $(COMPACT_SRC)/$$file || exit 1; \
+	done
 	ln -s ../work $(COMPACT_SRC)/build
 	cp $(COMPACT_SRC)/design.json $@.tmp
 	python3 eco/netlist_design.py $@.tmp $(COMPACT_SRC)/
 	mv $@.tmp $@
+
+# The derivative's files replace none under rtl/, tb/, model/ or constraints/
+compact-untouched:
+	python3 fast/untouched.py --derivative compact $(COMPACT_FILES) $(addprefix --locked ,$(COMPACT_LOCKED))
+
+# Each derivative file against the frozen file it replaces, or against nothing for a new file
+compact-changes:
+	@for file in $(COMPACT_FILES:compact/%=%); do \
+	    if [ -f $$file ]; then frozen=$$file; label="frozen $$file"; else frozen=/dev/null; label="no frozen $$file"; fi; \
+	    diff -u --label "$$label" --label "compact/$$file" $$frozen compact/$$file; \
+	    [ $$? -le 1 ] || exit 1; \
+	done
 
 # Stages of the copy
 COMPACT_STEPS := synth floorplan place cts groute route final eco picture clock-picture eq floorplan-check views \

@@ -1,10 +1,12 @@
 # Release 2.0: the 98.304 MHz speed grade
 # The frozen design of release 1.2 with both ECO patches and the bench's command placement is copied
-# into build/fast/src, with the project's Makefile, flow, scripts and tool commands, and the grade's own
-# patch is applied last. The copy is then built by its own Makefile, whose results lie under
-# build/fast/work. The grade's targets are those of the copy with the prefix fast-, so make fast-place
-# builds the copy's placed design, and sign-off reads the copy's results through
-# signoff/valga_acq_fast.toml.
+# into build/fast/src, with the project's Makefile, flow, scripts and tool commands. The grade's patch
+# of the RTL and the design's description is applied last, and the grade's own files then take the
+# place of the frozen files at the same paths: fast/flow/, fast/constraints/ and fast/scripts/ hold its
+# flow settings, layout scripts, constraints and floorplan check. The copy is then built by its own
+# Makefile, whose results lie under build/fast/work. The grade's targets are those of the copy with
+# the prefix fast-, so make fast-place builds the copy's placed design, and sign-off reads the copy's
+# results through signoff/valga_acq_fast.toml.
 
 FAST_DIR := build/fast
 FAST_SRC := $(FAST_DIR)/src
@@ -13,30 +15,51 @@ FAST_PATCH ?= fast/grade.patch
 FAST_BENCH_PATCH ?= fast/placement.patch
 FAST_COPY := rtl model tb tests constraints design.json flow scripts tools Makefile
 FAST_SOURCES = $(shell find $(FAST_COPY) -type f -not -path '*/__pycache__/*' | sort)
+FAST_FILES = $(shell find fast/flow fast/constraints fast/scripts -type f -not -path '*/__pycache__/*' | sort)
+FAST_LOCKED := tb model
 FAST_RESULTS := $(FAST_WORK)/flow/results/sky130hd/$(TOP)
 FAST_PLACED_DEF := $(FAST_RESULTS)/base/3_3_place_gp.odb.def
 
-.PHONY: fast-src
+.PHONY: fast-src fast-untouched fast-changes
 
 # Patched copy
 # The copy keeps its own description with paths from its root, for its own Makefile. Sign-off runs from
-# the project's root and reads build/fast/design.json, whose paths name the copy.
+# the project's root and reads build/fast/design.json, whose paths name the copy. A patch that touched
+# a file the grade replaces would be lost in the copy, so that stops it.
 fast-src: $(FAST_DIR)/design.json
 
 $(FAST_DIR)/stamps/src.sum: FORCE
-	$(call stamp,$(FAST_SOURCES) $(ABORT_PATCH) $(DROPPED_PATCH) $(FAST_BENCH_PATCH) $(FAST_PATCH) eco/netlist_design.py)
+	$(call stamp,$(FAST_SOURCES) $(ABORT_PATCH) $(DROPPED_PATCH) $(FAST_BENCH_PATCH) $(FAST_PATCH) $(FAST_FILES) \
+	    eco/netlist_design.py)
 
 $(FAST_DIR)/design.json: $(FAST_DIR)/stamps/src.sum
 	rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC) $(FAST_WORK)
 	cp -r $(FAST_COPY) $(FAST_SRC)/
-	patch -p1 --forward --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(ABORT_PATCH)
-	patch -p1 --forward --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(DROPPED_PATCH)
-	patch -p1 --forward --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(FAST_BENCH_PATCH)
-	patch -p1 --forward --batch --no-backup-if-mismatch -d $(FAST_SRC) < $(FAST_PATCH)
+	for patch in $(ABORT_PATCH) $(DROPPED_PATCH) $(FAST_BENCH_PATCH) $(FAST_PATCH); do \
+	    python3 fast/untouched.py $$patch $(foreach file,$(FAST_FILES),--locked $(file:fast/%=%)) || exit 1; \
+	    patch -p1 --forward --batch --no-backup-if-mismatch -d $(FAST_SRC) < $$patch || exit 1; \
+	done
+	for file in $(FAST_FILES:fast/%=%); do \
+	    mkdir -p $(FAST_SRC)/$$(dirname $$file) && cp -p fast/$$file $(FAST_SRC)/$$file || exit 1; \
+	done
 	ln -s ../work $(FAST_SRC)/build
 	cp $(FAST_SRC)/design.json $@.tmp
 	python3 eco/netlist_design.py $@.tmp $(FAST_SRC)/
 	mv $@.tmp $@
+
+# The grade's patch and its own files leave tb/ and model/ alone
+fast-untouched:
+	python3 fast/untouched.py $(FAST_PATCH) $(addprefix --locked ,$(FAST_LOCKED))
+	python3 fast/untouched.py --derivative fast $(FAST_FILES) $(addprefix --locked ,$(FAST_LOCKED))
+
+# Each of the grade's files against the frozen file it replaces, then the grade's patch
+fast-changes:
+	@for file in $(FAST_FILES:fast/%=%); do \
+	    if [ -f $$file ]; then frozen=$$file; label="frozen $$file"; else frozen=/dev/null; label="no frozen $$file"; fi; \
+	    diff -u --label "$$label" --label "fast/$$file" $$frozen fast/$$file; \
+	    [ $$? -le 1 ] || exit 1; \
+	done
+	@cat $(FAST_PATCH)
 
 # Stages of the copy
 # The copy's own sim and sim-gates targets would run the bench at its default period; fast/bench.mk

@@ -2,6 +2,7 @@
 # Files that a patch touches, none of which may lie under the locked folders
 
 import argparse
+import os
 import posixpath
 import re
 import sys
@@ -169,18 +170,60 @@ def locked_names(text, locked=LOCKED):
         path = posixpath.normpath(name)
         if path.startswith("/") or path == ".." or path.startswith("../"):
             raise PatchError("line %d: %s leaves the tree" % (number, name))
-        if path.split("/")[0] in locked:
+        if under(path, locked):
             found.setdefault(path, number)
     return sorted(found.items(), key=lambda item: item[1])
 
 
+def under(path, locked):
+    # A locked entry is a folder or a single file
+    return any(path == entry or path.startswith(entry.rstrip("/") + "/") for entry in locked)
+
+
+def replaced_names(folder, files, locked=LOCKED):
+    """Files of the frozen design that a derivative's own files replace, and those that are locked"""
+    root = posixpath.normpath(folder)
+    names = []
+    for name in files:
+        path = posixpath.normpath(name)
+        if not path.startswith(root + "/"):
+            raise PatchError("%s does not lie in %s/" % (name, root))
+        if not os.path.isfile(name):
+            raise PatchError("%s is not a file" % name)
+        names.append(path[len(root) + 1:])
+    if not names:
+        raise PatchError("no file of %s/ given" % root)
+    return names, sorted(name for name in names if under(name, locked))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Fails when a patch touches a file under a locked folder")
-    parser.add_argument("patch")
-    parser.add_argument("--locked", action="append", help="a locked folder (default: tb and model)")
+    parser.add_argument("patch", nargs="+", help="a patch, or with --derivative the derivative's own files")
+    parser.add_argument("--locked", action="append", help="a locked folder or file (default: tb and model)")
     parser.add_argument("--only", help="the one file that the patch may touch, locked or not")
+    parser.add_argument("--derivative", help="the folder whose files replace the frozen files of the same path")
     args = parser.parse_args()
     locked = tuple(args.locked) if args.locked else LOCKED
+    folders = " or ".join(entry.rstrip("/") + ("/" if os.path.isdir(entry) else "") for entry in locked)
+
+    # A derivative's own files, each in place of the frozen file at its path below the folder
+    if args.derivative:
+        try:
+            names, found = replaced_names(args.derivative, args.patch, locked)
+        except PatchError as error:
+            print("UNTOUCHED FAIL %s: %s" % (args.derivative, error))
+            return 1
+        if found:
+            for name in found:
+                print("%s/%s replaces %s" % (args.derivative.rstrip("/"), name, name))
+            print("UNTOUCHED FAIL %s replaces %d file(s) under %s" % (args.derivative, len(found), folders))
+            return 1
+        print("UNTOUCHED PASS %s: %d file(s), none under %s" % (args.derivative, len(names), folders))
+        return 0
+
+    if len(args.patch) != 1:
+        parser.error("one patch at a time")
+    args.patch = args.patch[0]
     try:
         with open(args.patch, "rb") as handle:
             text = handle.read().decode("utf-8", "surrogateescape")
@@ -198,7 +241,6 @@ def main():
             return 1
         print("UNTOUCHED PASS %s: %s alone" % (args.patch, args.only))
         return 0
-    folders = " or ".join(folder + "/" for folder in locked)
     if found:
         for path, number in found:
             print("%s line %d: %s" % (args.patch, number, path))

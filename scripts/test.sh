@@ -23,7 +23,7 @@ step() {
 
 # Release 2.0, the 98.304 MHz grade: its copy, function checks, flow to global placement and sign-off's
 # early checks
-step "grade's patch leaves tb/ and model/ alone" python3 fast/untouched.py fast/grade.patch
+step "grade's patch and own files leave tb/ and model/ alone" make -s fast-untouched
 step "cases of that check, bad patches included" python3 fast/untouched_test.py
 step "bench's command placement touches tb/valga_acq_tb.sv alone" \
     python3 fast/untouched.py fast/placement.patch --only tb/valga_acq_tb.sv
@@ -44,12 +44,11 @@ step "equivalence of the grade's placed netlist" make fast-eq
 step "early sign-off of the grade's placed design" make fast-early
 step "grade's floorplan and scan targets" make fast-floorplan-check
 
-# Release 3.0, the compact derivative: its changes, copy, flow to global placement, equivalence, early
-# sign-off, floorplan targets and the power grid over the outline's band
-step "derivative's changes leave rtl/, tb/, model/ and constraints/ alone" \
-    python3 fast/untouched.py compact/layout.patch --locked rtl --locked tb --locked model --locked constraints
-step "cases of that check, a changed constraints file included" python3 compact/untouched_test.py
-step "derivative's copy: frozen design, both ECO patches and the derivative's changes" make compact-src
+# Release 3.1, the compact derivative: its own files, copy, flow to global placement, equivalence,
+# early sign-off, floorplan targets and the power grid over the outline's band
+step "derivative's files replace none in rtl/, tb/, model/ or constraints/" make -s compact-untouched
+step "cases of that check, a constraints file and the grade's files included" python3 compact/untouched_test.py
+step "derivative's copy: frozen design, both ECO patches and the derivative's files" make compact-src
 step "sign-off lock and design of the derivative" signoff run signoff/valga_acq_compact.toml --only lock,design
 step "derivative's spare check, an uncovered region included" python3 build/compact/src/scripts/check_spares_test.py
 step "derivative's synthesis" make compact-synth
