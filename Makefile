@@ -50,7 +50,7 @@ GROUTE_DB := $(FLOW_RESULTS)/5_1_grt.odb
 ROUTED_DB := $(FLOW_RESULTS)/5_route.odb
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place cts groute route final eco picture clock-picture eq early floorplan-check signoff signoff-metal signoff-abort signoff-frozen test unit sim clean FORCE
+.PHONY: synth floorplan place cts groute route final eco picture clock-picture eq early floorplan-check signoff signoff-metal signoff-metal-layout signoff-abort signoff-frozen test unit sim clean FORCE
 FORCE:
 
 # Content stamps
@@ -319,17 +319,50 @@ floorplan-check: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	    $(foreach lef,$(PLATFORM_LEFS) $(wildcard $(LAYOUT_DIR)/sram/*.lef),--lef $(lef))
 
 # The command's verdict first, then the project's own scripts, which run whatever the verdict was.
-# SIGNOFF_FLAGS passes options such as --record or --release. make signoff judges release 3.1, the
-# compact derivative (compact-signoff in compact/compact.mk); fast-signoff judges release 2.0, the
-# grade, signoff-metal release 1.4, the metal-only ECO, with the own scripts on its layout,
-# signoff-abort release 1.3 and signoff-frozen release 1.2, each as it was signed off.
+# SIGNOFF_FLAGS passes options such as --record or --release. signoff-metal judges release 1.4, the
+# metal-only ECO, with the own scripts on its layout, fast-signoff release 2.0, the grade, and
+# compact-signoff release 3.1, the compact derivative; signoff-abort judges release 1.3 and
+# signoff-frozen release 1.2, each as it was signed off. The layout of each maintained release has
+# a target of its own (signoff-metal-layout, fast-signoff-layout, compact-signoff-layout).
 SIGNOFF_FLAGS ?=
 
-signoff: compact-signoff
+signoff-metal-layout: metal-eco $(DROPPED_NETLIST) $(FLOORPLAN_DEF)
 
-signoff-metal: metal-eco $(DROPPED_NETLIST) $(FLOORPLAN_DEF)
+signoff-metal: signoff-metal-layout
 	status=0; signoff run signoff/$(TOP)_metal.toml $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) --no-print-directory own-checks $(METAL_CHECKS) || status=1; exit $$status
+
+# Every maintained release: 1.4, 2.0 and 3.1
+# Each layout is built at the eight threads that its release was signed off at, so that it repeats
+# byte for byte. Two layouts are built side by side at most, and the sign-off command runs for one
+# release at a time, beside one layout build: 1.4's layout is built while 2.0 is built and judged,
+# then 3.1's layout while 1.4 is judged, and 3.1 is judged last. Each step logs into build/releases.
+RELEASES_DIR := build/releases
+RELEASE_THREADS := 8
+RELEASES = 1.4:signoff-metal:$(TOP)_metal:$(METAL_RESULTS) \
+	2.0:fast-signoff:$(TOP)_fast:build/fast/work/flow/results/sky130hd/$(TOP)/eco \
+	3.1:compact-signoff:$(TOP)_compact:build/compact/work/flow/results/sky130hd/$(TOP)/eco
+
+# $(1) release, $(2) step (layout or signoff), $(3) target
+release_step = { start=$$(date +%s); \
+	if [ $(2) = layout ] || [ "$$(cat $(RELEASES_DIR)/$(1)-layout.status)" = 0 ]; then \
+	    $(MAKE) --no-print-directory -j1 $(3) NUM_CORES=$(RELEASE_THREADS) > $(RELEASES_DIR)/$(1)-$(2).log 2>&1; \
+	    echo $$? > $(RELEASES_DIR)/$(1)-$(2).status; \
+	else echo "layout failed" > $(RELEASES_DIR)/$(1)-$(2).log; echo 1 > $(RELEASES_DIR)/$(1)-$(2).status; fi; \
+	echo $$(( $$(date +%s) - start )) > $(RELEASES_DIR)/$(1)-$(2).seconds; \
+	echo "release $(1) $(2) done, exit $$(cat $(RELEASES_DIR)/$(1)-$(2).status), $$(cat $(RELEASES_DIR)/$(1)-$(2).seconds) s"; }
+
+signoff:
+	@rm -rf $(RELEASES_DIR) && mkdir -p $(RELEASES_DIR)
+	@start=$$(date +%s); \
+	$(call release_step,1.4,layout,signoff-metal-layout) & metal=$$!; \
+	$(call release_step,2.0,layout,fast-signoff-layout); \
+	$(call release_step,2.0,signoff,fast-signoff); \
+	$(call release_step,3.1,layout,compact-signoff-layout) & compact=$$!; \
+	wait $$metal; $(call release_step,1.4,signoff,signoff-metal); \
+	wait $$compact; $(call release_step,3.1,signoff,compact-signoff); \
+	echo "every release in $$(( $$(date +%s) - start )) s"; \
+	python3 scripts/release_summary.py $(RELEASES_DIR) $(RELEASES)
 
 signoff-abort: abort-eco $(ABORT_NETLIST) $(FLOORPLAN_DEF)
 	status=0; signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) || status=1; \

@@ -109,11 +109,13 @@ compact-grid-sweep: compact-floorplan
 # Sign-off of the derivative
 # The command's verdict first, then the copy's own scripts on its ECO layout, which run whatever the
 # verdict was.
-.PHONY: compact-signoff compact-views-signoff
+.PHONY: compact-signoff compact-signoff-layout compact-views-signoff
 
-compact-signoff: $(COMPACT_DIR)/design.json
+compact-signoff-layout: $(COMPACT_DIR)/design.json
 	$(MAKE) --no-print-directory -C $(COMPACT_SRC) eco $(patsubst $(COMPACT_WORK)/%,build/%,$(COMPACT_RESULTS))/base/2_floorplan.odb.def \
 	    NUM_CORES=$(NUM_CORES)
+
+compact-signoff: compact-signoff-layout
 	status=0; signoff run signoff/$(TOP)_compact.toml $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) --no-print-directory -C $(COMPACT_SRC) own-checks NUM_CORES=$(NUM_CORES) || status=1; \
 	    exit $$status

@@ -106,11 +106,13 @@ fast-early: fast-place
 # the project's root the gate bench on the grade's netlists and the grade's own bench with its assertion.
 FAST_OWN_CHECKS ?= fast_netlists fast_bench
 
-.PHONY: fast-signoff
+.PHONY: fast-signoff fast-signoff-layout
 
-fast-signoff: $(FAST_DIR)/design.json
+fast-signoff-layout: $(FAST_DIR)/design.json
 	$(MAKE) --no-print-directory -C $(FAST_SRC) eco $(patsubst $(FAST_WORK)/%,build/%,$(FAST_RESULTS))/base/2_floorplan.odb.def \
 	    NUM_CORES=$(NUM_CORES)
+
+fast-signoff: fast-signoff-layout
 	status=0; signoff run signoff/$(TOP)_fast.toml $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) --no-print-directory -C $(FAST_SRC) own-checks NUM_CORES=$(NUM_CORES) || status=1; \
 	    $(MAKE) --no-print-directory own-checks CHECK_DIR=build/checks_fast OWN_CHECKS="$(FAST_OWN_CHECKS)" || status=1; \

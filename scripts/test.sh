@@ -64,5 +64,8 @@ step "sign-off lock of release 1.2" signoff run signoff/valga_acq.toml --only lo
 step "sign-off lock of release 1.3" signoff run signoff/valga_acq_eco.toml --only lock
 step "sign-off lock of release 1.4" signoff run signoff/valga_acq_metal.toml --only lock
 
+# Summary of make signoff over the releases
+step "release summary, a failed layout and an open verdict included" python3 scripts/release_summary_test.py
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
