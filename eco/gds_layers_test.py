@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Cases of gds_layers.py on copies of a final GDS: python3 eco/gds_layers_test.py GDS
+# Cases of gds_layers.py on copies of a final GDS, python3 eco/gds_layers_test.py [GDS]
 
 import os
 import subprocess
@@ -121,9 +121,43 @@ class Cases(unittest.TestCase):
         self.assertIn("not a contact, via or metal layer", self.verdict(result))
 
 
+# Start stream without a final GDS
+# CI has no routed layout, so the cases then run on a small top cell of the kit's own cells with a
+# wire on each routing layer, written to a temporary folder.
+KIT_GDS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds")
+KIT_CELLS = ["sky130_fd_sc_hd__inv_1", "sky130_fd_sc_hd__nand2_1", "sky130_fd_sc_hd__dfxtp_1",
+             "sky130_fd_sc_hd__tapvpwrvgnd_1", "sky130_fd_sc_hd__fill_1"]
+
+
+def kit_start(path):
+    layout = db.Layout()
+    layout.read(KIT_GDS)
+    top = layout.create_cell(TOP)
+    x = 0
+    for row in range(4):
+        x = 0
+        for name in KIT_CELLS * 4:
+            cell = layout.cell(name)
+            if cell is None:
+                raise AssertionError("the kit's GDS has no cell %s" % name)
+            top.insert(db.CellInstArray(cell.cell_index(), db.Trans(x, row * 2720)))
+            x += cell.bbox().width()
+    for metal in (68, 69, 70, 71):
+        layer = layout.layer(metal, 20)
+        top.shapes(layer).insert(db.Box(0, (metal - 68) * 2720 + 1200, x // 2, (metal - 68) * 2720 + 1340))
+    keep = set(top.called_cells()) | {top.cell_index()}
+    for cell in list(layout.each_cell()):
+        if cell.cell_index() not in keep:
+            layout.delete_cell(cell.cell_index())
+    layout.write(path)
+
+
 if __name__ == "__main__":
-    if len(sys.argv) < 2:
-        print("usage: python3 eco/gds_layers_test.py GDS", file=sys.stderr)
-        sys.exit(2)
-    START = sys.argv.pop(1)
+    start_folder = None
+    if len(sys.argv) > 1:
+        START = sys.argv.pop(1)
+    else:
+        start_folder = tempfile.TemporaryDirectory()
+        START = os.path.join(start_folder.name, "kit_start.gds")
+        kit_start(START)
     unittest.main(verbosity=2)

@@ -59,7 +59,9 @@ step "derivative's floorplan and scan targets" make compact-floorplan-check
 step "derivative's power grid at every outline of its band" make compact-grid-sweep
 
 # Frozen releases 1.2, 1.3 and 1.4: every file that their bench, coverage and mutant checks read is
-# locked, so those run under their own sign-off targets, and CI checks their locked files
+# locked, so those run under their own sign-off targets, and CI checks their locked files. The metal
+# ECO's layer comparison runs its cases on a stream of the kit's cells, since CI routes no layout.
+step "metal ECO's GDS layer comparison, a moved cell included" python3 eco/gds_layers_test.py
 step "sign-off lock of release 1.2" signoff run signoff/valga_acq.toml --only lock
 step "sign-off lock of release 1.3" signoff run signoff/valga_acq_eco.toml --only lock
 step "sign-off lock of release 1.4" signoff run signoff/valga_acq_metal.toml --only lock
