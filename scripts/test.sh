@@ -30,7 +30,9 @@ step "bench's command placement touches tb/valga_acq_tb.sv alone" \
 step "bench's command placement against the locked bench" python3 fast/bench_compare.py --tb tb/valga_acq_tb.sv \
     --patches eco/abort.patch eco/dropped.patch --placement fast/placement.patch
 step "cases of that comparison, changed measuring lines included" python3 fast/bench_compare_test.py
-step "grade's copy: frozen design, both ECO patches, the command placement and the grade's patch" make fast-src
+step "grade's files equal the flow, constraint and check parts of its locked patch" make -s fast-files
+step "cases of that check, a changed, a missing and an extra file included" python3 fast/patch_part_test.py
+step "grade's copy: frozen design, both ECO patches, the command placement, the grade's RTL and files" make fast-src
 step "sign-off of the grade: lock, design, bench, coverage and mutants" \
     signoff run signoff/valga_acq_fast.toml --only lock,design,bench,coverage,mutants
 step "grade's own bench in the simulator, with the history flag assertion" \
