@@ -344,12 +344,12 @@ RELEASES = 1.4:signoff-metal:$(TOP)_metal:$(METAL_RESULTS) \
 	3.1:compact-signoff:$(TOP)_compact:build/compact/work/flow/results/sky130hd/$(TOP)/eco
 
 # $(1) release, $(2) step (layout or signoff), $(3) target
-release_step = { start=$$(date +%s); \
+release_step = { step_start=$$(date +%s); \
 	if [ $(2) = layout ] || [ "$$(cat $(RELEASES_DIR)/$(1)-layout.status)" = 0 ]; then \
 	    $(MAKE) --no-print-directory -j1 $(3) NUM_CORES=$(RELEASE_THREADS) > $(RELEASES_DIR)/$(1)-$(2).log 2>&1; \
 	    echo $$? > $(RELEASES_DIR)/$(1)-$(2).status; \
 	else echo "layout failed" > $(RELEASES_DIR)/$(1)-$(2).log; echo 1 > $(RELEASES_DIR)/$(1)-$(2).status; fi; \
-	echo $$(( $$(date +%s) - start )) > $(RELEASES_DIR)/$(1)-$(2).seconds; \
+	echo $$(( $$(date +%s) - step_start )) > $(RELEASES_DIR)/$(1)-$(2).seconds; \
 	echo "release $(1) $(2) done, exit $$(cat $(RELEASES_DIR)/$(1)-$(2).status), $$(cat $(RELEASES_DIR)/$(1)-$(2).seconds) s"; }
 
 signoff:
@@ -418,8 +418,8 @@ clean:
 # stamp. The view scripts are no input of the layout, so they stay out of its stamps.
 FLOW_FILES := $(filter-out flow/views_%.tcl,$(FLOW_FILES))
 
-# The views are of release 1.4's layout, the metal-only ECO's, which make signoff judges, and in the
-# grade's copy of the grade's own ECO layout (make fast-views). Those of
+# The views are of release 1.4's layout, the metal-only ECO's, which make signoff-metal judges, and
+# in the grade's copy of the grade's own ECO layout (make fast-views). Those of
 # release 1.3 come with VIEW_DEF=$(ABORT_DEF) VIEW_GDS=$(ABORT_GDS) VIEW_RECORD=$(ABORT_LAYOUT_REPORT),
 # and those of release 1.2 with VIEW_DEF=$(ECO_DEF) VIEW_GDS=$(ECO_GDS) VIEW_RECORD=$(ECO_REPORT).
 VIEWS_DIR := build/views
