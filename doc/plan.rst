@@ -2208,9 +2208,15 @@ The grade is built in a copy, as the ECOs are. ``make fast-src`` copies
 release 1.2's files with the project's Makefile, flow, scripts and tool
 commands into build/fast/src, applies eco/abort.patch and eco/dropped.patch,
 the bench's command placement (fast/placement.patch, see Function), and then
-fast/grade.patch, which holds the grade's own changes to the RTL, the
-constraints and the flow settings. The grade's patch touches no file under
-tb/ or model/, so the model and the bench judge the grade as they judged 1.4,
+the sections of fast/grade.patch under rtl/ and of design.json, which hold the
+grade's own changes to the RTL and the design description. The grade's flow
+settings, layout scripts, constraints and floorplan check stand as whole
+files in fast/flow/, fast/constraints/ and fast/scripts/, and the copy takes
+them in place of the frozen ones. The patch stays as release 2.0 locked it,
+so it holds these files' changes as well, and ``make fast-files`` checks that
+the files are exactly what the rest of the patch makes of the frozen files.
+Neither the patch nor these files touch tb/ or model/, so the model and the
+bench judge the grade as they judged 1.4,
 with the bench's core period at 10.172 ns from the copy's description and its
 command placement corrected. The copy is
 built by its own Makefile into build/fast/work, and each of its targets is
@@ -2562,7 +2568,9 @@ once its trunk had stepped down to clkinv_2. Three more changes close it:
 - The ECO stage's size trim, on extracted parasitics, may also resize the
   delay cells and the bank gates, measures every tap behind the resized cell's
   driver again (it had kept its siblings' old figures and read 0.265 ns where
-  a fresh session read 0.377 ns), and goes on past ties at the extremes. The power targets of release 1.2 hold at the same energy per cycle, so
+  a fresh session read 0.377 ns), and goes on past ties at the extremes.
+
+The power targets of release 1.2 hold at the same energy per cycle, so
 they scale with the clock: 100.0 mW and 13.0 mW at 81.92 MHz become 120.0 mW
 and 15.6 mW at 98.304 MHz. The 520 spares of release 1.3 are placed anew, 52
 clusters of ten with release 1.3's masters. flow/spares.tcl makes them once
@@ -2622,12 +2630,14 @@ Build and CI
 ~~~~~~~~~~~~
 
 ``make`` still builds release 1.2, and the ECO targets 1.3 and 1.4. The
-grade's targets build 2.0 from the same frozen files and patches. ``make
-signoff`` judges 1.4 until the grade passes under the release bars, and then
-the grade, since signoff-19; ``make signoff-metal`` keeps judging 1.4. CI runs the grade's lock, design, bench, coverage and mutant checks,
+grade's targets build 2.0 from the same frozen files, patches and the grade's
+own files. ``make fast-signoff`` judges the grade and ``make signoff-metal``
+judges 1.4, and ``make signoff`` runs both of them and the derivative's
+sign-off. CI runs the grade's lock, design, bench, coverage and mutant checks,
 its own bench in the simulator, its flow to global placement with the
-equivalence run, the early sign-off and the floorplan check, the check that
-the grade's patch touches no file under tb/ or model/, and the checks that the
+equivalence run, the early sign-off and the floorplan check, the checks that
+the grade's patch and its own files touch no file under tb/ or model/ and
+that its files equal the rest of its patch, and the checks that the
 command placement patch touches tb/valga_acq_tb.sv alone and differs from the
 locked bench only where it may. The frozen releases keep their lock checks
 in CI. Their bench, coverage and mutant checks run under their own sign-off
@@ -2675,14 +2685,18 @@ Source
 The derivative is built in a copy, as the grade is. ``make compact-src``
 copies release 1.2's files with the project's Makefile, flow, scripts and tool
 commands into build/compact/src, applies eco/abort.patch and
-eco/dropped.patch, and then compact/layout.patch, which holds the derivative's
-own changes to the flow settings and layout scripts. It takes the grade's
-mends of the tree script, the ECO stage's trim, the result-register fence and
-the spares script, but not fast/grade.patch, which holds the grade's RTL. The
-patch touches no file under rtl/, tb/, model/ or constraints/, which CI checks
-with fast/untouched.py. The copy is built into build/compact/work by its own
-Makefile, each of its targets is reached with the prefix ``compact-`` (``make
-compact-place``), and sign-off reads it through
+eco/dropped.patch, and then takes the derivative's own flow settings, layout
+scripts, check scripts and Makefile in place of the frozen ones. These stand
+as whole files in compact/flow/, compact/scripts/ and compact/Makefile. At
+the commits of releases 3.0 and 3.1 they were one patch, compact/layout.patch,
+and the copy made from the files equals the one made from the patch, file for
+file. The files carry the grade's mends of the tree
+script, the ECO stage's trim, the result-register fence and the spares
+script, but not fast/grade.patch, which holds the grade's RTL. None of them
+replaces a file under rtl/, tb/, model/ or constraints/, which CI checks. The
+copy is built into build/compact/work by its own Makefile, each of its
+targets is reached with the prefix ``compact-`` (``make compact-place``), and
+sign-off reads it through
 signoff/valga_acq_compact.toml. The copy's synthesized netlist equals release
 1.4's (build/dropped/synth) byte for byte.
 
@@ -2868,9 +2882,8 @@ grade's targets 2.0. The derivative's targets build 3.0 from the same frozen
 files and patches in build/compact. ``make compact-signoff`` runs sign-off on
 the derivative with its own scripts, and ``make compact-views`` and
 ``make compact-views-signoff`` give its hand-off views. ``make signoff``
-judges the derivative only once it passes under the release bars; until
-then it keeps judging release 2.0. CI adds the check that the derivative's
-patch touches no file under rtl/, tb/, model/ or constraints/ with its cases,
+judges the derivative together with releases 1.4 and 2.0. CI adds the check that the derivative's
+changes leave rtl/, tb/, model/ and constraints/ alone with its cases,
 the derivative's lock and design checks, the spares check's cases, its flow
 to global placement with the equivalence run, the early sign-off, the
 floorplan check and the grid sweep.
@@ -2993,11 +3006,11 @@ Ports
 ~~~~~
 
 The register file's fence stands at the band's east end, and repair then
-rebuffered the register port's inputs beside it, so reg_wdata's pins drove up
+rebuffered the register port's inputs beside it, so ``reg_wdata``'s pins drove up
 to 490 um of wire and the hand-off model's port slacks strayed 33 ps from the
 netlist's. Centring the fence under its pins cost 0.14 m of wire and 3 mW
 (compact-03), so the ports got buffers instead: in its first pass the ECO
-stage gives every data input (reg_, smp_ and res_) whose first cell stands
+stage gives every data input (``reg_*``, ``smp_*`` and ``res_*``) whose first cell stands
 more than 100 um from its pin a buf_4 two rows above the pin, 48 on 3.1.
 
 Spares
