@@ -455,8 +455,10 @@ sky130_fd_sc_hd. flow/dont_use.py derives the barred cells from the installed
 Liberty, synthesis and every layout step use that list, and
 ``make own-check-approved_cells`` checks the synthesized netlist, the final
 netlist and the final DEF against it again. The same check runs under
-``make signoff`` with the other own scripts, its log in
-build/checks/approved_cells.log.
+``make signoff`` with the other own scripts for every release, its log in
+build/checks_metal/approved_cells.log for release 1.4 and in
+build/fast/work/checks and build/compact/work/checks for releases 2.0 and
+3.1.
 
 The compact derivative, release 3.1
 -----------------------------------

@@ -102,7 +102,10 @@ Release 3.1 is **signed off**: SIGNOFF PASS with the copy's own scripts 11 of
 11 in the record run (signoff-23), and under the release bars from a clean
 checkout of 454bd62 (signoff-24). A second clean clone, of 6c3a67b on another
 machine, gave the same result and figures, and its build was not compared
-byte for byte with signoff-23's (signoff-24). Since 454bd62 the
+byte for byte with signoff-23's (signoff-24). ``make signoff`` judged it
+again from the derivative's own files beside releases 1.4 and 2.0
+(signoff-25), with the same figures, and its final DEF and netlist are byte
+for byte those of a build of 454bd62. Since 454bd62 the
 derivative's files have changed in the comments of the tree script and an
 unused proc of the floorplan script, with no change of behaviour, in the form
 in which they stand, and in the copy's Makefile, which follows the root
@@ -168,9 +171,10 @@ with release 3.0's figure (signoff-21) where it differs.
      - signoff-23, own check
    * - port budgets, port registers
      - met, each port register beside its pin
-     - met; core_clk port registers within 0.054 ns of the mean at ss, data
-       inputs buffered at their pins
-     - signoff-23, own clock check
+     - met; core_clk port registers at ss within 0.053 ns of the mean on the
+       sample bus and 0.117 ns on the result stream, data inputs buffered at
+       their pins
+     - signoff-23, signoff-25 (clocks)
    * - core_clk insertion, skew at ss
      - at most 3.7 ns, at most 0.35 ns
      - 3.020 ns, 0.242 ns (3.0: 4.026, 0.405 ns)
@@ -299,7 +303,9 @@ notes, which are no input of the layout.
 Release 2.0 is **signed off**. ``make fast-signoff`` judges it, with the
 project's own scripts on its layout, and gives SIGNOFF PASS in the record run
 (signoff-18) and from a clean checkout under the release bars (signoff-19).
-The layout closes every target: setup +0.841 ns and hold +0.061 ns, core_clk
+``make signoff`` judged it again from the grade's own files (signoff-25),
+with the same figures, and its final DEF and netlist are byte for byte those
+of a build of 24d2592. The layout closes every target: setup +0.841 ns and hold +0.061 ns, core_clk
 insertion 3.654 ns and skew 0.288 ns at ss, clock-pin slew 135.5 ps,
 108.80 mW and 13.91 mW of clock power at typical, IR drop 0.76%, DRC (with
 the kit's density rules) and LVS clean. Release 2.0 is commit 24d2592.
@@ -483,7 +489,10 @@ Release 1.4 is commit ee52a8a and is **signed off**. ``make signoff-metal``,
 which judges the metal configuration (signoff/valga_acq_metal.toml) with the
 project's own scripts on the ECO layout, gives SIGNOFF PASS in the record run
 (signoff-14) and from a clean checkout under the release bars (signoff-15).
-Its figures below come from signoff-14 unless another run is named.
+``make signoff`` judged it again beside releases 2.0 and 3.1 (signoff-25),
+with the same figures, and its final DEF and netlist are byte for byte those
+of a build of ee52a8a. Its figures below come from signoff-14 unless another
+run is named.
 
 Release 1.4's layout and its core_clk tree. In the tree the free branch is in
 magenta, the accumulator's in yellow and the FFT's in green. G marks a gate
@@ -535,8 +544,9 @@ Targets of release 1.4
      - signoff-14
    * - port budgets
      - 4.9, 6.1 and 9.0 ns from the mean clock arrival
-     - met; port registers within 0.11 ns of the mean
-     - signoff-14
+     - met; core_clk port registers at ss within 0.099 ns of the mean on the
+       sample bus and 0.112 ns on the result stream
+     - signoff-14, signoff-25 (clocks)
    * - transition, capacitance, fanout
      - Liberty and SDC limits
      - met; SRAM address pins listed

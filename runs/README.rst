@@ -488,10 +488,10 @@ sign-off run and is written by that run (signoff run with --record).
      - 0 (KLayout deck, density included)
      - 387,843 um2 of cells, 64.98%
    * - `signoff-25 <signoff-25.rst>`_
-     - releases 1.4, 2.0 and 3.1 under the release bars from a clean
-       checkout with the new make signoff, SIGNOFF PASS for each with the
-       figure record, own scripts 12, 11 and 11; DEFs and netlists equal the
-       release commits' builds
+     - releases 1.4, 2.0 and 3.1 under the release bars from clean
+       checkouts of 14e512d and 58bc45a with the new make signoff, SIGNOFF
+       PASS for each with the figure record in both, own scripts 12, 11 and
+       11; DEFs and netlists equal the release commits' builds
      - +1.233, +0.841, +1.509 (ss)
      - 0
      - +0.076, +0.061, +0.060 (ff)

@@ -111,5 +111,34 @@ The total line of this first run read ``every release in 1168 s``, which is
 variable. Commit 4bd200d gives each step its own. Nothing else changed in
 the build.
 
+Confirming run
+--------------
+
+The same command from a fresh clone of 58bc45a, the head with the timer mended
+and the documents of this change, gave the same result in 73 min 24 s:
+
+.. code-block:: text
+
+   release 2.0 layout done, exit 0, 329 s
+   release 1.4 layout done, exit 0, 625 s
+   release 2.0 signoff done, exit 0, 1527 s
+   release 3.1 layout done, exit 0, 410 s
+   release 1.4 signoff done, exit 0, 1651 s
+   release 3.1 signoff done, exit 0, 897 s
+   every release in 4404 s
+   PASS release 1.4 (...): SIGNOFF PASS valga_acq_metal: 31 passed; ...; own scripts 12 of 12
+       final DEF f8e68a62dab89236, netlist 574133257d583967 (build/flow/results/sky130hd/valga_acq/metal)
+   PASS release 2.0 (...): SIGNOFF PASS valga_acq_fast: 30 passed; ...; own scripts 11 of 11
+       final DEF c45e36a12796e8eb, netlist 5411a90192fb8a2a (build/fast/work/flow/results/sky130hd/valga_acq/eco)
+   PASS release 3.1 (...): SIGNOFF PASS valga_acq_compact: 30 passed; ...; own scripts 11 of 11
+       final DEF 1667cedb94ffa722, netlist 7c9ec12b5f0d1a28 (build/compact/work/flow/results/sky130hd/valga_acq/eco)
+   3 of 3 releases signed off
+
+Each figures line equals the first run's, the figure record passes 17 of 17
+for each release, and the checksums are the same. The load peaked at 17.4
+and the memory in use at 15.7 GB. The steps took less time than in the first
+run, the 2.0 sign-off 1,527 s against 2,240 s, with nothing else on the
+machine in either; the sign-off command's step times were not compared.
+
 Unchecked: the GDS files were not compared, since their records carry the
 date of each build.
