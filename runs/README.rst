@@ -496,5 +496,5 @@ sign-off run and is written by that run (signoff run with --record).
      - 0
      - +0.076, +0.061, +0.060 (ff)
      - 0
-     - 0 (KLayout deck, density included)
+     - 0 (KLayout deck, density included for 2.0 and 3.1, not run for 1.4)
      - 389,815, 405,835 and 387,843 um2 of cells

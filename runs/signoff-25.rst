@@ -141,4 +141,6 @@ run, the 2.0 sign-off 1,527 s against 2,240 s, with nothing else on the
 machine in either; the sign-off command's step times were not compared.
 
 Unchecked: the GDS files were not compared, since their records carry the
-date of each build.
+date of each build. Release 1.4's configuration leaves the DRC deck's density
+rules out (its DRC check notes "density was not checked"), as in signoff-14
+and signoff-15, while those of 2.0 and 3.1 run them.
