@@ -164,6 +164,10 @@ $(FINAL_GDS): $(LAYOUT_DIR)/stamps/final.sum
 # sign-off extracts them, and finished again as a flow variant of its own, whose final layout
 # sign-off reads. OpenROAD extracts, because the router's own extraction read setup 0.12 ns worse
 # than sign-off's at ss. The record compares the final layouts before and after the ECO.
+# A derivative's copy may add to the repair step: the files and settings it reads (ECO_REPAIR_FILES,
+# ECO_REPAIR_SETTINGS), the folders it writes (ECO_REPAIR_DIRS) and the variables its script takes
+# (ECO_REPAIR_VARIABLES), in a make file of its own, derivative.mk, that is read after these rules.
+# The project has no such file, and the four stay empty.
 ECO_DIR := $(LAYOUT_DIR)/eco
 ECO_RESULTS := $(LAYOUT_DIR)/results/sky130hd/$(TOP)/eco
 ECO_DB := $(ECO_RESULTS)/5_route.odb
@@ -178,6 +182,10 @@ ECO_LIBS := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(KIT)/
 ECO_EXTRACT_FILES := flow/extract.tcl $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
 	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	$(foreach macro,$(MACROS),$(LAYOUT_DIR)/sram/$(macro).lef)
+ECO_REPAIR_FILES =
+ECO_REPAIR_SETTINGS =
+ECO_REPAIR_DIRS =
+ECO_REPAIR_VARIABLES =
 ECO_TIMING = ECO_THREADS=$(NUM_CORES) ECO_SPEF_MAX=$(ECO_DIR)/$(1)_max.spef ECO_SPEF_MIN=$(ECO_DIR)/$(1)_min.spef \
 	ECO_SDC=$(FUNC_SDC) FLOW_SCAN_FREE=1 ECO_RECORD=$(ECO_DIR)/record.tcl
 
@@ -212,11 +220,11 @@ $(ECO_DIR)/after_max.spef $(ECO_DIR)/after_min.spef: $(ECO_DIR)/after_%.spef: $(
 # Repair, placement and routing of what changed, with the flow's list of barred cells
 $(ECO_DIR)/stamps/repair.sum: $(ROUTED_DB) $(ECO_DIR)/before_max.spef $(ECO_DIR)/before_min.spef FORCE
 	$(call stamp,$(ROUTED_DB) $(ECO_DIR)/before_max.spef $(ECO_DIR)/before_min.spef $(FLOW_FILES) flow/eco.tcl \
-	    $(FUNC_SDC) $(ECO_LIBS),$(FLOW_SETTINGS))
+	    $(ECO_REPAIR_FILES) $(FUNC_SDC) $(ECO_LIBS),$(FLOW_SETTINGS)$(if $(ECO_REPAIR_SETTINGS), $(ECO_REPAIR_SETTINGS)))
 
 $(ECO_DB) $(ECO_DIR)/record.tcl &: $(ECO_DIR)/stamps/repair.sum
-	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)/logs
-	ECO_STEP=repair ECO_DB=$(ROUTED_DB) $(call ECO_TIMING,before) ECO_OUTPUT=$(ECO_DB) ECO_DRC=$(ECO_DIR)/route_drc.rpt \
+	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)/logs $(ECO_REPAIR_DIRS)
+	$(ECO_REPAIR_VARIABLES) ECO_STEP=repair ECO_DB=$(ROUTED_DB) $(call ECO_TIMING,before) ECO_OUTPUT=$(ECO_DB) ECO_DRC=$(ECO_DIR)/route_drc.rpt \
 	    ECO_DONT_USE="$$($(FLOW_MAKE) -s print-DONT_USE_CELLS | sed 's/^[A-Z_]*: //')" \
 	    $(call router_script,flow/eco.tcl) > $(ECO_DIR)/logs/repair.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/logs/repair.log; exit 1; }
@@ -255,6 +263,8 @@ $(ECO_REPORT): $(ECO_DIR)/stamps/check.sum
 -include fast/bench.mk
 -include fast/compare.mk
 -include compact/compact.mk
+# A derivative's changes to these rules, in its copy only
+include $(wildcard derivative.mk)
 
 # Layout picture, of release 1.4's layout, or of the ECO stage's layout where the metal ECO's rules are
 # not included, as in the grade's copy

@@ -1,9 +1,10 @@
 # Release 3.1: the compact derivative
 # The frozen design of release 1.2 with both ECO patches is copied into build/compact/src, with the
 # project's Makefile, flow, scripts and tool commands, and the derivative's own files then take the
-# place of the frozen files at the same paths: compact/Makefile, compact/flow/ and compact/scripts/
-# hold its Makefile, flow settings, layout scripts and check scripts. The copy is then built by its
-# own Makefile, whose results lie under build/compact/work. The derivative's targets are those of the
+# place of the frozen files at the same paths: compact/flow/ and compact/scripts/ hold its flow
+# settings, layout scripts and check scripts. compact/derivative.mk, a new file in the copy, holds its
+# changes to the ECO stage's rules, which the project's Makefile reads there. The copy is then built
+# by that Makefile, whose results lie under build/compact/work. The derivative's targets are those of the
 # copy with the prefix compact-, so make compact-place builds the copy's placed design, and sign-off
 # reads the copy's results through signoff/valga_acq_compact.toml.
 
@@ -15,7 +16,7 @@ COMPACT_SRC := $(COMPACT_DIR)/src
 COMPACT_WORK := $(COMPACT_DIR)/work
 COMPACT_COPY := rtl model tb tests constraints design.json flow scripts tools Makefile
 COMPACT_SOURCES = $(shell find $(COMPACT_COPY) -type f -not -path '*/__pycache__/*' | sort)
-COMPACT_FILES = $(shell find compact/Makefile compact/flow compact/scripts -type f -not -path '*/__pycache__/*' | sort)
+COMPACT_FILES = $(shell find compact/derivative.mk compact/flow compact/scripts -type f -not -path '*/__pycache__/*' | sort)
 COMPACT_LOCKED := rtl tb model constraints
 COMPACT_RESULTS := $(COMPACT_WORK)/flow/results/sky130hd/$(TOP)
 COMPACT_PLACED_DEF := $(COMPACT_RESULTS)/base/3_3_place_gp.odb.def

@@ -27,7 +27,7 @@ def run(*arguments):
     return subprocess.run([sys.executable, SCRIPT] + list(arguments), capture_output=True, text=True, cwd=ROOT)
 
 
-COMPACT_FILES = own_files("compact", ["Makefile", "flow", "scripts"])
+COMPACT_FILES = own_files("compact", ["derivative.mk", "flow", "scripts"])
 FAST_FILES = own_files("fast", ["flow", "constraints", "scripts"])
 
 
