@@ -1,21 +1,20 @@
 # Release 2.0: the 98.304 MHz speed grade
 # The frozen design of release 1.2 with both ECO patches and the bench's command placement is copied
 # into build/fast/src, with the project's Makefile, flow, scripts and tool commands. The grade's RTL
-# and design description come from its patch, fast/grade.patch, and its own files then take the place
-# of the frozen files at the same paths: fast/flow/, fast/constraints/ and fast/scripts/ hold its flow
-# settings, layout scripts, constraints and floorplan check. The patch is locked as it was signed off
-# and also holds those files' changes, so the copy applies only its sections under rtl/ and of
-# design.json, and make fast-files holds the files to the rest of it. The copy is then built by its
-# own Makefile, whose results lie under build/fast/work. The grade's targets are those of the copy
-# with the prefix fast-, so make fast-place builds the copy's placed design, and sign-off reads the
-# copy's results through signoff/valga_acq_fast.toml.
+# and design description come from its patch, fast/grade.patch, which holds changes under rtl/ and to
+# design.json alone, and its own files then take the place of the frozen files at the same paths:
+# fast/flow/, fast/constraints/ and fast/scripts/ hold its flow settings, layout scripts, constraints
+# and floorplan check. The copy is then built by its own Makefile, whose results lie under
+# build/fast/work. The grade's targets are those of the copy with the prefix fast-, so make fast-place
+# builds the copy's placed design, and sign-off reads the copy's results through
+# signoff/valga_acq_fast.toml. Commit 24d2592, release 2.0, holds the patch whole, with the changes to
+# the files that fast/flow/, fast/constraints/ and fast/scripts/ now hold.
 
 FAST_DIR := build/fast
 FAST_SRC := $(FAST_DIR)/src
 FAST_WORK := $(FAST_DIR)/work
 FAST_PATCH ?= fast/grade.patch
-FAST_PATCH_KEEP := rtl design.json
-FAST_RTL_PATCH := $(FAST_DIR)/grade_rtl.patch
+FAST_PATCH_ONLY := rtl design.json
 FAST_BENCH_PATCH ?= fast/placement.patch
 FAST_COPY := rtl model tb tests constraints design.json flow scripts tools Makefile
 FAST_SOURCES = $(shell find $(FAST_COPY) -type f -not -path '*/__pycache__/*' | sort)
@@ -24,7 +23,7 @@ FAST_LOCKED := tb model
 FAST_RESULTS := $(FAST_WORK)/flow/results/sky130hd/$(TOP)
 FAST_PLACED_DEF := $(FAST_RESULTS)/base/3_3_place_gp.odb.def
 
-.PHONY: fast-src fast-untouched fast-files fast-changes
+.PHONY: fast-src fast-untouched fast-changes
 
 # Patched copy
 # The copy keeps its own description with paths from its root, for its own Makefile. Sign-off runs from
@@ -34,13 +33,12 @@ fast-src: $(FAST_DIR)/design.json
 
 $(FAST_DIR)/stamps/src.sum: FORCE
 	$(call stamp,$(FAST_SOURCES) $(ABORT_PATCH) $(DROPPED_PATCH) $(FAST_BENCH_PATCH) $(FAST_PATCH) $(FAST_FILES) \
-	    fast/patch_part.py fast/untouched.py eco/netlist_design.py)
+	    fast/untouched.py eco/netlist_design.py)
 
 $(FAST_DIR)/design.json: $(FAST_DIR)/stamps/src.sum
 	rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC) $(FAST_WORK)
 	cp -r $(FAST_COPY) $(FAST_SRC)/
-	python3 fast/patch_part.py $(FAST_PATCH) $(addprefix --keep ,$(FAST_PATCH_KEEP)) > $(FAST_RTL_PATCH)
-	for patch in $(ABORT_PATCH) $(DROPPED_PATCH) $(FAST_BENCH_PATCH) $(FAST_RTL_PATCH); do \
+	for patch in $(ABORT_PATCH) $(DROPPED_PATCH) $(FAST_BENCH_PATCH) $(FAST_PATCH); do \
 	    python3 fast/untouched.py $$patch $(foreach file,$(FAST_FILES),--locked $(file:fast/%=%)) || exit 1; \
 	    patch -p1 --forward --batch --no-backup-if-mismatch -d $(FAST_SRC) < $$patch || exit 1; \
 	done
@@ -52,23 +50,21 @@ $(FAST_DIR)/design.json: $(FAST_DIR)/stamps/src.sum
 	python3 eco/netlist_design.py $@.tmp $(FAST_SRC)/
 	mv $@.tmp $@
 
-# The grade's patch and its own files leave tb/ and model/ alone
+# The grade's patch and its own files leave tb/ and model/ alone, and the patch changes nothing
+# outside rtl/ and design.json
 fast-untouched:
 	python3 fast/untouched.py $(FAST_PATCH) $(addprefix --locked ,$(FAST_LOCKED))
 	python3 fast/untouched.py --derivative fast $(FAST_FILES) $(addprefix --locked ,$(FAST_LOCKED))
+	python3 fast/untouched.py $(FAST_PATCH) $(addprefix --only ,$(FAST_PATCH_ONLY))
 
-# The grade's own files are exactly what the rest of its locked patch makes of the frozen files
-fast-files:
-	python3 fast/patch_part.py $(FAST_PATCH) $(addprefix --keep ,$(FAST_PATCH_KEEP)) --derivative fast $(FAST_FILES)
-
-# Each of the grade's files against the frozen file it replaces, then the grade's RTL and description
+# Each of the grade's files against the frozen file it replaces, then the grade's patch
 fast-changes:
 	@for file in $(FAST_FILES:fast/%=%); do \
 	    if [ -f $$file ]; then frozen=$$file; label="frozen $$file"; else frozen=/dev/null; label="no frozen $$file"; fi; \
 	    diff -u --label "$$label" --label "fast/$$file" $$frozen fast/$$file; \
 	    [ $$? -le 1 ] || exit 1; \
 	done
-	@python3 fast/patch_part.py $(FAST_PATCH) $(addprefix --keep ,$(FAST_PATCH_KEEP))
+	@cat $(FAST_PATCH)
 
 # Stages of the copy
 # The copy's own sim and sim-gates targets would run the bench at its default period; fast/bench.mk

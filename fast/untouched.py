@@ -200,7 +200,8 @@ def main():
     parser = argparse.ArgumentParser(description="Fails when a patch touches a file under a locked folder")
     parser.add_argument("patch", nargs="+", help="a patch, or with --derivative the derivative's own files")
     parser.add_argument("--locked", action="append", help="a locked folder or file (default: tb and model)")
-    parser.add_argument("--only", help="the one file that the patch may touch, locked or not")
+    parser.add_argument("--only", action="append", help="a file or folder that the patch may touch, locked or not; "
+                        "the patch must touch something and nothing outside these")
     parser.add_argument("--derivative", help="the folder whose files replace the frozen files of the same path")
     args = parser.parse_args()
     locked = tuple(args.locked) if args.locked else LOCKED
@@ -233,13 +234,15 @@ def main():
         print("UNTOUCHED FAIL %s: %s" % (args.patch, error))
         return 1
 
-    # A patch of one locked file, which has a check of its own
+    # A patch of named files or folders only, such as one locked file that has a check of its own
     if args.only:
-        others = [name for name in files if name != posixpath.normpath(args.only)]
+        allowed = tuple(posixpath.normpath(entry) for entry in args.only)
+        named = " and ".join(allowed)
+        others = [name for name in files if not under(name, allowed)]
         if others or not files:
-            print("UNTOUCHED FAIL %s touches %s, not %s alone" % (args.patch, ", ".join(others) or "nothing", args.only))
+            print("UNTOUCHED FAIL %s touches %s, not %s alone" % (args.patch, ", ".join(others) or "nothing", named))
             return 1
-        print("UNTOUCHED PASS %s: %s alone" % (args.patch, args.only))
+        print("UNTOUCHED PASS %s: %d file(s), within %s alone" % (args.patch, len(files), named))
         return 0
     if found:
         for path, number in found:

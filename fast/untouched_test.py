@@ -212,5 +212,45 @@ class OneFile(unittest.TestCase):
         self.assertIn("tb/x.sv", result.stdout)
 
 
+
+def run_grade_only(text):
+    # The grade's patch may change files under rtl/ and design.json alone
+    with tempfile.NamedTemporaryFile("w", suffix=".patch", delete=False) as handle:
+        handle.write(text)
+    try:
+        return subprocess.run([sys.executable, SCRIPT, handle.name, "--only", "rtl", "--only", "design.json"],
+                              capture_output=True, text=True)
+    finally:
+        os.unlink(handle.name)
+
+
+class GradeOnly(unittest.TestCase):
+    def test_grade_patch(self):
+        with open(GRADE_PATCH) as handle:
+            result = run_grade_only(handle.read())
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("within rtl and design.json alone", result.stdout)
+
+    def test_flow_section_fails(self):
+        result = run_grade_only(RTL_CHANGE + RTL_CHANGE.replace("rtl/valga_accum.sv", "flow/config.mk"))
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("touches flow/config.mk, not", result.stdout)
+
+    def test_constraints_section_fails(self):
+        result = run_grade_only(RTL_CHANGE.replace("rtl/valga_accum.sv", "constraints/valga_acq.func.sdc"))
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("constraints/valga_acq.func.sdc", result.stdout)
+
+    def test_folder_lookalike_fails(self):
+        result = run_grade_only(RTL_CHANGE.replace("rtl/valga_accum.sv", "rtl_old/valga_accum.sv"))
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("rtl_old/valga_accum.sv", result.stdout)
+
+    def test_file_lookalike_fails(self):
+        result = run_grade_only(RTL_CHANGE.replace("rtl/valga_accum.sv", "design.json.orig"))
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("design.json.orig", result.stdout)
+
+
 if __name__ == "__main__":
     unittest.main()

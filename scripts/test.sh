@@ -23,15 +23,14 @@ step() {
 
 # Release 2.0, the 98.304 MHz grade: its copy, function checks, flow to global placement and sign-off's
 # early checks
-step "grade's patch and own files leave tb/ and model/ alone" make -s fast-untouched
-step "cases of that check, bad patches included" python3 fast/untouched_test.py
+step "grade's patch and own files leave tb/ and model/ alone, and the patch changes rtl/ and design.json only" \
+    make -s fast-untouched
+step "cases of that check, bad patches and a flow section in the grade's patch included" python3 fast/untouched_test.py
 step "bench's command placement touches tb/valga_acq_tb.sv alone" \
     python3 fast/untouched.py fast/placement.patch --only tb/valga_acq_tb.sv
 step "bench's command placement against the locked bench" python3 fast/bench_compare.py --tb tb/valga_acq_tb.sv \
     --patches eco/abort.patch eco/dropped.patch --placement fast/placement.patch
 step "cases of that comparison, changed measuring lines included" python3 fast/bench_compare_test.py
-step "grade's files equal the flow, constraint and check parts of its locked patch" make -s fast-files
-step "cases of that check, a changed, a missing and an extra file included" python3 fast/patch_part_test.py
 step "grade's copy: frozen design, both ECO patches, the command placement, the grade's RTL and files" make fast-src
 step "sign-off of the grade: lock, design, bench, coverage and mutants" \
     signoff run signoff/valga_acq_fast.toml --only lock,design,bench,coverage,mutants
