@@ -2208,18 +2208,17 @@ The grade is built in a copy, as the ECOs are. ``make fast-src`` copies
 release 1.2's files with the project's Makefile, flow, scripts and tool
 commands into build/fast/src, applies eco/abort.patch and eco/dropped.patch,
 the bench's command placement (fast/placement.patch, see Function), and then
-the sections of fast/grade.patch under rtl/ and of design.json, which hold the
-grade's own changes to the RTL and the design description. The grade's flow
+fast/grade.patch, which holds the grade's own changes to the RTL and the
+design description and nothing outside rtl/ and design.json. The grade's flow
 settings, layout scripts, constraints and floorplan check stand as whole
 files in fast/flow/, fast/constraints/ and fast/scripts/, and the copy takes
-them in place of the frozen ones. The patch stays as release 2.0 locked it,
-so it holds these files' changes as well, and ``make fast-files`` checks that
-the files are exactly what the rest of the patch makes of the frozen files.
-Neither the patch nor these files touch tb/ or model/, so the model and the
+them in place of the frozen ones. Commit 24d2592, release 2.0, holds the
+patch whole, with these files' changes in it as well. Neither the patch nor
+these files touch tb/ or model/, so the model and the
 bench judge the grade as they judged 1.4,
 with the bench's core period at 10.172 ns from the copy's description and its
 command placement corrected. The copy is
-built by its own Makefile into build/fast/work, and each of its targets is
+built by the project's Makefile in it into build/fast/work, and each of its targets is
 reached from the project's root with the prefix ``fast-`` (``make
 fast-place``). Sign-off reads the copy through signoff/valga_acq_fast.toml,
 which includes the grade's limits.
@@ -2686,15 +2685,16 @@ The derivative is built in a copy, as the grade is. ``make compact-src``
 copies release 1.2's files with the project's Makefile, flow, scripts and tool
 commands into build/compact/src, applies eco/abort.patch and
 eco/dropped.patch, and then takes the derivative's own flow settings, layout
-scripts, check scripts and Makefile in place of the frozen ones. These stand
-as whole files in compact/flow/, compact/scripts/ and compact/Makefile. At
-the commits of releases 3.0 and 3.1 they were one patch, compact/layout.patch,
-and the copy made from the files equals the one made from the patch, file for
-file. The files carry the grade's mends of the tree
+scripts and check scripts in place of the frozen ones. These stand as whole
+files in compact/flow/ and compact/scripts/. The derivative's changes to the
+ECO stage's rules stand in compact/derivative.mk, which the project's Makefile
+reads in the copy. At the commits of releases 3.0 and 3.1 all of this was one
+patch, compact/layout.patch, with a whole Makefile of the copy's own, and the
+copies made since build the same final DEF and netlist. The files carry the grade's mends of the tree
 script, the ECO stage's trim, the result-register fence and the spares
 script, but not fast/grade.patch, which holds the grade's RTL. None of them
 replaces a file under rtl/, tb/, model/ or constraints/, which CI checks. The
-copy is built into build/compact/work by its own Makefile, each of its
+copy is built into build/compact/work by the project's Makefile in it, each of its
 targets is reached with the prefix ``compact-`` (``make compact-place``), and
 sign-off reads it through
 signoff/valga_acq_compact.toml. The copy's synthesized netlist equals release

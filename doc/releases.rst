@@ -91,11 +91,15 @@ specification's 46% outline.
 
 The derivative is built in a copy of the frozen design (``make compact-*``).
 The copy takes both ECO patches and then the derivative's own flow settings,
-layout scripts, check scripts and Makefile in place of the frozen files. At
-commit 454bd62 these stood as one patch, compact/layout.patch. They now stand
-as complete files in compact/flow/, compact/scripts/ and compact/Makefile,
-and the copy made from them equals the one made from the patch, file for
-file. Nothing of the derivative replaces a file in rtl/, tb/, model/ or
+layout scripts and check scripts in place of the frozen files. At commit
+454bd62 these stood as one patch, compact/layout.patch, with a whole Makefile
+of the copy's own. They now stand as complete files in compact/flow/ and
+compact/scripts/, and the ECO stage's changes to the project's rules stand
+in compact/derivative.mk, a short make file that the project's Makefile reads
+in the copy, so the copy runs the project's Makefile. The copy made from the
+files equalled the one made from the patch, file for file, and the copy
+without the whole Makefile builds the same final DEF and netlist
+(signoff-26). Nothing of the derivative replaces a file in rtl/, tb/, model/ or
 constraints/.
 
 Release 3.1 is **signed off**: SIGNOFF PASS with the copy's own scripts 11 of
@@ -290,15 +294,14 @@ search takes 85.2 ms instead of 102.2 ms, with the same function (revision 3),
 pins, outline, supply pins and port budgets as release 1.4, and a new layout.
 It is built in a copy of the frozen design (``make fast-*``) with both ECO
 patches, the bench's command placement (fast/placement.patch) and the
-sections of the grade's patch (fast/grade.patch) under rtl/ and of
-design.json. The copy then takes the grade's flow settings, layout scripts,
-constraints and floorplan check in place of the frozen files. These stand as
-complete files in fast/flow/, fast/constraints/ and fast/scripts/. At commit
-24d2592 the copy took them from the patch, which stays as release 2.0 locked
-it, and ``make fast-files`` checks that the files are exactly what the rest
-of the patch makes of the frozen files. The copy made this way equals the one
-made before, file for file, but for the root Makefile, scripts and tool
-notes, which are no input of the layout.
+grade's patch (fast/grade.patch), which changes files under rtl/ and
+design.json alone. The copy then takes the grade's flow settings, layout
+scripts, constraints and floorplan check in place of the frozen files. These
+stand as complete files in fast/flow/, fast/constraints/ and fast/scripts/.
+Commit 24d2592, release 2.0, holds the patch whole, with these files' changes
+in it as well, and the copy took them from it there. The patch has since been
+cut to its sections under rtl/ and of design.json, and the copy builds the
+same final DEF and netlist (signoff-26).
 
 Release 2.0 is **signed off**. ``make fast-signoff`` judges it, with the
 project's own scripts on its layout, and gives SIGNOFF PASS in the record run
@@ -467,9 +470,8 @@ unit and register, at any stage, ``fast-bench-sim`` runs the design's and the
 extra benches in the simulator at the grade's period, and there are
 ``fast-unit-peak``, ``fast-reset-unknowns`` and ``own-check-fast_netlists``.
 ``make fast-changes`` prints each of the grade's files against the frozen file
-it replaces, then the RTL and design description sections of the grade's
-patch, and ``make fast-files`` holds the grade's files to the rest of the
-patch.
+it replaces, then the grade's patch, and ``make fast-untouched`` holds the
+patch to rtl/ and design.json.
 
 Release 1.4, the DROPPED status bit
 -----------------------------------
@@ -804,7 +806,7 @@ Files of each release
        scan_swap.tcl, scan_stitch.tcl, cell_padding.tcl, free_strips.tcl,
        release_fences.tcl), its check scripts (compact/scripts/:
        check_floorplan.py, check_spares.py, check_spares_test.py, checks.mk),
-       its copy's Makefile (compact/Makefile), its make include, the grid
+       its changes to the ECO stage's rules (compact/derivative.mk), its make include, the grid
        sweep, the floorplan candidates' reports and the cases of its
        untouched check
    * - scripts/
@@ -819,11 +821,11 @@ Files of each release
        equivalence tools, with their versions
 
 The grade's copy (build/fast/src) applies both ECO patches, the command
-placement and the RTL and design description sections of the grade's patch,
-and then takes the files of fast/flow/, fast/constraints/ and fast/scripts/ in
+placement and the grade's patch, and then takes the files of fast/flow/, fast/constraints/ and fast/scripts/ in
 place of the frozen ones. The derivative's copy (build/compact/src) applies
-both ECO patches and takes the files of compact/flow/, compact/scripts/ and
-compact/Makefile in place of the frozen ones.
+both ECO patches, takes the files of compact/flow/ and compact/scripts/ in
+place of the frozen ones, and adds compact/derivative.mk, which the project's
+Makefile reads there.
 
 CI coverage and times
 ---------------------

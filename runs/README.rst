@@ -5,6 +5,11 @@ Each row is a run that decided something. The record of each is beside
 this table. signoff.csv holds the main figures of the last recorded whole
 sign-off run and is written by that run (signoff run with --record).
 
+Releases are named by commit. Four older records also name a release's tag
+(signoff-05 v1.0, signoff-11 v1.2, signoff-19 v2.0, signoff-24 v3.1); a clone
+of the repository carries no tags, so the commit that stands beside each tag
+in the record (add2d84, e38f58d, 24d2592 and 454bd62) names the release.
+
 .. list-table::
    :header-rows: 1
 
