@@ -236,21 +236,13 @@ class GradeOnly(unittest.TestCase):
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("touches flow/config.mk, not", result.stdout)
 
-    def test_constraints_section_fails(self):
-        result = run_grade_only(RTL_CHANGE.replace("rtl/valga_accum.sv", "constraints/valga_acq.func.sdc"))
-        self.assertEqual(result.returncode, 1, result.stdout)
-        self.assertIn("constraints/valga_acq.func.sdc", result.stdout)
-
-    def test_folder_lookalike_fails(self):
-        result = run_grade_only(RTL_CHANGE.replace("rtl/valga_accum.sv", "rtl_old/valga_accum.sv"))
-        self.assertEqual(result.returncode, 1, result.stdout)
-        self.assertIn("rtl_old/valga_accum.sv", result.stdout)
-
-    def test_file_lookalike_fails(self):
-        result = run_grade_only(RTL_CHANGE.replace("rtl/valga_accum.sv", "design.json.orig"))
-        self.assertEqual(result.returncode, 1, result.stdout)
-        self.assertIn("design.json.orig", result.stdout)
-
+    def test_other_names_fail(self):
+        # A constraints file, a folder named like rtl/ and a file named like design.json
+        for name in ("constraints/valga_acq.func.sdc", "rtl_old/valga_accum.sv", "design.json.orig"):
+            with self.subTest(name=name):
+                result = run_grade_only(RTL_CHANGE.replace("rtl/valga_accum.sv", name))
+                self.assertEqual(result.returncode, 1, result.stdout)
+                self.assertIn("touches %s, not" % name, result.stdout)
 
 if __name__ == "__main__":
     unittest.main()
