@@ -839,8 +839,8 @@ For the grade, ``make test`` checks that the grade's patch and its own files
 touch no file under tb/ or model/, that the bench's command placement
 (fast/placement.patch) touches tb/valga_acq_tb.sv alone and differs from the
 locked bench only in the host clock generator and the two sweeps' start lines,
-and that the grade's files are exactly what the flow, constraint and check
-sections of its patch make of the frozen files, each check with its own cases.
+and that the grade's patch changes files under rtl/ and design.json alone,
+each check with its own cases.
 It makes the grade's copy (``make fast-src``) and runs sign-off's lock,
 design, bench, coverage and mutant checks on the grade's configuration. It
 then runs the grade's own bench in the simulator, where its history flag
@@ -910,3 +910,8 @@ measured in a fresh clone of the commit named.
      - 34 of 34
      - 13 min 59 s and 13 min 20 s, one after the other on an otherwise idle
        machine
+   * - the derivative on the project's Makefile, the grade's patch cut to its
+       RTL (the grade's file check and its cases gone)
+     - 5b1adae
+     - 32 of 32
+     - 9 min 41 s on an otherwise idle machine

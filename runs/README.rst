@@ -503,3 +503,14 @@ in the record (add2d84, e38f58d, 24d2592 and 454bd62) names the release.
      - 0
      - 0 (KLayout deck, density included for 2.0 and 3.1, not run for 1.4)
      - 389,815, 405,835 and 387,843 um2 of cells
+   * - `signoff-26 <signoff-26.rst>`_
+     - releases 1.4, 2.0 and 3.1 under the release bars from a clean
+       checkout of 53137a1, the derivative on the project's Makefile and the
+       grade's patch cut to its RTL; SIGNOFF PASS for each with the figure
+       record, own scripts 12, 11 and 11; checksums equal signoff-25's
+     - +1.233, +0.841, +1.509 (ss)
+     - 0
+     - +0.076, +0.061, +0.060 (ff)
+     - 0
+     - 0 (KLayout deck, density included for 2.0 and 3.1, not run for 1.4)
+     - 389,815, 405,835 and 387,843 um2 of cells
