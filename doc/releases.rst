@@ -912,6 +912,7 @@ measured in a fresh clone of the commit named.
        machine
    * - the derivative on the project's Makefile, the grade's patch cut to its
        RTL (the grade's file check and its cases gone)
-     - 5b1adae
+     - 5b1adae, d9f75d3
      - 32 of 32
-     - 9 min 41 s on an otherwise idle machine
+     - 9 min 41 s and 9 min 45 s, one after the other on an otherwise idle
+       machine
