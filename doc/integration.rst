@@ -24,11 +24,10 @@ lies at 4.236625 + 0.5625 c MHz, from 0.299125 MHz (c = -7) to 7.611625 MHz
 (c = +6), all below fs/2.
 
 The placement matters for two reasons. The block's fs/4 mix leaves an image
-of every satellite, as little as 2.4 dB down for the outer channels, and this
-placement puts every image
-281.25 kHz from the nearest channel, far outside any window. The reset values
-of START0 to START13 also assume it, centring slot n's window on channel
-n - 7 with no Doppler. A front end that places 1,602 MHz at another point that
+of every satellite, as little as 1.0 dB down (channel -7), and this
+placement puts every image 281.25 kHz from the nearest channel, far outside
+any window. The reset values of START0 to START13 also assume it, centring
+slot n's window on channel n - 7 with no Doppler. A front end that places 1,602 MHz at another point that
 the specification's modulo 281.25 kHz rule allows, or that inverts the
 spectrum, still keeps the images clear, but it moves every channel, and the
 host must then write START0 to START13 to match.
@@ -526,10 +525,10 @@ from a clean checkout).
 
 - Software and function: revision 3, ID 0x5641_4303, the same register map,
   and every latency the same number of core_clk cycles (8,192 cycles per
-  hypothesis, the first record 10,920 cycles after a search command's
-  crossing). Only the time per cycle changes. A crossing takes 1.97 core
-  cycles per host cycle instead of 1.64, which the specification's rules
-  cover.
+  hypothesis, the first record 10,920 + 8,192 x COUNT cycles after a search
+  command's crossing). Only the time per cycle changes. A crossing takes
+  1.97 core cycles per host cycle instead of 1.64, which the
+  specification's rules cover.
 - Pins, pin order, outline, supply pins and the met5 grid are those of
   release 1.4, and so are the port budgets in ns (4.9, 6.1 and 9.0 ns from
   the mean clock arrival). The crossings are bounded at 10.0 ns, under one

@@ -205,9 +205,12 @@ An access is a four-phase handshake on host_clk. The host raises reg_req with
 reg_we, reg_addr and reg_wdata stable. The block raises reg_ack once the
 access has been carried out, and holds it, with reg_rdata valid after a read,
 until reg_req falls. It then lowers reg_ack, and the host may raise reg_req
-again once reg_ack is low. reg_rdata is 0 while reg_ack is low. The address is
-a word address. Unmapped addresses read 0 and ignore writes. Reserved bits
-read 0.
+again once reg_ack is low. reg_rdata is 0 while reg_ack is low. reg_ack rises
+at the second host_clk edge after reg_req rises, and up to two edges later
+right after a host reset. A CTRL write with a command bit may first wait for
+the previous command, at most 2 us. reg_req must be low while host_rst_n is
+low. The address is a word address. Unmapped addresses read 0 and ignore
+writes. Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -264,14 +267,23 @@ Writing CTRL with CAPTURE set starts a capture. Writing it with SEARCH set
 starts a search of the snapshot held. With both set, the capture runs and the
 search follows it at once. A write to CTRL is acknowledged only after the
 previous command has crossed to the core, so commands never overtake each
-other.
+other. A command crosses to the core at the first core_clk edge after the
+host_clk edge that follows the rise of reg_ack for its CTRL write, or one edge
+later as the synchronizer resolves, and the core samples it three edges after
+its crossing. A capture stores from the first word accepted after that edge. A
+search offers its first record 10,920 + 8,192 x COUNT cycles after its
+command's crossing, or, with CAPTURE and SEARCH together, after the edge that
+accepts the capture's last word.
 
 The core takes a command only while it is idle. A capture or search command
 that arrives during a capture or a search is dropped and sets DROPPED, and the
 operation in progress goes on unchanged. After a search the core becomes idle
 at the core_clk edge after the one at which the fourteenth record is accepted,
-so a command that the core samples at that edge or earlier is dropped. A command
-written while the core domain is in reset is dropped as well. It leaves no
+so a command that the core samples at that edge or earlier is dropped. After a
+capture alone the core becomes idle at the third core_clk edge after the one at
+which the last word is accepted, so a command that the core samples at that
+edge or earlier is dropped too. A command written while the core domain is in
+reset is dropped as well. It leaves no
 trace in DROPPED, which the reset clears.
 
 A search copies FIRST, COUNT and START0 to START13 when its command is
@@ -377,10 +389,12 @@ Status
        clears it, and a reset of the host domain alone leaves it in the core.
 
 BUSY is set by the write of a command, before the write is acknowledged, so a
-read that follows a command always sees it. It clears once the core has
-answered the last command written and reports itself idle. A command dropped
-during a search therefore leaves BUSY set until the search ends. A search clears DONE at its
-start. The host copy of the other fields follows the core with a delay of a
+read that follows a command always sees it, unless the core domain is in
+reset. It clears once the core has answered the last command written and
+reports itself idle. A command dropped during a search therefore leaves BUSY
+set until the search ends. BUSY clears within 32 host_clk cycles of the core's
+answer, so after an abort that finds the core idle it reads 0 within 2 us of
+the acknowledge. A search clears DONE at its start. The host copy of the other fields follows the core with a delay of a
 few host_clk cycles. The core sends its current status continuously, so the
 host copy is up to date within 32 host_clk cycles of any change in the core and
 of the end of either reset.
@@ -617,7 +631,7 @@ to all three.
      - STATUS bit 16 DROPPED
    * - 3
      - 0x5641_4303
-     - 1.4
+     - 1.4 and later
      -
 
 Revision 1 can stop a search only by a reset of the core domain. It has no
@@ -625,6 +639,10 @@ DROPPED either, and STATUS bits 15 and 16 read 0. CTRL bit 2 is reserved
 there, so a write of ABORT alone is no command at all, while ABORT written
 together with CAPTURE or SEARCH starts that operation. Firmware that may run
 on revision 1 should therefore read ID before it writes ABORT.
+
+On revision 1, BUSY can read 0 while a capture or search runs if a second
+capture or search command is written less than 1 us after the first one's
+acknowledge. The second command is dropped.
 
 Revision 2 takes and drops commands as revision 3 does. A command written
 right after an abort is taken only if the abort took effect, and one that
