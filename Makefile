@@ -241,6 +241,16 @@ $(ECO_GDS): $(ECO_DIR)/stamps/finish.sum
 
 $(ECO_DEF): $(ECO_GDS)
 
+# Fill, final database and GDS of a variant whose routed database and constraints another stage
+# has written, such as a metal-only change made from another copy's layout
+.PHONY: variant-finish
+variant-finish:
+	views=$$($(FLOW_MAKE) -s print-ADDITIONAL_LEFS print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //'); \
+	    [ -z "$$views" ] || $(FLOW_MAKE) $$views
+	$(FLOW_MAKE) $$($(FLOW_MAKE) -s print-KLAYOUT_TECH_FILE | sed 's/^[A-Z_]*: //')
+	$(FLOW_MAKE) FLOW_VARIANT=$(FINISH_VARIANT) do-finish do-gds
+	python3 flow/gds_pins.py $(LAYOUT_DIR)/results/sky130hd/$(TOP)/$(FINISH_VARIANT)/6_final.gds
+
 # Record of the changes and of the slacks before and after, which also holds the hold buffers
 # and the SRAM address pins
 $(ECO_DIR)/stamps/check.sum: $(ECO_DIR)/record.tcl $(ECO_DIR)/after_max.spef $(ECO_DIR)/after_min.spef FORCE
@@ -260,14 +270,16 @@ $(ECO_REPORT): $(ECO_DIR)/stamps/check.sum
 -include eco/picture.mk
 -include eco/metal.mk
 -include fast/fast.mk
+-include fast/status.mk
 -include fast/bench.mk
 -include fast/compare.mk
 -include compact/compact.mk
+-include compact/status.mk
 # A derivative's changes to these rules, in its copy only
 include $(wildcard derivative.mk)
 
-# Layout picture, of release 1.4's layout, or of the ECO stage's layout where the metal ECO's rules are
-# not included, as in the grade's copy
+# Layout picture, of release 1.5's layout, or of the ECO stage's layout where the metal ECO's rules are
+# not included, as in the derivatives' copies
 PICTURE := $(LAYOUT_DIR)/$(TOP).png
 PICTURE_DEF := $(if $(METAL_DEF),$(METAL_DEF),$(ECO_DEF))
 PICTURE_GDS := $(if $(METAL_GDS),$(METAL_GDS),$(ECO_GDS))
@@ -329,9 +341,9 @@ floorplan-check: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	    $(foreach lef,$(PLATFORM_LEFS) $(wildcard $(LAYOUT_DIR)/sram/*.lef),--lef $(lef))
 
 # The command's verdict first, then the project's own scripts, which run whatever the verdict was.
-# SIGNOFF_FLAGS passes options such as --record or --release. signoff-metal judges release 1.4, the
-# metal-only ECO, with the own scripts on its layout, fast-signoff release 2.0, the grade, and
-# compact-signoff release 3.1, the compact derivative; signoff-abort judges release 1.3 and
+# SIGNOFF_FLAGS passes options such as --record or --release. signoff-metal judges release 1.5, the
+# metal-only ECO, with the own scripts on its layout, fast-signoff release 2.1, the grade, and
+# compact-signoff release 3.2, the compact derivative; signoff-abort judges release 1.3 and
 # signoff-frozen release 1.2, each as it was signed off. The layout of each maintained release has
 # a target of its own (signoff-metal-layout, fast-signoff-layout, compact-signoff-layout).
 SIGNOFF_FLAGS ?=
@@ -342,16 +354,17 @@ signoff-metal: signoff-metal-layout
 	status=0; signoff run signoff/$(TOP)_metal.toml $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) --no-print-directory own-checks $(METAL_CHECKS) || status=1; exit $$status
 
-# Every maintained release: 1.4, 2.0 and 3.1
+# Every maintained release: 1.5, 2.1 and 3.2
 # Each layout is built at the eight threads that its release was signed off at, so that it repeats
-# byte for byte. Two layouts are built side by side at most, and the sign-off command runs for one
-# release at a time, beside one layout build: 1.4's layout is built while 2.0 is built and judged,
-# then 3.1's layout while 1.4 is judged, and 3.1 is judged last. Each step logs into build/releases.
+# byte for byte: the layout of its start (1.3, 2.0 or 3.1) and the metal-only change on it. Two
+# layouts are built side by side at most, and the sign-off command runs for one release at a time,
+# beside one layout build: 1.5's layout is built while 2.1 is built and judged, then 3.2's layout
+# while 1.5 is judged, and 3.2 is judged last. Each step logs into build/releases.
 RELEASES_DIR := build/releases
 RELEASE_THREADS := 8
-RELEASES = 1.4:signoff-metal:$(TOP)_metal:$(METAL_RESULTS) \
-	2.0:fast-signoff:$(TOP)_fast:build/fast/work/flow/results/sky130hd/$(TOP)/eco \
-	3.1:compact-signoff:$(TOP)_compact:build/compact/work/flow/results/sky130hd/$(TOP)/eco
+RELEASES = 1.5:signoff-metal:$(TOP)_metal:$(METAL_RESULTS) \
+	2.1:fast-signoff:$(TOP)_fast:build/fast/work/flow/results/sky130hd/$(TOP)/eco \
+	3.2:compact-signoff:$(TOP)_compact:build/compact/work/flow/results/sky130hd/$(TOP)/eco
 
 # $(1) release, $(2) step (layout or signoff), $(3) target
 release_step = { step_start=$$(date +%s); \
@@ -365,12 +378,12 @@ release_step = { step_start=$$(date +%s); \
 signoff:
 	@rm -rf $(RELEASES_DIR) && mkdir -p $(RELEASES_DIR)
 	@start=$$(date +%s); \
-	$(call release_step,1.4,layout,signoff-metal-layout) & metal=$$!; \
-	$(call release_step,2.0,layout,fast-signoff-layout); \
-	$(call release_step,2.0,signoff,fast-signoff); \
-	$(call release_step,3.1,layout,compact-signoff-layout) & compact=$$!; \
-	wait $$metal; $(call release_step,1.4,signoff,signoff-metal); \
-	wait $$compact; $(call release_step,3.1,signoff,compact-signoff); \
+	$(call release_step,1.5,layout,signoff-metal-layout) & metal=$$!; \
+	$(call release_step,2.1,layout,fast-signoff-layout); \
+	$(call release_step,2.1,signoff,fast-signoff); \
+	$(call release_step,3.2,layout,compact-signoff-layout) & compact=$$!; \
+	wait $$metal; $(call release_step,1.5,signoff,signoff-metal); \
+	wait $$compact; $(call release_step,3.2,signoff,compact-signoff); \
 	echo "every release in $$(( $$(date +%s) - start )) s"; \
 	python3 scripts/release_summary.py $(RELEASES_DIR) $(RELEASES)
 
@@ -428,8 +441,8 @@ clean:
 # stamp. The view scripts are no input of the layout, so they stay out of its stamps.
 FLOW_FILES := $(filter-out flow/views_%.tcl,$(FLOW_FILES))
 
-# The views are of release 1.4's layout, the metal-only ECO's, which make signoff-metal judges, and
-# in the grade's copy of the grade's own ECO layout (make fast-views). Those of
+# The views are of release 1.5's layout, the metal-only ECO's, which make signoff-metal judges, and
+# in a derivative's copy of the layout that the copy's caller names (make fast-views). Those of
 # release 1.3 come with VIEW_DEF=$(ABORT_DEF) VIEW_GDS=$(ABORT_GDS) VIEW_RECORD=$(ABORT_LAYOUT_REPORT),
 # and those of release 1.2 with VIEW_DEF=$(ECO_DEF) VIEW_GDS=$(ECO_GDS) VIEW_RECORD=$(ECO_REPORT).
 VIEWS_DIR := build/views

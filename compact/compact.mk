@@ -18,6 +18,7 @@ COMPACT_COPY := rtl model tb tests constraints design.json flow scripts tools Ma
 COMPACT_SOURCES = $(shell find $(COMPACT_COPY) -type f -not -path '*/__pycache__/*' | sort)
 COMPACT_FILES = $(shell find compact/derivative.mk compact/flow compact/scripts -type f -not -path '*/__pycache__/*' | sort)
 COMPACT_LOCKED := rtl tb model constraints
+COMPACT_STATUS_PATCHES = $(STATUS_PATCHES)
 COMPACT_RESULTS := $(COMPACT_WORK)/flow/results/sky130hd/$(TOP)
 COMPACT_PLACED_DEF := $(COMPACT_RESULTS)/base/3_3_place_gp.odb.def
 
@@ -30,12 +31,13 @@ COMPACT_PLACED_DEF := $(COMPACT_RESULTS)/base/3_3_place_gp.odb.def
 compact-src: $(COMPACT_DIR)/design.json
 
 $(COMPACT_DIR)/stamps/src.sum: FORCE
-	$(call stamp,$(COMPACT_SOURCES) $(ABORT_PATCH) $(DROPPED_PATCH) $(COMPACT_FILES) eco/netlist_design.py)
+	$(call stamp,$(COMPACT_SOURCES) $(ABORT_PATCH) $(DROPPED_PATCH) $(COMPACT_STATUS_PATCHES) $(COMPACT_FILES) \
+	    eco/netlist_design.py)
 
 $(COMPACT_DIR)/design.json: $(COMPACT_DIR)/stamps/src.sum
 	rm -rf $(COMPACT_SRC) && mkdir -p $(COMPACT_SRC) $(COMPACT_WORK)
 	cp -r $(COMPACT_COPY) $(COMPACT_SRC)/
-	for patch in $(ABORT_PATCH) $(DROPPED_PATCH); do \
+	for patch in $(ABORT_PATCH) $(DROPPED_PATCH) $(COMPACT_STATUS_PATCHES); do \
 	    python3 fast/untouched.py $$patch $(foreach file,$(COMPACT_FILES),--locked $(file:compact/%=%)) || exit 1; \
 	    patch -p1 --forward --batch --no-backup-if-mismatch -d $(COMPACT_SRC) < $$patch || exit 1; \
 	done
@@ -60,14 +62,19 @@ compact-changes:
 	done
 
 # Stages of the copy
-COMPACT_STEPS := synth floorplan place cts groute route final eco picture clock-picture eq floorplan-check views \
-	own-checks sim sim-gates
+COMPACT_STEPS := synth floorplan place cts groute route final eco eq floorplan-check own-checks sim sim-gates
+COMPACT_VIEW_STEPS := picture clock-picture views
 
-.PHONY: $(addprefix compact-,$(COMPACT_STEPS))
+.PHONY: $(addprefix compact-,$(COMPACT_STEPS) $(COMPACT_VIEW_STEPS))
 
 $(addprefix compact-,$(COMPACT_STEPS)): compact-%: $(COMPACT_DIR)/design.json
 	$(MAKE) --no-print-directory -C $(COMPACT_SRC) $* NUM_CORES=$(NUM_CORES) \
 	    $(if $(COMPACT_CANDIDATE),FLOORPLAN_CANDIDATE=$(COMPACT_CANDIDATE))
+
+# The pictures and hand-off views are those of release 3.2's layout, the metal-only change, which
+# the copy's own rules would otherwise build again from its netlist
+$(addprefix compact-,$(COMPACT_VIEW_STEPS)): compact-%: $(COMPACT_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(COMPACT_SRC) $* NUM_CORES=$(NUM_CORES) $(COMPACT_METAL_LAYOUT)
 
 # Early sign-off of the derivative's placed design
 .PHONY: compact-early
@@ -112,19 +119,21 @@ compact-grid-sweep: compact-floorplan
 # verdict was.
 .PHONY: compact-signoff compact-signoff-layout compact-views-signoff
 
-compact-signoff-layout: $(COMPACT_DIR)/design.json
-	$(MAKE) --no-print-directory -C $(COMPACT_SRC) eco $(patsubst $(COMPACT_WORK)/%,build/%,$(COMPACT_RESULTS))/base/2_floorplan.odb.def \
-	    NUM_CORES=$(NUM_CORES)
+# Release 3.2's layout is the metal-only change of release 3.1's (compact/status.mk), whose floorplan
+# the copy's own checks read.
+compact-signoff-layout: compact-metal-eco
 
 compact-signoff: compact-signoff-layout
 	status=0; signoff run signoff/$(TOP)_compact.toml $(SIGNOFF_FLAGS) || status=1; \
-	    $(MAKE) --no-print-directory -C $(COMPACT_SRC) own-checks NUM_CORES=$(NUM_CORES) || status=1; \
+	    $(MAKE) --no-print-directory -C $(COMPACT_SRC) own-checks NUM_CORES=$(NUM_CORES) \
+	    CHECK_FLOORPLAN_DEF=$(abspath $(COMPACT_BASE_WORK))/flow/results/sky130hd/$(TOP)/base/2_floorplan.odb.def \
+	    || status=1; \
 	    exit $$status
 
 # Hand-off views of the derivative against sign-off's own output
 compact-views-signoff: $(COMPACT_DIR)/design.json
 	$(MAKE) --no-print-directory -C $(COMPACT_SRC) views-signoff SIGNOFF_OUTPUT=$(abspath build/signoff/$(TOP)_compact) \
-	    NUM_CORES=$(NUM_CORES)
+	    NUM_CORES=$(NUM_CORES) $(COMPACT_METAL_LAYOUT)
 
 # Endpoints below a slack bound at the slow corner, grouped by unit and register, with each group's
 # worst path, on the flow's database COMPACT_REPORT_STAGE, by the grade's endpoint report

@@ -5,6 +5,11 @@
 DROPPED_DIR := build/dropped
 DROPPED_SRC := $(DROPPED_DIR)/src
 DROPPED_PATCH ?= eco/dropped.patch
+# The status load held off during a core reset, and the register file bench's sweep of a core reset
+# across a pending status capture, applied after eco/dropped.patch in every copy of revision 3
+STATUS_PATCH ?= eco/status.patch
+STATUS_TEST_PATCH ?= eco/status_test.patch
+STATUS_PATCHES = $(STATUS_PATCH) $(STATUS_TEST_PATCH)
 DROPPED_SYNTH_DIR := $(DROPPED_DIR)/synth
 DROPPED_NETLIST := $(DROPPED_SYNTH_DIR)/$(TOP).v
 DROPPED_SDC := $(DROPPED_SRC)/constraints/$(TOP).func.sdc
@@ -16,13 +21,16 @@ DROPPED_RTL = $$(python3 -c 'import json; print(" ".join(json.load(open("$(DROPP
 dropped-src: $(DROPPED_SRC)/design.json
 
 $(DROPPED_DIR)/stamps/src.sum: FORCE
-	$(call stamp,$(ABORT_SOURCES) $(ABORT_PATCH) $(DROPPED_PATCH) eco/netlist_design.py)
+	$(call stamp,$(ABORT_SOURCES) $(ABORT_PATCH) $(DROPPED_PATCH) $(STATUS_PATCHES) eco/netlist_design.py)
 
 $(DROPPED_SRC)/design.json: $(DROPPED_DIR)/stamps/src.sum
 	rm -rf $(DROPPED_SRC) && mkdir -p $(DROPPED_SRC)
 	cp -r rtl model tb tests constraints design.json $(DROPPED_SRC)/
 	patch -p1 --batch --no-backup-if-mismatch -d $(DROPPED_SRC) < $(ABORT_PATCH)
 	patch -p1 --batch --no-backup-if-mismatch -d $(DROPPED_SRC) < $(DROPPED_PATCH)
+	for patch in $(STATUS_PATCHES); do \
+	    patch -p1 --batch --no-backup-if-mismatch -d $(DROPPED_SRC) < $$patch || exit 1; \
+	done
 	python3 eco/netlist_design.py $@ $(DROPPED_SRC)/
 
 # Synthesis of the copy, with the frozen script
@@ -39,30 +47,63 @@ $(DROPPED_NETLIST): $(DROPPED_SYNTH_DIR)/inputs.sum
 	$(call synth_estimate,$(DROPPED_SYNTH_DIR))
 	cat $(DROPPED_SYNTH_DIR)/summary.txt
 
+# Release 1.4's copy, without the status mend
+# The generator maps only changes of register next states, clock gate enables and ports, so it takes
+# this copy, and eco/status_metal.py then adds the status mend, which changes the DE enable of a bank.
+DROPPED_BASE_DIR := $(DROPPED_DIR)/base
+DROPPED_BASE_SRC := $(DROPPED_BASE_DIR)/src
+DROPPED_BASE_SYNTH_DIR := $(DROPPED_BASE_DIR)/synth
+DROPPED_BASE_NETLIST := $(DROPPED_BASE_SYNTH_DIR)/$(TOP).v
+DROPPED_BASE_SDC := $(DROPPED_BASE_SRC)/constraints/$(TOP).func.sdc
+DROPPED_BASE_RTL = $$(python3 -c 'import json; print(" ".join(json.load(open("$(DROPPED_BASE_SRC)/design.json"))["files"]))')
+
+$(DROPPED_BASE_DIR)/stamps/src.sum: FORCE
+	$(call stamp,$(ABORT_SOURCES) $(ABORT_PATCH) $(DROPPED_PATCH) eco/netlist_design.py)
+
+$(DROPPED_BASE_SRC)/design.json: $(DROPPED_BASE_DIR)/stamps/src.sum
+	rm -rf $(DROPPED_BASE_SRC) && mkdir -p $(DROPPED_BASE_SRC)
+	cp -r rtl model tb tests constraints design.json $(DROPPED_BASE_SRC)/
+	patch -p1 --batch --no-backup-if-mismatch -d $(DROPPED_BASE_SRC) < $(ABORT_PATCH)
+	patch -p1 --batch --no-backup-if-mismatch -d $(DROPPED_BASE_SRC) < $(DROPPED_PATCH)
+	python3 eco/netlist_design.py $@ $(DROPPED_BASE_SRC)/
+
+$(DROPPED_BASE_SYNTH_DIR)/inputs.sum: $(DROPPED_BASE_SRC)/design.json $(DONT_USE) FORCE
+	$(call stamp,$(DROPPED_BASE_DIR)/stamps/src.sum $(DROPPED_BASE_SRC)/design.json tools/synth.tcl $(DROPPED_BASE_SDC) \
+	    $(DONT_USE) $(CELL_LIB) $(MACRO_LIBS),$(SYNTH))
+
+$(DROPPED_BASE_NETLIST): $(DROPPED_BASE_SYNTH_DIR)/inputs.sum
+	rm -rf $(DROPPED_BASE_SYNTH_DIR)/stages $(DROPPED_BASE_SYNTH_DIR)/hints
+	mkdir -p $(DROPPED_BASE_SYNTH_DIR)
+	$(call synth_run,$(DROPPED_BASE_SYNTH_DIR),$(DROPPED_BASE_SDC),$(DONT_USE),$(DROPPED_BASE_RTL),)
+
 # Netlist patch onto the spares
-# The generator compares the copy's synthesized netlist with release 1.3's final netlist and maps the
-# changes onto its spare cells, before any layout run.
+# The generator compares release 1.4's synthesized netlist with release 1.3's final netlist and maps
+# the changes onto its spare cells, before any layout run, and the status mend follows on two more.
 METAL_PATCH_DIR := $(DROPPED_DIR)/eco
+METAL_GENERATED_DIR := $(METAL_PATCH_DIR)/generated
 METAL_PATCH_TCL := $(METAL_PATCH_DIR)/metal_patch.tcl
-METAL_GENERATOR := eco/metal_patch.py eco/netlist_patch.py eco/netlist_read.py flow/dont_use.py
+METAL_GENERATOR := eco/metal_patch.py eco/netlist_patch.py eco/netlist_read.py flow/dont_use.py eco/status_metal.py
 ABORT_FINAL_NETLIST := $(ABORT_RESULTS)/6_final.v
 
 .PHONY: metal-patch metal-groute metal-layout metal-eco
 
 metal-patch: $(METAL_PATCH_TCL)
 
-$(METAL_PATCH_DIR)/stamps/patch.sum: $(DROPPED_NETLIST) $(ABORT_GDS) FORCE
-	$(call stamp,$(DROPPED_NETLIST) $(DROPPED_SYNTH_DIR)/registers.tsv $(ABORT_FINAL_NETLIST) $(ABORT_DEF) \
+$(METAL_PATCH_DIR)/stamps/patch.sum: $(DROPPED_BASE_NETLIST) $(ABORT_GDS) FORCE
+	$(call stamp,$(DROPPED_BASE_NETLIST) $(DROPPED_BASE_SYNTH_DIR)/registers.tsv $(ABORT_FINAL_NETLIST) $(ABORT_DEF) \
 	    $(ABORT_RESULTS)/6_final.spef $(SYNTH_DIR)/registers.tsv $(ABORT_SYNTH_DIR)/registers.tsv $(METAL_GENERATOR) \
 	    $(CELL_LIB) $(MACRO_LIBS),$(shell command -v yosys-abc))
 
 $(METAL_PATCH_TCL): $(METAL_PATCH_DIR)/stamps/patch.sum
-	@mkdir -p $(METAL_PATCH_DIR)
-	python3 eco/metal_patch.py --after $(DROPPED_NETLIST) --after-registers $(DROPPED_SYNTH_DIR)/registers.tsv \
+	@mkdir -p $(METAL_GENERATED_DIR)
+	python3 eco/metal_patch.py --after $(DROPPED_BASE_NETLIST) --after-registers $(DROPPED_BASE_SYNTH_DIR)/registers.tsv \
 	    --start $(ABORT_FINAL_NETLIST) --start-def $(ABORT_DEF) --start-spef $(ABORT_RESULTS)/6_final.spef \
 	    --start-registers $(SYNTH_DIR)/registers.tsv --start-registers $(ABORT_SYNTH_DIR)/registers.tsv \
-	    --liberty $(CELL_LIB) $(foreach lib,$(MACRO_LIBS),--macro-liberty $(lib)) --out $(METAL_PATCH_DIR) \
-	    | tee $(METAL_PATCH_DIR)/metal_patch.log
+	    --liberty $(CELL_LIB) $(foreach lib,$(MACRO_LIBS),--macro-liberty $(lib)) --out $(METAL_GENERATED_DIR) \
+	    | tee $(METAL_GENERATED_DIR)/metal_patch.log
+	python3 eco/status_metal.py --patch $(METAL_GENERATED_DIR) --start $(ABORT_FINAL_NETLIST) --start-def $(ABORT_DEF) \
+	    --start-registers $(SYNTH_DIR)/registers.tsv --start-registers $(ABORT_SYNTH_DIR)/registers.tsv \
+	    --liberty $(CELL_LIB) --out $(METAL_PATCH_DIR) | tee $(METAL_PATCH_DIR)/status_metal.log
 
 # Layout stages on release 1.3's final database
 # The start is the abort ECO's final database, whose figures the first stage reads with that layout's
@@ -273,3 +314,22 @@ dropped-unit: $(DROPPED_SRC)/design.json
 	$(MAKE) --no-print-directory -C $(DROPPED_SRC) -f tb/unit/fft.mk unit-fft
 	$(MAKE) --no-print-directory -C $(DROPPED_SRC) -f tb/unit/ctrl.mk unit-ctrl
 	$(MAKE) --no-print-directory -C $(DROPPED_SRC) -f tb/unit/accum.mk unit-accum
+
+# Register file bench on revision 3 without the status mend
+# The copy takes the bench's patch but not the RTL's, and passes only if the bench's sweep of a core
+# reset across a pending status capture fails there.
+STATUS_UNMENDED_DIR := build/status_unmended
+
+.PHONY: status-unmended
+status-unmended:
+	rm -rf $(STATUS_UNMENDED_DIR) && mkdir -p $(STATUS_UNMENDED_DIR)/src
+	cp -r rtl model tb design.json $(STATUS_UNMENDED_DIR)/src/
+	for patch in $(ABORT_PATCH) $(DROPPED_PATCH) $(STATUS_TEST_PATCH); do \
+	    patch -p1 --batch --no-backup-if-mismatch -d $(STATUS_UNMENDED_DIR)/src < $$patch > /dev/null || exit 1; \
+	done
+	cd $(STATUS_UNMENDED_DIR)/src && if $(call sim_run,tb/unit/valga_regs.f,valga_regs_tb,,../regs.log); then \
+	    echo "FAIL the register file bench passes on the unmended RTL"; exit 1; fi
+	grep -q "^core reset swept over a pending status capture: [1-9][0-9]* errors$$" $(STATUS_UNMENDED_DIR)/regs.log \
+	    || { echo "FAIL the sweep across a pending status capture did not fail"; tail -20 $(STATUS_UNMENDED_DIR)/regs.log; exit 1; }
+	grep -m 1 "held status changed" $(STATUS_UNMENDED_DIR)/regs.log
+	grep "^core reset swept over a pending status capture" $(STATUS_UNMENDED_DIR)/regs.log

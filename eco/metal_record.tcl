@@ -106,8 +106,16 @@ lappend lines [format "%-40s %9.1f %9.1f" "worst clock-pin slew, typical (ps)" \
 lappend lines "  worst pin after: [lindex [dict get $summary slew] 1]"
 
 # Targets of the ECO
+# A layout whose own clock check measures slew at other pins than this record may instead hold the
+# worst clock-pin slew to its start's (METAL_CLOCK_SLEW=start), since a metal change leaves the tree.
 set slow [dict get $summary core_clk $::abort_slow]
 set fast [dict get $summary core_clk $::abort_fast]
+set slew_limit $::abort_clock_slew_limit
+set slew_message "clock-pin slew at typical of 150 ps or more"
+if {[info exists ::env(METAL_CLOCK_SLEW)] && $::env(METAL_CLOCK_SLEW) eq "start"} {
+  set slew_limit [expr {[lindex [dict get $start_clock slew] 0] + 0.0005}]
+  set slew_message "clock-pin slew at typical above the start's"
+}
 foreach {bad message} [list \
     [expr {[dict get $after setup $::abort_slow] < [abort_env METAL_SETUP_TARGET]}] "setup slack at ss under [abort_env METAL_SETUP_TARGET] ns" \
     [expr {[dict get $after hold $::abort_fast] < 0}] "hold missed at ff" \
@@ -115,7 +123,7 @@ foreach {bad message} [list \
     [expr {[dict get $slow mean] > 3.7}] "insertion over 3.7 ns" \
     [expr {[dict get $slow skew] > 0.35}] "skew over 0.35 ns" \
     [expr {[dict get $fast share] > [dict get $slow share]}] "fast corner's skew share above the slow corner's" \
-    [expr {[lindex [dict get $summary slew] 0] >= $::abort_clock_slew_limit}] "clock-pin slew at typical of 150 ps or more" \
+    [expr {[lindex [dict get $summary slew] 0] >= $slew_limit}] $slew_message \
     [expr {[llength $added] > 0}] "[llength $added] cells added" \
     [expr {$removed > 0}] "$removed cells removed" \
     [expr {[llength $resized] > 0}] "[llength $resized] cells resized" \

@@ -16,6 +16,7 @@ FAST_WORK := $(FAST_DIR)/work
 FAST_PATCH ?= fast/grade.patch
 FAST_PATCH_ONLY := rtl design.json
 FAST_BENCH_PATCH ?= fast/placement.patch
+FAST_STATUS_PATCHES = $(STATUS_PATCHES)
 FAST_COPY := rtl model tb tests constraints design.json flow scripts tools Makefile
 FAST_SOURCES = $(shell find $(FAST_COPY) -type f -not -path '*/__pycache__/*' | sort)
 FAST_FILES = $(shell find fast/flow fast/constraints fast/scripts -type f -not -path '*/__pycache__/*' | sort)
@@ -32,13 +33,14 @@ FAST_PLACED_DEF := $(FAST_RESULTS)/base/3_3_place_gp.odb.def
 fast-src: $(FAST_DIR)/design.json
 
 $(FAST_DIR)/stamps/src.sum: FORCE
-	$(call stamp,$(FAST_SOURCES) $(ABORT_PATCH) $(DROPPED_PATCH) $(FAST_BENCH_PATCH) $(FAST_PATCH) $(FAST_FILES) \
+	$(call stamp,$(FAST_SOURCES) $(ABORT_PATCH) $(DROPPED_PATCH) $(FAST_STATUS_PATCHES) $(FAST_BENCH_PATCH) $(FAST_PATCH) \
+	    $(FAST_FILES) \
 	    fast/untouched.py eco/netlist_design.py)
 
 $(FAST_DIR)/design.json: $(FAST_DIR)/stamps/src.sum
 	rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC) $(FAST_WORK)
 	cp -r $(FAST_COPY) $(FAST_SRC)/
-	for patch in $(ABORT_PATCH) $(DROPPED_PATCH) $(FAST_BENCH_PATCH) $(FAST_PATCH); do \
+	for patch in $(ABORT_PATCH) $(DROPPED_PATCH) $(FAST_STATUS_PATCHES) $(FAST_BENCH_PATCH) $(FAST_PATCH); do \
 	    python3 fast/untouched.py $$patch $(foreach file,$(FAST_FILES),--locked $(file:fast/%=%)) || exit 1; \
 	    patch -p1 --forward --batch --no-backup-if-mismatch -d $(FAST_SRC) < $$patch || exit 1; \
 	done
@@ -69,13 +71,18 @@ fast-changes:
 # Stages of the copy
 # The copy's own sim and sim-gates targets would run the bench at its default period; fast/bench.mk
 # runs it at the copy's.
-FAST_STEPS := synth floorplan place cts groute route final eco picture clock-picture eq floorplan-check unit views \
-	own-checks
+FAST_STEPS := synth floorplan place cts groute route final eco eq floorplan-check unit own-checks
+FAST_VIEW_STEPS := picture clock-picture views
 
-.PHONY: $(addprefix fast-,$(FAST_STEPS))
+.PHONY: $(addprefix fast-,$(FAST_STEPS) $(FAST_VIEW_STEPS))
 
 $(addprefix fast-,$(FAST_STEPS)): fast-%: $(FAST_DIR)/design.json
 	$(MAKE) --no-print-directory -C $(FAST_SRC) $* NUM_CORES=$(NUM_CORES)
+
+# The pictures and hand-off views are those of release 2.1's layout, the metal-only change, which
+# the copy's own rules would otherwise build again from its netlist
+$(addprefix fast-,$(FAST_VIEW_STEPS)): fast-%: $(FAST_DIR)/design.json
+	$(MAKE) --no-print-directory -C $(FAST_SRC) $* NUM_CORES=$(NUM_CORES) $(FAST_METAL_LAYOUT)
 
 # Endpoints below a slack bound at the slow corner, grouped by unit and register, with each group's
 # worst path. FAST_REPORT_STAGE names the flow's database that is read, and the tree and global
@@ -113,13 +120,14 @@ FAST_OWN_CHECKS ?= fast_netlists fast_bench
 
 .PHONY: fast-signoff fast-signoff-layout
 
-fast-signoff-layout: $(FAST_DIR)/design.json
-	$(MAKE) --no-print-directory -C $(FAST_SRC) eco $(patsubst $(FAST_WORK)/%,build/%,$(FAST_RESULTS))/base/2_floorplan.odb.def \
-	    NUM_CORES=$(NUM_CORES)
+# Release 2.1's layout is the metal-only change of release 2.0's (fast/status.mk), whose floorplan the
+# copy's own checks read.
+fast-signoff-layout: fast-metal-eco
 
 fast-signoff: fast-signoff-layout
 	status=0; signoff run signoff/$(TOP)_fast.toml $(SIGNOFF_FLAGS) || status=1; \
-	    $(MAKE) --no-print-directory -C $(FAST_SRC) own-checks NUM_CORES=$(NUM_CORES) || status=1; \
+	    $(MAKE) --no-print-directory -C $(FAST_SRC) own-checks NUM_CORES=$(NUM_CORES) \
+	    CHECK_FLOORPLAN_DEF=$(abspath $(FAST_BASE_WORK))/flow/results/sky130hd/$(TOP)/base/2_floorplan.odb.def || status=1; \
 	    $(MAKE) --no-print-directory own-checks CHECK_DIR=build/checks_fast OWN_CHECKS="$(FAST_OWN_CHECKS)" || status=1; \
 	    exit $$status
 
@@ -128,4 +136,4 @@ fast-signoff: fast-signoff-layout
 
 fast-views-signoff: $(FAST_DIR)/design.json
 	$(MAKE) --no-print-directory -C $(FAST_SRC) views-signoff SIGNOFF_OUTPUT=$(abspath build/signoff/$(TOP)_fast) \
-	    NUM_CORES=$(NUM_CORES)
+	    NUM_CORES=$(NUM_CORES) $(FAST_METAL_LAYOUT)

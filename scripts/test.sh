@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Checks of every landing: the 98.304 MHz grade's function checks, model, flow to global placement
-# and early sign-off, the compact derivative's copy, flow to global placement and early sign-off, and
-# the lock checks of the frozen releases
+# and early sign-off, the compact derivative's copy, flow to global placement and early sign-off, the
+# metal ECO's copy with the status mend, and the lock checks of the frozen releases
 set -u
 cd "$(dirname "$0")/.."
 
@@ -59,13 +59,19 @@ step "early sign-off of the derivative's placed design" make compact-early
 step "derivative's floorplan and scan targets" make compact-floorplan-check
 step "derivative's power grid at every outline of its band" make compact-grid-sweep
 
-# Frozen releases 1.2, 1.3 and 1.4: every file that their bench, coverage and mutant checks read is
-# locked, so those run under their own sign-off targets, and CI checks their locked files. The metal
-# ECO's layer comparison runs its cases on a stream of the kit's cells, since CI routes no layout.
+# Release 1.5, the metal ECO with the status mend: its copy, sign-off's lock, design and bench checks
+# on it, and the register file bench's sweep failing on revision 3 without the mend. The metal ECO's
+# layer comparison runs its cases on a stream of the kit's cells, since CI routes no layout.
+step "metal ECO's copy: frozen design, both ECO patches and the status mend" make dropped-src
+step "sign-off of release 1.5: lock, design and bench" signoff run signoff/valga_acq_metal.toml --only lock,design,bench
+step "register file bench's sweep of a core reset across a pending status capture fails without the mend" \
+    make -s status-unmended
 step "metal ECO's GDS layer comparison, a moved cell included" python3 eco/gds_layers_test.py
+
+# Frozen releases 1.2 and 1.3: every file that their bench, coverage and mutant checks read is
+# locked, so those run under their own sign-off targets, and CI checks their locked files
 step "sign-off lock of release 1.2" signoff run signoff/valga_acq.toml --only lock
 step "sign-off lock of release 1.3" signoff run signoff/valga_acq_eco.toml --only lock
-step "sign-off lock of release 1.4" signoff run signoff/valga_acq_metal.toml --only lock
 
 # Summary of make signoff over the releases
 step "release summary, a failed layout and an open verdict included" python3 scripts/release_summary_test.py
