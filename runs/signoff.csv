@@ -19,7 +19,7 @@ valga_acq_compact,bench_cycles_per_hypothesis,8192
 valga_acq_compact,cell_area_um2,387843
 valga_acq_compact,core_area_um2,3.09171e+06
 valga_acq_compact,die_area_um2,3.14463e+06
-valga_acq_compact,excepted_endpoints,2220
+valga_acq_compact,excepted_endpoints,2254
 valga_acq_compact,exceptions,15
 valga_acq_compact,hold_slack_ns,0.059565
 valga_acq_compact,max_delays_ns,12
@@ -49,22 +49,22 @@ valga_acq_fast,bench_cycles_per_hypothesis,8192
 valga_acq_fast,cell_area_um2,405835
 valga_acq_fast,core_area_um2,4.39487e+06
 valga_acq_fast,die_area_um2,4.45977e+06
-valga_acq_fast,excepted_endpoints,2234
+valga_acq_fast,excepted_endpoints,2268
 valga_acq_fast,exceptions,15
 valga_acq_fast,hold_slack_ns,0.061222
 valga_acq_fast,max_delays_ns,10
 valga_acq_fast,period_ns,10.172
-valga_acq_fast,power_mw,108.798
+valga_acq_fast,power_mw,108.799
 valga_acq_fast,setup_slack_ns,0.841269
-valga_acq_fast,synth_cells,24336
+valga_acq_fast,synth_cells,24416
 valga_acq_fast,timed_endpoints,41944
-valga_acq_fast,wire_length_um,1.37541e+06
+valga_acq_fast,wire_length_um,1.37561e+06
 valga_acq_metal,bench_cycles,201176
 valga_acq_metal,bench_cycles_per_hypothesis,8192
 valga_acq_metal,cell_area_um2,389815
 valga_acq_metal,core_area_um2,4.39487e+06
 valga_acq_metal,die_area_um2,4.45977e+06
-valga_acq_metal,excepted_endpoints,2220
+valga_acq_metal,excepted_endpoints,2254
 valga_acq_metal,exceptions,15
 valga_acq_metal,hold_slack_ns,0.075743
 valga_acq_metal,max_delays_ns,12
