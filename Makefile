@@ -241,6 +241,12 @@ $(ECO_GDS): $(ECO_DIR)/stamps/finish.sum
 
 $(ECO_DEF): $(ECO_GDS)
 
+# The flow's run-time copies of the macro views, which the extraction script reads from this build
+.PHONY: sram-views
+sram-views:
+	views=$$($(FLOW_MAKE) -s print-ADDITIONAL_LEFS print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //'); \
+	    [ -z "$$views" ] || $(FLOW_MAKE) $$views
+
 # Fill, final database and GDS of a variant whose routed database and constraints another stage
 # has written, such as a metal-only change made from another copy's layout
 .PHONY: variant-finish

@@ -64,7 +64,7 @@ $(COMPACT_METAL_PATCH)/metal_patch.tcl: $(COMPACT_METAL_DIR)/stamps/patch.sum
 # Stages on release 3.1's final database: start figures, connections, detailed routing
 compact-metal-layout: $(COMPACT_METAL_DIR)/2_route.odb
 
-$(COMPACT_METAL_DIR)/stamps/layout.sum: $(COMPACT_METAL_PATCH)/metal_patch.tcl FORCE
+$(COMPACT_METAL_DIR)/stamps/layout.sum: $(COMPACT_METAL_PATCH)/metal_patch.tcl $(COMPACT_DIR)/design.json FORCE | sram-views
 	$(call stamp,$(COMPACT_BASE_FINAL) $(COMPACT_METAL_PATCH)/metal_patch.tcl $(COMPACT_SDC) $(COMPACT_LIBS) $(COMPACT_METAL_SCRIPTS) \
 	    eco/abort_start.tcl eco/metal_connect.tcl eco/metal_route.tcl $(ECO_EXTRACT_FILES) \
 	    $(FLOW_HOME)/platforms/sky130hd/setRC.tcl,$(ABORT_SETTINGS))

@@ -64,7 +64,7 @@ $(FAST_METAL_PATCH)/metal_patch.tcl: $(FAST_METAL_DIR)/stamps/patch.sum
 # Stages on release 2.0's final database: start figures, connections, detailed routing
 fast-metal-layout: $(FAST_METAL_DIR)/2_route.odb
 
-$(FAST_METAL_DIR)/stamps/layout.sum: $(FAST_METAL_PATCH)/metal_patch.tcl FORCE
+$(FAST_METAL_DIR)/stamps/layout.sum: $(FAST_METAL_PATCH)/metal_patch.tcl $(FAST_DIR)/design.json FORCE | sram-views
 	$(call stamp,$(FAST_BASE_FINAL) $(FAST_METAL_PATCH)/metal_patch.tcl $(FAST_SDC) $(FAST_LIBS) $(FAST_METAL_SCRIPTS) \
 	    eco/abort_start.tcl eco/metal_connect.tcl eco/metal_route.tcl $(ECO_EXTRACT_FILES) \
 	    $(FLOW_HOME)/platforms/sky130hd/setRC.tcl,$(ABORT_SETTINGS))
