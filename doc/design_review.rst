@@ -103,16 +103,28 @@ netlist (sim-02).
      - The host writes START3 = 500, the core samples the held value at a
        core_clk edge, and host_rst_n falls 0.2 ns before that edge and clears
        the held data in the capture window. The core keeps a mixture such as
-       0x0F4 and uses it in the next search.
+       0x0F4 and uses it in the next search. In the other direction the core
+       is searching (held status 0x01FEF), the host has seen the status
+       request, and core_rst_n falls before the host's capture edge. Every
+       term of the status load is then true, the core loads the reset word
+       at its next edge, and the host can capture a mixture that STATUS
+       shows once with CORE_RESET 0.
      - serious
-     - Held data carries no reset from its sender, so the receiving copy is
-       always its old value or the value sent. Only the request, acknowledge
-       and echo flops are reset.
+     - Held data carries no reset from its sender and is not loaded while
+       its sender is in reset, so the receiving copy is always its old value
+       or the value sent. The host loads its held command only on a write,
+       which the host reset blocks, and the core's status load waits for the
+       synchronized core reset to release (from releases 1.5, 2.1 and 3.2
+       on). Only the request, acknowledge and echo flops are reset.
      - ``test=reset_sweep`` (a host reset, then a core reset, swept in
        4.3 ns steps across a command's transfer), both ``test=random_reset``
        runs, ``test=reset_core`` and ``test=reset_host`` (first access after
-       each reset), and the sign-off crossings check, which finds the held
-       data qualified by the synchronized request (signoff-03)
+       each reset), the sign-off crossings check, which finds the held data
+       qualified by the synchronized request (signoff-03), and the register
+       file's unit bench, whose monitor fails a change of the held status
+       while the host's capture is pending and whose sweep places a core
+       reset in 0.5 ns steps across that window; make status-unmended sees
+       it fail on the RTL without the mend (sim-06)
    * - R5
      - After stitching, scan_out[k] follows the last flop of chain k in
        functional mode, where no budget applies, so the unconstrained-endpoint

@@ -455,9 +455,37 @@ Liberty, synthesis and every layout step use that list, and
 ``make own-check-approved_cells`` checks the synthesized netlist, the final
 netlist and the final DEF against it again. The same check runs under
 ``make signoff`` with the other own scripts for every release, its log in
-build/checks_metal/approved_cells.log for release 1.4 and in
-build/fast/work/checks and build/compact/work/checks for releases 2.0 and
-3.1.
+build/checks_metal/approved_cells.log for release 1.5 and in
+build/fast/work/checks and build/compact/work/checks for releases 2.1 and
+3.2.
+
+Releases 1.5, 2.1 and 3.2
+-------------------------
+
+Releases 1.5, 2.1 and 3.2 replace releases 1.4, 2.0 and 3.1. In those, a
+core reset that struck between the host seeing a status request and its
+capture edge could give the host a mixture of the status word sent and the
+reset word, which one STATUS read showed with CORE_RESET 0. The mended held
+word loads only while the synchronized core reset is released, so a STATUS
+read shows either the host's old copy or the word sent, as the interface
+specification's Resets section states.
+
+- Software: nothing changes. The register map, ID 0x5641_4303 (revision 3)
+  and every latency are those of the releases replaced.
+- Each is a metal-only change on its predecessor's spares: 1.5 on release
+  1.3's layout with release 1.4's change (27 spares), 2.1 on release 2.0's
+  and 3.2 on release 3.1's (2 spares each). No cell is added, removed,
+  resized or moved, and only the mcon, metal (met1 to met4) and via (via to
+  via3) masks and the metal fill differ; every base layer, via4 and met5 are
+  unchanged (eco-04, fast-04, compact-04). The pins, the outline, the supply
+  grid, the clock tree and the port budgets are those of the releases
+  replaced.
+- In scan mode the reset pin now also reaches the held word's load through
+  the test bypass, bounded as the other reset paths are (12.0 ns, 10.0 ns on
+  the grade).
+- The hand-off views of the three releases were not rebuilt in the runs
+  named above. ``make views``, ``make fast-views`` and ``make compact-views``
+  build them from the metal changes' layouts.
 
 The compact derivative, release 3.1
 -----------------------------------

@@ -3023,3 +3023,79 @@ reach after the spares are placed, so the ECO stage moves any such cell
 towards its nearest cluster until it stands 5 um inside the reach. On an
 earlier tree of B it moved one buffer by 7.4 um; on 3.1's layout no cell
 needed it.
+
+Releases 1.5, 2.1 and 3.2: the held status word in a core reset
+---------------------------------------------------------------
+
+The held status word of the register file loads whenever its load enable is
+true, and every term of that enable is a flop that the core reset clears. In
+releases up to 1.4, 2.0 and 3.1 the word therefore reloads at every core_clk
+edge of a core reset. A reset that strikes after the host has seen a status
+request but before its capture edge can leave the host a mixture of the word
+sent and the reset word, which STATUS shows once with CORE_RESET 0. Releases
+1.5, 2.1 and 3.2 load the held word only while the synchronized core reset is
+released, so the receiving copy is its old value or the value sent in this
+direction too, as the interface specification's Resets section states. The
+host's held command needs no change, because it loads only on a write, which
+the host reset blocks.
+
+The RTL change is one condition on the held word's load (eco/status.patch),
+applied after eco/dropped.patch in every copy of revision 3. The register file
+bench gains a monitor that fails any change of the held word while the host's
+capture is pending, and a sweep of a core reset across that window
+(eco/status_test.patch, runs/sim-06). No register is added.
+
+Each release is a metal-only change on the spares of its predecessor's
+layout, so every cell, the clock tree and the closure stay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Start
+     - Change
+     - Configuration
+   * - 1.5
+     - release 1.3's final layout, as for 1.4
+     - release 1.4's change, mapped by eco/metal_patch.py from release 1.4's
+       synthesized netlist, and the status mend after it
+     - signoff/valga_acq_metal.toml
+   * - 2.1
+     - release 2.0's final layout, built in build/fast_base
+     - the status mend
+     - signoff/valga_acq_fast.toml
+   * - 3.2
+     - release 3.1's final layout, built in build/compact_base
+     - the status mend
+     - signoff/valga_acq_compact.toml
+
+The generator maps changes of register next states, clock gate enables and
+ports, but not of a register's DE enable, which is what the mend changes. The
+mend is therefore mapped by eco/status_metal.py. It finds the DE nets of
+u_regs.status_hold_q, checks that they form one buffer tree, takes the net of
+its strongest driver and the core reset at the root of the tree that clears
+the status handshake, ANDs them in the free spare inverter nearest the bank
+and the free NAND nearest that inverter, and moves every DE pin of the bank,
+and on release 1.5 the select of the new bit's hold mux, onto the result.
+Each new connection is held to 80% of its driver's reach at the slow corner,
+as the generator holds its own. The stages after the patch (start figures,
+connections, detailed routing, fill and the record against the start) are
+those of release 1.4.
+
+Two things decided the form. A new layout of the mended RTL was tried first
+for the grade and the derivative. The grade's missed its insertion and skew
+goals (3.871 and 0.382 ns against 3.7 and 0.35 ns) and the derivative's its
+power goal and the fast corner's skew share (fast-04, compact-04), both on
+locked flows, while a metal change leaves every such figure where its
+predecessor signed it off. The reset is taken at the root of its tree because
+in scan mode test_mode passes core_rst_n straight into that tree, and the
+mend makes the pin reach the held word's load as data, under the 12.0 ns
+bound on the reset inputs (10.0 ns on the grade). Taken at a leaf, that path
+had 0.298 ns of slack on release 1.5 and missed its 1.088 ns setup target.
+From the root it keeps over 1.2 ns on release 1.5 and 2.5 ns on the grade,
+though the NAND's input on the root slows the root's other reset paths a
+little (81 ps on the grade's worst, still positive). The root also falls
+first when the reset strikes, so the AND is low before the cleared handshake
+flops can raise the enable.
+
+Releases 1.4, 2.0 and 3.1 stay buildable from their commits.

@@ -2,11 +2,12 @@ Valga-ACQ release notes
 =======================
 
 Valga-ACQ is one flat block on sky130hd with seven SRAM macros. Releases 1.0
-to 1.4 are the 81.92 MHz block that the specification describes, each built
-on the one before: release 1.2's layout is frozen, and releases 1.3 and 1.4
+to 1.5 are the 81.92 MHz block that the specification describes, each built
+on the one before: release 1.2's layout is frozen, and releases 1.3 to 1.5
 are ECOs on it. Release 2.0 is a second speed grade at 98.304 MHz and releases
 3.0 and 3.1 a compact derivative of the 81.92 MHz part, each a new layout
-built in a copy of the frozen design. Releases are named by commit.
+built in a copy of the frozen design, and releases 2.1 and 3.2 are metal-only
+changes on 2.0 and 3.1. Releases are named by commit.
 
 .. list-table::
    :header-rows: 1
@@ -74,9 +75,163 @@ built in a copy of the frozen design. Releases are named by commit.
        tree's regions and the ECO stage's trim derived again, the trim
        judged on routed wires, buffers at the data inputs' pins; signed off
        (compact-03, signoff-23, signoff-24)
+   * - 1.5, 2.1, 3.2
+     - 794b532
+     - the held status word loads only outside a core reset, as metal-only
+       changes on the spares of releases 1.3 (with release 1.4's change),
+       2.0 and 3.1: 27, 2 and 2 spares, no cell added, removed, resized or
+       moved; 1.5 and 2.1 signed off, 3.2 not signed off (its own spares check fails on the two spares used) (sim-06, eco-04, fast-04, compact-04,
+       signoff-27, signoff-28)
 
 Every power and IR drop figure below rests on the SRAMs' typical-only views
 and is an estimate, and so is the SRAMs' timing.
+
+Releases 1.5, 2.1 and 3.2, the held status word in a core reset
+---------------------------------------------------------------
+
+Releases 1.5, 2.1 and 3.2 mend the status crossing of releases 1.4, 2.0 and
+3.1 and change nothing else. In those releases, and in every earlier one, the
+held status word reloads at every core_clk edge of a core reset, so a reset
+that strikes between the host seeing a status request and its capture edge
+can give the host a word that the core never had, which one STATUS read shows
+with CORE_RESET 0 (runs/sim-06). The mended word loads only while the
+synchronized core reset is released. The interface, the ID (revision 3), the
+pins and the timing at the ports are those of the releases they replace.
+
+Each is a metal-only change on the spares of its predecessor's layout (the
+plan, Releases 1.5, 2.1 and 3.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Replaces
+     - Layout
+     - Spares taken
+     - Record
+   * - 1.5
+     - 1.4
+     - release 1.3's, with release 1.4's change and the mend; only mcon,
+       met1 to met4, via to via3 and fill differ from 1.3
+     - 27 of 468 (1.4: 25)
+     - eco-04
+   * - 2.1
+     - 2.0
+     - release 2.0's, with the mend; only mcon, met1 to met3, via, via2 and
+       fill differ from 2.0
+     - 2 of 468
+     - fast-04
+   * - 3.2
+     - 3.1
+     - release 3.1's, with the mend; only mcon, met1 to met3, via, via2 and
+       fill differ from 3.1
+     - 2 of 576
+     - compact-04
+
+A new layout of the mended RTL was tried first for 2.1 and 3.2, and each
+missed goals that its predecessor met: the grade's insertion and skew (3.871
+and 0.382 ns), the derivative's power (93.149 mW) and its fast corner's skew
+share. The metal changes keep every figure of the layouts they start from.
+
+The releases are the commit that signoff-28 names. Releases 1.5 and 2.1 are
+**signed off**. Release 3.2 passes the sign-off command under the release bars
+but is **not signed off**: the derivative's own spares check, a locked
+script, requires every spare's inputs on its tie and outputs open, and fails
+on the two spares that the mend uses (signoff/pending, compact_spares).
+The record runs are signoff-27, and the runs under the release bars from a
+clean checkout signoff-28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5 (1.4)
+     - 2.1 (2.0)
+     - 3.2 (3.1)
+   * - sign-off under the release bars
+     - PASS, own scripts 12 of 12
+     - PASS, own scripts 11 of 11
+     - SIGNOFF PASS, own scripts 10 of 11 (the spares check fails), not signed off
+   * - setup at ss (ns)
+     - +1.233 (+1.233)
+     - +0.841 (+0.841)
+     - +1.509 (+1.509)
+   * - scan shift setup at ss (ns)
+     - +4.945 (+5.457)
+     - +3.903
+     - +5.676
+   * - hold at ff (ns)
+     - +0.076 (+0.076)
+     - +0.061 (+0.061)
+     - +0.060 (+0.060)
+   * - insertion, skew at ss (ns)
+     - 3.438, 0.277 (3.438, 0.277)
+     - 3.654, 0.288 (3.654, 0.288)
+     - 3.020, 0.242 (3.020, 0.242)
+   * - clock-pin slew (ps)
+     - 142.5 (142.5)
+     - 135.5 (135.5)
+     - 137.0 (137.0)
+   * - power, clock power (mW)
+     - 92.53, 11.17 (92.53, 11.17)
+     - 108.80, 13.91 (108.80, 13.91)
+     - 91.95, 9.88 (91.94, 9.88)
+   * - static IR drop
+     - 0.67% (0.67%)
+     - 0.76% (0.76%)
+     - 0.91% (0.91%)
+   * - wire (m)
+     - 1.283 (1.282)
+     - 1.376 (1.375)
+     - 1.420 (1.420)
+   * - mutants caught, of 30 and of 20 in control
+     - 28, 16 (29, 17)
+     - 27, 16
+     - 28, 16
+
+Known misses and departures of releases 1.5, 2.1 and 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- In scan mode test_mode passes core_rst_n straight into the reset tree, so
+  the pin now reaches the held word's load as data under the reset inputs'
+  bound. The mend takes the reset at the tree's root, where that path keeps
+  over 1.2 ns on release 1.5 and 2.5 ns on release 2.1, but the NAND's input
+  on the root slows the root's other reset paths a little (81 ps on the
+  grade's worst, fast-04). On release 1.5 the scan shift mode's setup slack
+  at ss is +4.945 ns against release 1.4's +5.457 ns for that reason.
+- The mutant check draws its mutants from the RTL, which the mend changed,
+  so its counts are not those of the releases replaced (release 1.5: 28 of
+  30 and 16 of 20 against 29 and 17). No survivor lies in the mended line.
+- That the AND falls before the handshake flops can raise the load when the
+  reset strikes rests on taking the reset at the root of the tree that
+  clears them. It was not timed, and no simulation with delays places a
+  reset inside the capture window.
+- The releases keep release 1.4's, 2.0's and 3.1's misses: the SRAM address
+  slew, the plan's 36,000 cells, the mutant survivors, random_reset seed 7
+  on the grade in the four-state simulator, the derivative's 640 spares, and
+  the DRC density rules not run for release 1.5, whose locked configuration
+  leaves them off as for 1.4.
+
+Building releases 1.5, 2.1 and 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-metal`` builds release 1.5 as release 1.4 was built, with the
+status patches in build/dropped/src and two steps in the patch stage: the
+generator on release 1.4's own copy (build/dropped/base), then
+eco/status_metal.py. ``make fast-signoff`` builds release 2.0's copy in
+build/fast_base and its layout (``make fast-base-layout``), synthesizes the
+mended copy in build/fast (``make fast-release-synth``), and makes the metal
+change (``make fast-metal-patch``, ``fast-metal-layout`` and
+``fast-metal-eco``), whose final results lie under the mended copy's ECO
+variant, where sign-off reads them. ``make compact-signoff`` does the same for
+release 3.1 with the targets ``compact-base-layout`` to ``compact-metal-eco``.
+The copies' own layout targets (``make fast-place``, ``fast-eco`` and the like)
+still lay out the mended copy anew, as CI does to global placement, and are
+not the releases' layouts. ``make fast-views``, ``fast-picture`` and their
+compact counterparts build from the metal change's results.
+
+``make status-unmended`` runs the register file bench on revision 3 without
+the mend and passes only if the new sweep fails there.
 
 Release 3.1, the compact derivative re-floorplanned
 ---------------------------------------------------
@@ -251,7 +406,9 @@ Known misses and departures of release 3.1
 Building release 3.1
 ~~~~~~~~~~~~~~~~~~~~
 
-``make compact-signoff`` builds the derivative's copy from a clean checkout
+This is how the targets build release 3.1 at its commit, 454bd62. At the head
+the same targets build release 3.2 (Building releases 1.5, 2.1 and 3.2), and
+``make compact-base-layout`` builds release 3.1's layout. ``make compact-signoff`` builds the derivative's copy from a clean checkout
 to GDS with its ECO stage (about 10 minutes), then runs the sign-off command
 on signoff/valga_acq_compact.toml and the copy's own scripts on its layout,
 and fails if either fails (17 minutes in signoff-23). ``make compact-views``
@@ -446,7 +603,9 @@ Figures come from the record run unless another run is named.
 Building release 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
-``make fast-signoff`` builds the grade's copy from a clean checkout to GDS
+This is how the targets build release 2.0 at its commit, 24d2592. At the head
+the same targets build release 2.1 (Building releases 1.5, 2.1 and 3.2), and
+``make fast-base-layout`` builds release 2.0's layout. ``make fast-signoff`` builds the grade's copy from a clean checkout to GDS
 with its ECO stage (about 15 minutes), then runs the sign-off command on
 signoff/valga_acq_fast.toml, the copy's own scripts on its layout, the clock
 gate bench on its netlists and the grade's own bench in the simulator, and
@@ -651,7 +810,8 @@ Targets of release 1.4
 Building release 1.4
 ~~~~~~~~~~~~~~~~~~~~
 
-``make signoff-metal`` judges release 1.4 on signoff/valga_acq_metal.toml as
+This is how the targets build release 1.4 at its commit, ee52a8a. At the head
+they build release 1.5 (Building releases 1.5, 2.1 and 3.2). ``make signoff-metal`` judges release 1.4 on signoff/valga_acq_metal.toml as
 it was signed off. It builds release 1.2 to GDS with its ECO stage, runs the
 abort ECO on the 1.2 database (``make abort-eco``), which rebuilds release
 1.3's layout, maps the change of revision 3 onto the spares (``make
@@ -758,10 +918,14 @@ Known misses and departures of releases 1.0 to 1.4
 - Mutants survive the benches: three in release 1.2 (bench-01, bench-02) and
   four on the patched RTL of releases 1.3 and 1.4, none of which shows at the
   ports within the specification (sim-02, sim-03).
-- The DRC deck's density rules were not run for releases 1.0 to 1.4. Their
+- The DRC deck's density rules were not run for releases 1.0 to 1.5. Their
   configurations leave them off, and every sign-off record of those releases
-  lists them as left out (signoff-04 to signoff-15). The grade's and the
-  derivative's configurations run them.
+  lists them as left out (signoff-04 to signoff-15, signoff-28). The grade's
+  and the derivative's configurations run them.
+- Up to releases 1.4, 2.0 and 3.1 the held status word reloads during a core
+  reset, so the first STATUS read after a core reset strikes can return a
+  word that the core never had, with CORE_RESET 0 (sim-06). Releases 1.5,
+  2.1 and 3.2 mend it.
 
 Files of each release
 ---------------------
@@ -788,8 +952,10 @@ Files of each release
      - the ECOs: release 1.3's patch of the frozen design (abort.patch), its
        netlist patch generator, ECO layout scripts and spares; release 1.4's
        second patch (dropped.patch), the generator that maps it onto the
-       spares, the metal-only layout scripts and the GDS layer check; their
-       make includes
+       spares, the metal-only layout scripts and the GDS layer check; the
+       status mend (status.patch), its register file test
+       (status_test.patch) and the script that maps it onto the spares
+       (status_metal.py); their make includes
    * - fast/
      - release 2.0: its patch as release 2.0 locked it (grade.patch), of
        which the copy applies the RTL and design description sections, the
@@ -798,17 +964,18 @@ Files of each release
        floorplan.tcl, scan_swap.tcl, spares.tcl), its constraints
        (fast/constraints/: valga_acq.func.sdc, valga_acq.scan.sdc), its
        floorplan check (fast/scripts/check_floorplan.py), its make includes,
-       the endpoint report, the untouched check, the patch section script and
-       the grade's own benches
+       the endpoint report, the untouched check and the grade's own benches;
+       release 2.1's metal-only change (status.mk)
    * - compact/
      - release 3.1: its flow settings and layout scripts (compact/flow/:
        config.mk, floorplan.tcl, pdn.tcl, clock_tree.tcl, eco.tcl, spares.tcl,
        scan_swap.tcl, scan_stitch.tcl, cell_padding.tcl, free_strips.tcl,
        release_fences.tcl), its check scripts (compact/scripts/:
        check_floorplan.py, check_spares.py, check_spares_test.py, checks.mk),
-       its changes to the ECO stage's rules (compact/derivative.mk), its make include, the grid
-       sweep, the floorplan candidates' reports and the cases of its
-       untouched check
+       its changes to the ECO stage's rules (compact/derivative.mk), its make
+       include, the grid sweep, the floorplan candidates' reports and the
+       cases of its untouched check; release 3.2's metal-only change
+       (status.mk)
    * - scripts/
      - the project's own sign-off scripts and the test command
    * - signoff/
@@ -820,20 +987,25 @@ Files of each release
      - everything that names the synthesis, layout, simulation and
        equivalence tools, with their versions
 
-The grade's copy (build/fast/src) applies both ECO patches, the command
-placement and the grade's patch, and then takes the files of fast/flow/, fast/constraints/ and fast/scripts/ in
-place of the frozen ones. The derivative's copy (build/compact/src) applies
-both ECO patches, takes the files of compact/flow/ and compact/scripts/ in
-place of the frozen ones, and adds compact/derivative.mk, which the project's
-Makefile reads there.
+The grade's copy (build/fast/src) applies both ECO patches, the status
+patches, the command placement and the grade's patch, and then takes the
+files of fast/flow/, fast/constraints/ and fast/scripts/ in place of the
+frozen ones. The derivative's copy (build/compact/src) applies both ECO
+patches and the status patches, takes the files of compact/flow/ and
+compact/scripts/ in place of the frozen ones, and adds compact/derivative.mk,
+which the project's Makefile reads there. build/fast_base and
+build/compact_base are the same copies without the status patches, in which
+releases 2.0's and 3.1's layouts are built.
 
 CI coverage and times
 ---------------------
 
-CI runs ``make test`` from .ci/run. It covers releases 2.0 and 3.1 in full to
-global placement and the frozen releases 1.2, 1.3 and 1.4 by their lock
-checks. Every file that the frozen releases' bench, coverage and mutant
-checks read is locked, so those run under their own sign-off targets.
+CI runs ``make test`` from .ci/run. It covers the mended copies of the grade
+and the derivative in full to global placement, release 1.5's copy by
+sign-off's lock, design and bench checks, and the frozen releases 1.2 and 1.3
+by their lock checks. Every file that the frozen releases' bench, coverage
+and mutant checks read is locked, so those run under their own sign-off
+targets, and so do release 1.5's coverage and mutant checks.
 
 For the grade, ``make test`` checks that the grade's patch and its own files
 touch no file under tb/ or model/, that the bench's command placement
@@ -859,10 +1031,14 @@ copy, takes it to global placement with its checks, proves the placed netlist
 equal to the RTL, and runs sign-off's early run, the floorplan check and the
 grid sweep over the outline's band.
 
-For the frozen releases it runs the cases of the metal ECO's GDS layer
-comparison on a stream of the kit's cells, since CI routes no layout, and the
-sign-off lock checks of releases 1.2, 1.3 and 1.4. Last come the cases of the
-release summary that ``make signoff`` prints.
+For release 1.5 it makes the metal ECO's copy (``make dropped-src``), runs
+sign-off's lock, design and bench checks on signoff/valga_acq_metal.toml,
+runs the register file bench on revision 3 without the status mend (``make
+status-unmended``), which passes only if the bench's new sweep fails there,
+and runs the cases of the metal ECO's GDS layer comparison on a stream of the
+kit's cells, since CI routes no layout. Then come the sign-off lock checks of
+releases 1.2 and 1.3 and the cases of the release summary that ``make
+signoff`` prints.
 
 The times below are those that the README gave at each release. Up to
 release 1.4 it did not name the clones, and from release 2.0 on each time was
@@ -916,3 +1092,9 @@ measured in a fresh clone of the commit named.
      - 32 of 32
      - 9 min 41 s and 9 min 45 s, one after the other on an otherwise idle
        machine
+   * - 1.5, 2.1 and 3.2, release 1.5's copy with its lock, design and bench
+       checks and the unmended register file bench added, release 1.4's lock
+       check folded into them
+     - 594749c
+     - 34 of 34
+     - 25 min 8 s, beside a run of ``make signoff`` in another clone

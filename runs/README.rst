@@ -514,3 +514,58 @@ in the record (add2d84, e38f58d, 24d2592 and 454bd62) names the release.
      - 0
      - 0 (KLayout deck, density included for 2.0 and 3.1, not run for 1.4)
      - 389,815, 405,835 and 387,843 um2 of cells
+   * - `sim-06 <sim-06.rst>`_
+     - the held status word in a core reset: the register file bench's
+       monitor and sweep on revision 3 without and with the status mend
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 32 sweep errors unmended, 8 of 8 tests mended in both simulators
+   * - `eco-04 <eco-04.rst>`_
+     - release 1.5, release 1.4's change and the status mend as a metal-only
+       change on release 1.3, through the ECO record
+     - +1.232 (ss, ECO record)
+     - 0
+     - +0.076 (ff, ECO record)
+     - 0
+     - 0 (router)
+     - 27 spares, no cell added, removed, resized or moved
+   * - `fast-04 <fast-04.rst>`_
+     - release 2.1: a new layout of the mended grade (FAIL on insertion and
+       skew), then the mend as a metal-only change on release 2.0
+     - +0.941 (new layout, ss); +0.841 (metal change, signoff-27)
+     - 0
+     - +0.110; +0.061 (ff)
+     - 0
+     - 0 (KLayout deck, density included)
+     - 2 spares on release 2.0's layout
+   * - `compact-04 <compact-04.rst>`_
+     - release 3.2: a new layout of the mended derivative (FAIL on power and
+       the fast skew share), then the mend as a metal-only change on
+       release 3.1
+     - +1.060 (new layout, ss); +1.508 (metal change, ECO record)
+     - 0
+     - +0.043; +0.060 (ff)
+     - 0
+     - 0 (KLayout deck, density included)
+     - 2 spares on release 3.1's layout
+   * - `signoff-27 <signoff-27.rst>`_
+     - release 2.1's record run, SIGNOFF PASS, own scripts 11 of 11;
+       the excepted endpoint counts of releases 1.5 and 3.2 recorded
+     - +0.841 (ss)
+     - 0
+     - +0.061 (ff)
+     - 0
+     - 0 (KLayout deck, density included)
+     - 405,835 um2 of cells
+   * - `signoff-28 <signoff-28.rst>`_
+     - releases 1.5, 2.1 and 3.2 under the release bars from a clean checkout
+       of 794b532 with ``make signoff``; SIGNOFF PASS for each, own scripts 12, 11 and 10 of 11 (3.2's spares check fails on the two spares used); 1.5 and 2.1 signed off
+     - +1.233, +0.841, +1.509 (ss)
+     - 0
+     - +0.076, +0.061, +0.060 (ff)
+     - 0
+     - 0 (KLayout deck, density included for 2.1 and 3.2, not run for 1.5)
+     - 389,815, 405,835 and 387,843 um2 of cells
