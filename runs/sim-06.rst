@@ -31,16 +31,16 @@ The mend
 --------
 
 The held word now loads only while the synchronized core reset is released.
-It comes in two forms, which are equal at the ports:
+We simulated it in two forms, which are equal at the ports:
 
 - eco/status.patch makes the reset a condition of the held word's load
-  (``if (status_load && core_reset_n)``). The metal-only ECO and the compact
-  derivative take it.
-- fast/status.patch makes it a term of status_load itself. The grade takes
-  it.
+  (``if (status_load && core_reset_n)``). Releases 1.5, 2.1 and 3.2 carry
+  this form, as metal-only changes (eco-04, fast-04, compact-04).
+- A second patch made it a term of status_load itself. It served only the new
+  layouts tried in fast-04 and compact-04, and is not kept in the tree.
 
-Each derivative's tree script is locked, and each stopped on the other form's
-netlist: with the term form the derivative's tree script finds the search
+Each derivative's tree script is locked, and on the new layouts each stopped
+on one form's netlist: with the term form the derivative's tree script finds the search
 configuration bank's enable driven through an inverter (FLW-0966, enable net
 _01699_), and with the condition form the grade's tree script finds its taps
 2.186 ns apart (FLW-0959). Both forms keep every other rule of the crossing,
@@ -66,7 +66,7 @@ without a form of the mend:
    * - condition form (eco/status.patch)
      - 8 of 8
      - 8 of 8
-   * - term form (fast/status.patch)
+   * - term form (not kept)
      - 8 of 8
      - 8 of 8
 
@@ -84,8 +84,7 @@ when the copy was given the mend as well::
 What was not run: no gate-level simulation places a reset inside the capture
 window, since a netlist simulation with delays is not part of the flow, and
 the sweep's zero-delay result stands for the logic alone. At the reset's
-assertion the condition falls with the reset net that also clears the
-handshake flops, so it is low before their outputs can raise status_load. That
-ordering holds for the metal ECO by construction (eco/status_metal.py takes
-the reset from status_req_core's own RESET_B net) and was not timed on the
-new layouts.
+assertion the condition should fall before the handshake flops, once
+cleared, can raise status_load. The metal changes take the reset at the root
+of the tree that clears those flops (eco/status_metal.py, eco-04) for that
+reason, but the ordering was not timed.
