@@ -131,8 +131,10 @@ compact-signoff: compact-signoff-layout
 	    exit $$status
 
 # Hand-off views of the derivative against sign-off's own output
+COMPACT_SIGNOFF_OUTPUT ?= build/signoff/$(TOP)_compact
+
 compact-views-signoff: $(COMPACT_DIR)/design.json
-	$(MAKE) --no-print-directory -C $(COMPACT_SRC) views-signoff SIGNOFF_OUTPUT=$(abspath build/signoff/$(TOP)_compact) \
+	$(MAKE) --no-print-directory -C $(COMPACT_SRC) views-signoff SIGNOFF_OUTPUT=$(abspath $(COMPACT_SIGNOFF_OUTPUT)) \
 	    NUM_CORES=$(NUM_CORES) $(COMPACT_METAL_LAYOUT)
 
 # Endpoints below a slack bound at the slow corner, grouped by unit and register, with each group's

@@ -439,8 +439,10 @@ from above, and the views lie 42 to 120 ps below that bound and equal the
 netlist there within 1 ps.
 
 ``make views-signoff`` compares the views with the output of a sign-off run,
-build/signoff/valga_acq unless SIGNOFF_OUTPUT names another. The parasitics
-must equal sign-off's within 0.1%, and no port slack of a scan view may lie
+build/signoff/valga_acq_metal unless SIGNOFF_OUTPUT names another. ``make
+fast-views-signoff`` and ``make compact-views-signoff`` take
+FAST_SIGNOFF_OUTPUT and COMPACT_SIGNOFF_OUTPUT in the same way. The
+parasitics must equal sign-off's within 0.1%, and no port slack of a scan view may lie
 more than 32 ps above the least slack of the paths that start or end at that
 port in sign-off's scan-mode endpoint table. That table holds only each
 endpoint's worst path, so a view's slack below it is listed rather than
@@ -483,9 +485,10 @@ specification's Resets section states.
 - In scan mode the reset pin now also reaches the held word's load through
   the test bypass, bounded as the other reset paths are (12.0 ns, 10.0 ns on
   the grade).
-- The hand-off views of the three releases were not rebuilt in the runs
-  named above. ``make views``, ``make fast-views`` and ``make compact-views``
-  build them from the metal changes' layouts.
+- ``make views``, ``make fast-views`` and ``make compact-views`` build the
+  hand-off views from the metal changes' layouts. Every view check passes on
+  all three, and no port's smallest slack moves by more than 9 ps from the
+  views of releases 1.4 and 2.0 (views-07).
 
 The compact derivative, release 3.1
 -----------------------------------

@@ -80,8 +80,9 @@ changes on 2.0 and 3.1. Releases are named by commit.
      - the held status word loads only outside a core reset, as metal-only
        changes on the spares of releases 1.3 (with release 1.4's change),
        2.0 and 3.1: 27, 2 and 2 spares, no cell added, removed, resized or
-       moved; 1.5 and 2.1 signed off, 3.2 not signed off (its own spares check fails on the two spares used) (sim-06, eco-04, fast-04, compact-04,
-       signoff-27, signoff-28)
+       moved; 1.5 and 2.1 signed off, 3.2 not signed off (its own spares
+       check fails on the two spares used) (sim-06, eco-04, fast-04,
+       compact-04, signoff-27, signoff-28, views-07)
 
 Every power and IR drop figure below rests on the SRAMs' typical-only views
 and is an estimate, and so is the SRAMs' timing.
@@ -228,7 +229,9 @@ release 3.1 with the targets ``compact-base-layout`` to ``compact-metal-eco``.
 The copies' own layout targets (``make fast-place``, ``fast-eco`` and the like)
 still lay out the mended copy anew, as CI does to global placement, and are
 not the releases' layouts. ``make fast-views``, ``fast-picture`` and their
-compact counterparts build from the metal change's results.
+compact counterparts build from the metal change's results. The hand-off
+views of all three releases pass their checks, equal sign-off's
+parasitics and lie within 32 ps of its scan timing (views-07).
 
 ``make status-unmended`` runs the register file bench on revision 3 without
 the mend and passes only if the new sweep fails there.

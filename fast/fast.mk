@@ -134,6 +134,8 @@ fast-signoff: fast-signoff-layout
 # Hand-off views of the grade against sign-off's own output
 .PHONY: fast-views-signoff
 
+FAST_SIGNOFF_OUTPUT ?= build/signoff/$(TOP)_fast
+
 fast-views-signoff: $(FAST_DIR)/design.json
-	$(MAKE) --no-print-directory -C $(FAST_SRC) views-signoff SIGNOFF_OUTPUT=$(abspath build/signoff/$(TOP)_fast) \
+	$(MAKE) --no-print-directory -C $(FAST_SRC) views-signoff SIGNOFF_OUTPUT=$(abspath $(FAST_SIGNOFF_OUTPUT)) \
 	    NUM_CORES=$(NUM_CORES) $(FAST_METAL_LAYOUT)

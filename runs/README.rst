@@ -569,3 +569,12 @@ in the record (add2d84, e38f58d, 24d2592 and 454bd62) names the release.
      - 0
      - 0 (KLayout deck, density included for 2.1 and 3.2, not run for 1.5)
      - 389,815, 405,835 and 387,843 um2 of cells
+   * - `views-07 <views-07.rst>`_
+     - releases 1.5, 2.1 and 3.2, hand-off views, compared with timing-only
+       sign-off runs on the layouts of signoff-28
+     - +1.482, +0.862, +2.561 (res_ready, ss)
+     - 0
+     - +0.498, +0.525, +0.533 (ports, ss)
+     - not routed
+     - not run
+     - all view checks pass
