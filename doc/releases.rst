@@ -1101,3 +1101,8 @@ measured in a fresh clone of the commit named.
      - 594749c
      - 34 of 34
      - 25 min 8 s, beside a run of ``make signoff`` in another clone
+   * - 1.5, 2.1 and 3.2, documents and the views' comparison targets
+     - 9fd844b, 9f46035
+     - 34 of 34
+     - 15 min 36 s beside layout builds, and 13 min 50 s on an otherwise idle
+       machine
