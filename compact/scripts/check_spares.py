@@ -167,7 +167,9 @@ def find_clusters(report, layout, masters, expected):
     return {index: members for index, members in clusters.items() if index in complete}
 
 
-def check_ties(report, layout, masters, clusters):
+def check_ties(report, layout, masters, clusters, used=()):
+    """Every spare stays on its cluster's ties with its outputs open, except those that a metal change
+    took into the logic (used): each of those must drive a load and take at least one input off the ties."""
     net_of = {}
     for net, connections in layout["nets"].items():
         for connection in connections:
@@ -175,6 +177,10 @@ def check_ties(report, layout, masters, clusters):
     loose = []
     driven = []
     scan = []
+    idle = []
+    taken = 0
+    spare_names = {m["name"] for members in clusters.values() for m in members.values()}
+    unknown = sorted(name for name in used if name not in spare_names)
     for index, members in sorted(clusters.items()):
         tie = members[TIE]["name"]
         low, high = "spare_%d_lo" % index, "spare_%d_hi" % index
@@ -182,6 +188,17 @@ def check_ties(report, layout, masters, clusters):
             loose.append("%s outputs not on %s and %s" % (tie, low, high))
         for role in MASTERS:
             name = members[role]["name"]
+            if name in used:
+                taken += 1
+                pins = masters[members[role]["master"]]["pins"]
+                signal = {pin: info for pin, info in pins.items() if info["use"] not in ("POWER", "GROUND")}
+                loads = [pin for pin, info in signal.items() if info["direction"] != "INPUT"
+                         and net_of.get((name, pin)) is not None and len(layout["nets"][net_of[(name, pin)]]) > 1]
+                fed = [pin for pin, info in signal.items() if info["direction"] == "INPUT"
+                       and net_of.get((name, pin)) not in (None, low, high)]
+                if not loads or not fed:
+                    idle.append("%s %s" % (name, "drives no load" if not loads else "has every input on the ties"))
+                continue
             for pin, info in masters[members[role]["master"]]["pins"].items():
                 if info["use"] in ("POWER", "GROUND"):
                     continue
@@ -203,6 +220,10 @@ def check_ties(report, layout, masters, clusters):
     report.check("ties.outputs", not driven, "%d spare outputs connected %s" % (len(driven), driven[:3]))
     report.check("scan.spare_flops", not scan and bool(clusters),
                  "%d spare flops off the scan chains, %d problems %s" % (len(clusters), len(scan), scan[:3]))
+    if used:
+        report.check("used.connected", not unknown and not idle and taken == len(set(used)),
+                     "%d spares listed as used by a metal change, %d of them spare cells, %d not connected %s%s" %
+                     (len(set(used)), taken, len(idle), idle[:3], " not spare cells: %s" % unknown[:3] if unknown else ""))
 
 
 def check_fences(report, layout, masters, clusters):
@@ -274,6 +295,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
     parser.add_argument("--clusters", type=int, required=True, help="number of spare clusters")
     parser.add_argument("--reach", type=float, default=REACH_UM, help="reach of a spare cluster in um")
+    parser.add_argument("--used", action="append", default=[],
+                        help="a spare cell (instance name) that a metal change connected; may be repeated")
     args = parser.parse_args()
 
     report = Report()
@@ -281,7 +304,7 @@ def main():
         masters = read_lef(args.lef)
         layout = read_def(args.def_file, masters)
         clusters = find_clusters(report, layout, masters, args.clusters)
-        check_ties(report, layout, masters, clusters)
+        check_ties(report, layout, masters, clusters, set(args.used))
         check_fences(report, layout, masters, clusters)
         check_reach(report, layout, masters, clusters, args.reach)
     except (OSError, ParseError, KeyError, ValueError, IndexError) as error:

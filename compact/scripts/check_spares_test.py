@@ -39,8 +39,9 @@ def lef():
     return "\n".join(lines) + "\n"
 
 
-def layout(points, scan_enable_on_flop=False):
-    """A DEF with two logic cells 1 mm apart and one cluster at each point (um)."""
+def layout(points, scan_enable_on_flop=False, use_nand=False):
+    """A DEF with two logic cells 1 mm apart and one cluster at each point (um); use_nand connects cluster
+    0's nand2 between them, as a metal change would."""
     components = []
     nets = []
     for index, (x, y) in enumerate(points):
@@ -56,12 +57,17 @@ def layout(points, scan_enable_on_flop=False):
             for pin in PINS[master][0]:
                 if role == "sdfrtp_1" and pin == "RESET_B":
                     high.append("( spare_%d_%s %s )" % (index, role, pin))
+                elif use_nand and index == 0 and role == "nand2_1" and pin == "A":
+                    continue
                 elif not (scan_enable_on_flop and role == "sdfrtp_1" and pin == "SCE"):
                     low.append("( spare_%d_%s %s )" % (index, role, pin))
         nets.append("- spare_%d_lo %s ;" % (index, " ".join(low)))
         nets.append("- spare_%d_hi %s ;" % (index, " ".join(high)))
     if scan_enable_on_flop:
         nets.append("- scan_en ( PIN scan_en ) ( spare_0_sdfrtp_1 SCE ) ;")
+    if use_nand:
+        nets.append("- n_a ( logic_west X ) ( spare_0_nand2_1 A ) ;")
+        nets.append("- n_y ( spare_0_nand2_1 Y ) ( logic_east A ) ;")
     components += ["- logic_west sky130_fd_sc_hd__xor2_1 + PLACED ( 100000 100000 ) N ;",
                    "- logic_east sky130_fd_sc_hd__xor2_1 + PLACED ( 1100000 100000 ) N ;",
                    "- tap_far sky130_fd_sc_hd__tapvpwrvgnd_1 + FIXED ( 2000000 100000 ) N ;"]
@@ -82,11 +88,11 @@ class CheckSpares(unittest.TestCase):
     def tearDown(self):
         self.folder.cleanup()
 
-    def run_check(self, text):
+    def run_check(self, text, extra=()):
         path = os.path.join(self.folder.name, "layout.def")
         with open(path, "w") as handle:
             handle.write(text)
-        result = subprocess.run([sys.executable, SCRIPT, "--def", path, "--lef", self.lef, "--clusters", "2"],
+        result = subprocess.run([sys.executable, SCRIPT, "--def", path, "--lef", self.lef, "--clusters", "2"] + list(extra),
                                 capture_output=True, text=True, timeout=30)
         return result.returncode, result.stdout
 
@@ -111,6 +117,30 @@ class CheckSpares(unittest.TestCase):
         code, output = self.run_check(layout([(100.0, 140.0)]))
         self.assertNotEqual(code, 0, output)
         self.assertIn("FAIL clusters.count", output)
+
+    def test_used_listed(self):
+        code, output = self.run_check(layout([(100.0, 140.0), (1100.0, 140.0)], use_nand=True),
+                                      ["--used", "spare_0_nand2_1"])
+        self.assertEqual(code, 0, output)
+        self.assertIn("PASS used.connected", output)
+        self.assertNotIn("FAIL", output)
+
+    def test_used_unlisted(self):
+        code, output = self.run_check(layout([(100.0, 140.0), (1100.0, 140.0)], use_nand=True))
+        self.assertNotEqual(code, 0, output)
+        self.assertIn("FAIL ties.inputs", output)
+        self.assertIn("FAIL ties.outputs", output)
+
+    def test_listed_still_tied(self):
+        code, output = self.run_check(layout([(100.0, 140.0), (1100.0, 140.0)]), ["--used", "spare_0_nand2_1"])
+        self.assertNotEqual(code, 0, output)
+        self.assertIn("FAIL used.connected", output)
+
+    def test_listed_not_a_spare(self):
+        code, output = self.run_check(layout([(100.0, 140.0), (1100.0, 140.0)], use_nand=True),
+                                      ["--used", "spare_0_nand2_1", "--used", "logic_west"])
+        self.assertNotEqual(code, 0, output)
+        self.assertIn("FAIL used.connected", output)
 
     def test_unreadable(self):
         code, output = self.run_check("not a layout\n")

@@ -135,8 +135,11 @@ own-check-clock:
 own-check-abort_equivalence:
 	@$(MAKE) --no-print-directory abort-final-eq ABORT_EQ_FINAL_INPUT=$(CHECK_NETLIST)
 
-# Spare cells, their ties and their reach over the logic
+# Spare cells, their ties and their reach over the logic. SPARES_USED names the spare cells that a
+# metal change connected, which must drive a load; every other spare stays on its ties.
 SPARE_CLUSTERS := $(shell sed -n 's/^export SPARE_CLUSTERS *= *//p' flow/config.mk)
+SPARES_USED ?=
 
 own-check-spares:
-	@python3 scripts/check_spares.py --def $(CHECK_DEF) $(CHECK_LEFS) --clusters $(SPARE_CLUSTERS)
+	@python3 scripts/check_spares.py --def $(CHECK_DEF) $(CHECK_LEFS) --clusters $(SPARE_CLUSTERS) \
+	    $(addprefix --used ,$(SPARES_USED))
