@@ -116,7 +116,8 @@ compact-grid-sweep: compact-floorplan
 
 # Sign-off of the derivative
 # The command's verdict first, then the copy's own scripts on its ECO layout, which run whatever the
-# verdict was.
+# verdict was. The spares check takes the spare cells that release 3.2's metal change connected from
+# the change's manifest (eco/spares_used.py); an unreadable manifest fails the sign-off.
 .PHONY: compact-signoff compact-signoff-layout compact-views-signoff
 
 # Release 3.2's layout is the metal-only change of release 3.1's (compact/status.mk), whose floorplan
@@ -125,9 +126,10 @@ compact-signoff-layout: compact-metal-eco
 
 compact-signoff: compact-signoff-layout
 	status=0; signoff run signoff/$(TOP)_compact.toml $(SIGNOFF_FLAGS) || status=1; \
+	    used=$$(python3 eco/spares_used.py $(COMPACT_METAL_PATCH)/metal_patch.json) || status=1; \
 	    $(MAKE) --no-print-directory -C $(COMPACT_SRC) own-checks NUM_CORES=$(NUM_CORES) \
 	    CHECK_FLOORPLAN_DEF=$(abspath $(COMPACT_BASE_WORK))/flow/results/sky130hd/$(TOP)/base/2_floorplan.odb.def \
-	    || status=1; \
+	    SPARES_USED="$$(echo $$used)" || status=1; \
 	    exit $$status
 
 # Hand-off views of the derivative against sign-off's own output

@@ -51,7 +51,10 @@ step "derivative's files replace none in rtl/, tb/, model/ or constraints/" make
 step "cases of that check, a constraints file and the grade's files included" python3 compact/untouched_test.py
 step "derivative's copy: frozen design, both ECO patches and the derivative's files" make compact-src
 step "sign-off lock and design of the derivative" signoff run signoff/valga_acq_compact.toml --only lock,design
-step "derivative's spare check, an uncovered region included" python3 build/compact/src/scripts/check_spares_test.py
+step "derivative's spare check, an uncovered region and spares taken by a metal change included" \
+    python3 build/compact/src/scripts/check_spares_test.py
+step "spares that a metal change connected, read from its manifest, broken manifests included" \
+    python3 eco/spares_used_test.py
 step "derivative's synthesis" make compact-synth
 step "derivative's layout to global placement" make compact-place
 step "equivalence of the derivative's placed netlist" make compact-eq
