@@ -489,6 +489,11 @@ specification's Resets section states.
   hand-off views from the metal changes' layouts. Every view check passes on
   all three, and no port's smallest slack moves by more than 9 ps from the
   views of releases 1.4 and 2.0 (views-07).
+- Releases 1.5 and 2.1 are commit 794b532 and release 3.2 is commit 2810254,
+  with the same layout. All three are signed off under the release bars
+  (signoff-28 for 1.5 and 2.1, signoff-29 for all three). On release 3.2
+  the two spares that the mend connects drive loads; every other spare
+  keeps its inputs on its cluster's ties and its outputs open.
 
 The compact derivative, release 3.1
 -----------------------------------

@@ -3080,7 +3080,11 @@ and on release 1.5 the select of the new bit's hold mux, onto the result.
 Each new connection is held to 80% of its driver's reach at the slow corner,
 as the generator holds its own. The stages after the patch (start figures,
 connections, detailed routing, fill and the record against the start) are
-those of release 1.4.
+those of release 1.4. On release 3.2 the derivative's own spares check holds
+every spare to its cluster's ties with its outputs open, except the spares
+that the metal change's manifest names (eco/spares_used.py reads them for
+``make compact-signoff``), each of which must drive a load and take an
+input off the ties.
 
 Two things decided the form. A new layout of the mended RTL was tried first
 for the grade and the derivative. The grade's missed its insertion and skew

@@ -75,14 +75,19 @@ changes on 2.0 and 3.1. Releases are named by commit.
        tree's regions and the ECO stage's trim derived again, the trim
        judged on routed wires, buffers at the data inputs' pins; signed off
        (compact-03, signoff-23, signoff-24)
-   * - 1.5, 2.1, 3.2
+   * - 1.5, 2.1
      - 794b532
      - the held status word loads only outside a core reset, as metal-only
-       changes on the spares of releases 1.3 (with release 1.4's change),
-       2.0 and 3.1: 27, 2 and 2 spares, no cell added, removed, resized or
-       moved; 1.5 and 2.1 signed off, 3.2 not signed off (its own spares
-       check fails on the two spares used) (sim-06, eco-04, fast-04,
-       compact-04, signoff-27, signoff-28, views-07)
+       changes on the spares of releases 1.3 (with release 1.4's change) and
+       2.0: 27 and 2 spares, no cell added, removed, resized or moved;
+       signed off (sim-06, eco-04, fast-04, signoff-27, signoff-28,
+       views-07)
+   * - 3.2
+     - 2810254
+     - the same mend on release 3.1's spares: 2 spares, no cell added,
+       removed, resized or moved; the layout of 794b532, whose own spares
+       check takes the spares that the metal change connected; signed off
+       (sim-06, compact-04, signoff-27, signoff-29, views-07)
 
 Every power and IR drop figure below rests on the SRAMs' typical-only views
 and is an estimate, and so is the SRAMs' timing.
@@ -134,13 +139,13 @@ missed goals that its predecessor met: the grade's insertion and skew (3.871
 and 0.382 ns), the derivative's power (93.149 mW) and its fast corner's skew
 share. The metal changes keep every figure of the layouts they start from.
 
-The releases are the commit that signoff-28 names. Releases 1.5 and 2.1 are
-**signed off**. Release 3.2 passes the sign-off command under the release bars
-but is **not signed off**: the derivative's own spares check, a locked
-script, requires every spare's inputs on its tie and outputs open, and fails
-on the two spares that the mend uses (signoff/pending, compact_spares).
-The record runs are signoff-27, and the runs under the release bars from a
-clean checkout signoff-28.
+Releases 1.5 and 2.1 are commit 794b532 and release 3.2 is commit 2810254,
+which judges the same layout with the derivative's own spares check holding
+the two spares that the mend connects to a load, as the metal change's
+manifest names them, and every other spare to its ties. All three are
+**signed off**. The record runs are signoff-27, and the runs under the
+release bars from a clean checkout signoff-28 (1.5 and 2.1) and signoff-29
+(all three, 81 min 44 s).
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +157,7 @@ clean checkout signoff-28.
    * - sign-off under the release bars
      - PASS, own scripts 12 of 12
      - PASS, own scripts 11 of 11
-     - SIGNOFF PASS, own scripts 10 of 11 (the spares check fails), not signed off
+     - PASS, own scripts 11 of 11 (signoff-29)
    * - setup at ss (ns)
      - +1.233 (+1.233)
      - +0.841 (+0.841)
@@ -923,8 +928,8 @@ Known misses and departures of releases 1.0 to 1.4
   ports within the specification (sim-02, sim-03).
 - The DRC deck's density rules were not run for releases 1.0 to 1.5. Their
   configurations leave them off, and every sign-off record of those releases
-  lists them as left out (signoff-04 to signoff-15, signoff-28). The grade's
-  and the derivative's configurations run them.
+  lists them as left out (signoff-04 to signoff-15, signoff-28, signoff-29).
+  The grade's and the derivative's configurations run them.
 - Up to releases 1.4, 2.0 and 3.1 the held status word reloads during a core
   reset, so the first STATUS read after a core reset strikes can return a
   word that the core never had, with CORE_RESET 0 (sim-06). Releases 1.5,
@@ -957,8 +962,9 @@ Files of each release
        second patch (dropped.patch), the generator that maps it onto the
        spares, the metal-only layout scripts and the GDS layer check; the
        status mend (status.patch), its register file test
-       (status_test.patch) and the script that maps it onto the spares
-       (status_metal.py); their make includes
+       (status_test.patch), the script that maps it onto the spares
+       (status_metal.py) and the reader of the spares that a metal change
+       connected, from its manifest (spares_used.py); their make includes
    * - fast/
      - release 2.0: its patch as release 2.0 locked it (grade.patch), of
        which the copy applies the RTL and design description sections, the
@@ -1029,17 +1035,20 @@ For the derivative it checks that nothing of the derivative replaces a file
 under rtl/, tb/, model/ or constraints/, with cases that fail on a constraints
 file and on the grade's files, and makes the derivative's copy (``make
 compact-src``). It runs sign-off's lock and design checks on
-signoff/valga_acq_compact.toml and the spares check's cases, synthesizes the
-copy, takes it to global placement with its checks, proves the placed netlist
-equal to the RTL, and runs sign-off's early run, the floorplan check and the
-grid sweep over the outline's band.
+signoff/valga_acq_compact.toml and the spares check's cases, spares taken by
+a metal change included, synthesizes the copy, takes it to global placement
+with its checks, proves the placed netlist equal to the RTL, and runs
+sign-off's early run, the floorplan check and the grid sweep over the
+outline's band.
 
 For release 1.5 it makes the metal ECO's copy (``make dropped-src``), runs
 sign-off's lock, design and bench checks on signoff/valga_acq_metal.toml,
 runs the register file bench on revision 3 without the status mend (``make
 status-unmended``), which passes only if the bench's new sweep fails there,
 and runs the cases of the metal ECO's GDS layer comparison on a stream of the
-kit's cells, since CI routes no layout. Then come the sign-off lock checks of
+kit's cells, since CI routes no layout. For release 3.2 it runs the cases of
+the reader that gives the derivative's spares check the spares named in the
+metal change's manifest, broken manifests included. Then come the sign-off lock checks of
 releases 1.2 and 1.3 and the cases of the release summary that ``make
 signoff`` prints.
 
@@ -1106,3 +1115,7 @@ measured in a fresh clone of the commit named.
      - 34 of 34
      - 15 min 36 s beside layout builds, and 13 min 50 s on an otherwise idle
        machine
+   * - 3.2 signed off, the reader of a metal change's spares added
+     - 2810254
+     - 35 of 35
+     - 14 min 9 s, beside a run of ``make signoff`` in another clone

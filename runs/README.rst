@@ -578,3 +578,14 @@ in the record (add2d84, e38f58d, 24d2592 and 454bd62) names the release.
      - not routed
      - not run
      - all view checks pass
+   * - `signoff-29 <signoff-29.rst>`_
+     - releases 1.5, 2.1 and 3.2 under the release bars from a clean checkout
+       of 2810254 with ``make signoff``, the derivative's spares check taking
+       the two spares of 3.2's metal change; SIGNOFF PASS for each, own scripts
+       12, 11 and 11 of 11; all three signed off
+     - +1.233, +0.841, +1.509 (ss)
+     - 0
+     - +0.076, +0.061, +0.060 (ff)
+     - 0
+     - 0 (KLayout deck, density included for 2.1 and 3.2, not run for 1.5)
+     - 389,815, 405,835 and 387,843 um2 of cells
