@@ -1035,8 +1035,10 @@ For the derivative it checks that nothing of the derivative replaces a file
 under rtl/, tb/, model/ or constraints/, with cases that fail on a constraints
 file and on the grade's files, and makes the derivative's copy (``make
 compact-src``). It runs sign-off's lock and design checks on
-signoff/valga_acq_compact.toml and the spares check's cases, spares taken by
-a metal change included, synthesizes the copy, takes it to global placement
+signoff/valga_acq_compact.toml, the spares check's cases, spares taken by a
+metal change included, and the cases of the reader that gives release 3.2's
+spares check the spares named in the metal change's manifest, broken
+manifests included. It synthesizes the copy, takes it to global placement
 with its checks, proves the placed netlist equal to the RTL, and runs
 sign-off's early run, the floorplan check and the grid sweep over the
 outline's band.
@@ -1046,9 +1048,7 @@ sign-off's lock, design and bench checks on signoff/valga_acq_metal.toml,
 runs the register file bench on revision 3 without the status mend (``make
 status-unmended``), which passes only if the bench's new sweep fails there,
 and runs the cases of the metal ECO's GDS layer comparison on a stream of the
-kit's cells, since CI routes no layout. For release 3.2 it runs the cases of
-the reader that gives the derivative's spares check the spares named in the
-metal change's manifest, broken manifests included. Then come the sign-off lock checks of
+kit's cells, since CI routes no layout. Then come the sign-off lock checks of
 releases 1.2 and 1.3 and the cases of the release summary that ``make
 signoff`` prints.
 
